@@ -1,0 +1,389 @@
+Huetel-TCE specification
+========================
+
+Huetel-TCE is the trinocular correspondence engine of the laser-line scanner
+chip. Three synchronized cameras each deliver up to eight subpixel peaks per
+sensor row. The engine corrects every peak through a per-camera distortion and
+rectification grid, files it under its rectified row, pairs camera A and
+camera B peaks on the same rectified row within a disparity window, reprojects
+each pair into camera C, confirms it against camera C's peaks for that row, and
+triangulates the confirmed pairs into 3D points. It is one flat hard block in
+IHP SG13G2 with 13 SRAM macros, closed at 160 MHz.
+
+The ports, stream formats, register map and end record are given in the
+interface description (``interface.rst``). This document gives the function,
+the arithmetic, the row flow, clocking and resets, the units, and the main
+sizes and margins.
+
+Notation
+--------
+
+All quantities are integers in two's complement. ``a >>> n`` is an arithmetic
+shift right (floor division by 2\ :sup:`n`), ``floor(a / b)`` is integer
+division rounded down, and ``sat24(v)`` limits ``v`` to -2\ :sup:`23` to
+2\ :sup:`23` - 1. A peak column is a 16-bit unsigned value in 12.4 format
+(pixels times 16). The value 16'hFFFF is an empty slot. A row is a sensor
+row number within a profile, 0 to ``LAST_ROW``.
+
+Function
+--------
+
+Profiles and rows
+~~~~~~~~~~~~~~~~~
+
+A profile is ``LAST_ROW`` + 1 sensor rows from each camera, numbered 0 to
+``LAST_ROW``. Each stream input normalizes its camera's rows so that the core
+always receives exactly that many rows per profile (see `Malformed input`_).
+Configuration is applied between profiles only.
+
+Grid correction
+~~~~~~~~~~~~~~~
+
+Each camera has a grid of 16 x 16 nodes. Node ``n = gy * 16 + gx`` holds a
+column offset ``dx`` (bits 15:0) and a row offset ``dy`` (bits 31:16), both
+signed 12.4 values. For a peak at column ``x`` in sensor row ``s``:
+
+* ``gx = x[15:12]``, ``fx = x[11:0]``, ``gy = s[11:8]``, ``fy = s[7:0]``
+* ``gx1 = min(gx + 1, 15)``, ``gy1 = min(gy + 1, 15)``
+* for each of ``dx`` and ``dy``, with ``N(row, col)`` the node's field:
+
+  * ``top = N(gy, gx) * 4096 + (N(gy, gx1) - N(gy, gx)) * fx``
+  * ``bottom = N(gy1, gx) * 4096 + (N(gy1, gx1) - N(gy1, gx)) * fx``
+  * ``value = top * 256 + (bottom - top) * fy``
+  * ``offset = (value + 2^19) >>> 20``
+
+The corrected column is ``xr = x + dx``. The row offset in whole rows is
+``k = (dy + 8) >>> 4``. The peak is dropped, and flag ``range`` of its camera
+is set, if ``xr`` is below 0 or above 16'hFFFE, or if ``k`` is outside -3 to
++3. Otherwise the peak belongs to rectified row ``r = s + k``. A peak whose
+rectified row falls outside 0 to ``LAST_ROW`` is dropped without a flag.
+
+Empty slots are skipped. After a core reset every grid node is zero, so the
+correction leaves peaks unchanged until a grid is loaded.
+
+Rectified rows
+~~~~~~~~~~~~~~
+
+Each camera files its corrected peaks under their rectified rows. A rectified
+row holds eight slots, filled in the order in which its peaks were corrected
+(sensor row ascending, slot ascending within a sensor row). A ninth or later
+peak is dropped and sets flag ``overflow`` of its camera. Unfilled slots are
+empty. Rectified row ``r`` is complete once sensor row ``r + 3`` has been
+corrected, or once sensor row ``LAST_ROW`` has been corrected. Rectified rows
+leave in order 0 to ``LAST_ROW``, each exactly once per profile.
+
+Pairs
+~~~~~
+
+For rectified row ``r`` with A slots ``a[0..7]`` and B slots ``b[0..7]``, the
+64 slots ``(i, j)`` are taken in the order ``i * 8 + j``. Slot ``(i, j)`` holds
+a valid pair when ``a[i]`` and ``b[j]`` are not empty and the disparity
+``d = a[i] - b[j]`` (17-bit signed) lies within ``DISP_MIN`` to ``DISP_MAX``.
+
+Reprojection into camera C
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a valid pair, with ``u = a[i]``, ``v = r * 16`` and ``w = d``:
+
+* ``tX = HX0 * u + HX1 * v + HX2 * w + HX3 * 16``, and ``tY`` and ``tZ``
+  alike with ``HY*`` and ``HZ*``
+* ``den = tZ >>> 8``. The pair has no match unless 2^15 <= ``den`` < 2^17.
+* ``rec = floor(2^33 / den)``
+* ``nx = tX >>> 14`` and ``ny = tY >>> 14``. The pair has no match unless
+  both lie within -2^23 to 2^23 - 1.
+* ``xc = (nx * rec) >>> 23`` and ``yc = (ny * rec) >>> 23``, the predicted
+  camera C column and row in 12.4 format
+* ``rc = (yc + 8) >>> 4``, the predicted rectified C row
+
+With the reset values of the ``H`` registers, ``xc = u`` and ``rc = r``.
+
+The C row is looked up only if ``r - 191 <= rc <= r + 60`` and
+``0 <= rc <= LAST_ROW``. Otherwise the pair has no match. For the C slots
+``c[0..7]`` of rectified C row ``rc`` of the same profile, slot ``k`` matches
+when ``c[k]`` is not empty and ``e_k = |c[k] - xc| <= TOLERANCE``. The best
+match is the smallest ``e_k``, and the lowest ``k`` among equals. The pair's
+result is its match flag, ``e`` (the best ``e_k``) and ``xm = c[k]``.
+
+Selection
+~~~~~~~~~
+
+For each A slot ``i`` of a row, the survivor is the matching pair ``(i, j)``
+with the smallest ``e``, and the lowest ``j`` among equals. An A slot without
+a matching pair has no survivor. A row therefore has at most eight survivors.
+
+Triangulation
+~~~~~~~~~~~~~
+
+Camera C's measurement refines the A-B disparity by a linearized three-view
+least-squares step with a configured gain. For each survivor:
+
+* ``t = xm - xc``
+* ``dr = d + ((GAIN * t) >>> 16)``, then limited to 16 to 65535
+* ``invd = floor(2^27 / dr)``
+* ``Z = min((KZ * invd) >> 24, 2^23 - 1)``
+* ``xn = ((u - CX) * KX) >>> 16`` and ``yn = ((v - CY) * KY) >>> 16``
+* ``X = sat24((xn * Z) >>> 12)`` and ``Y = sat24((yn * Z) >>> 12)``
+* ``residual = min(e, 4094)``
+
+The point record carries ``X``, ``Y``, ``Z``, ``residual`` and row ``r``.
+
+Output order
+~~~~~~~~~~~~
+
+Points leave in row order, and within a row in A slot order. After the last
+point of a profile comes its end record. The output is a pure function of the
+three input streams and the configuration: back-pressure, bank conflicts and
+the phase of the two clocks change its timing, never its content.
+
+Malformed input
+~~~~~~~~~~~~~~~
+
+Each stream input checks every beat against the row it expects. The outcomes
+are listed in the interface description. In short, a gap in the row tags is
+filled with empty rows, a repeated or backward row is dropped, a beat past the
+second of a row is dropped, rows past ``LAST_ROW`` are dropped, a profile that
+ends early is filled with empty rows up to ``LAST_ROW``, and configuration on
+camera B or C, or inside a profile on camera A, is dropped. Each event sets a
+flag of its camera in the profile's end record.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration arrives in packets on camera A, between the last row of one
+profile and the first row of the next, or between the end of a reset and the
+first profile. A packet starts with a header beat (address 16'h0000) and ends
+with the beat that has ``tlast`` set. Beats that reach the core outside a
+packet, such as the rest of a packet cut by a reset, are discarded through
+their ``tlast`` and set the global flag ``discarded``.
+
+Packets are applied in the core only while no profile is open there. While a
+packet is pending, the stream inputs hold every camera at its next first-row
+beat until the core has applied every packet accepted so far and every
+ingress unit has fetched its grid band again. Without a pending packet,
+profiles follow each other without a drain.
+
+Row flow and the C window
+-------------------------
+
+Rectified rows of all profiles are numbered by a running 16-bit sequence
+count, which starts at 0 after a reset of either domain and advances by
+``LAST_ROW`` + 1 at each profile. Camera A, B and C rows of the same profile
+and row have the same sequence number ``q``.
+
+The C window holds 256 rectified C rows. Row ``q`` is stored in slot
+``q mod 256``, which is bank ``q mod 4`` and word ``(q mod 256) >>> 2`` of that
+bank. A slot holds row ``q`` only if ``q`` has been written and fewer than 256
+rows have been written since. A lookup that finds otherwise reads as eight
+empty slots. With the rules below a lookup within the valid range always finds
+its row.
+
+Three rules keep the window consistent:
+
+* Release. Sensor row ``s`` of camera A or B (sequence ``S``) leaves its delay
+  only when the C rows up to sequence ``S + 57`` have been written, or when
+  every C row of its profile has been written. Rectified row ``r`` of A and B
+  is complete after sensor row ``r + 3``, so it always finds C rows up to
+  ``r + 60``.
+* Write. Rectified C row ``q`` is written only when every A and B rectified
+  row up to ``q - 65`` has finished verification, that is every window read of
+  its pairs has been captured. Row ``q`` replaces row ``q - 256``, which no
+  pair still in flight can reach, because such a pair's row is at least
+  ``q - 64`` and its lookup reaches down only 191 rows.
+* Bank cycle. A C row write takes a bank cycle in which no lane has been
+  granted that bank. After waiting eight cycles it is forced, and lanes that
+  request that bank in that cycle are stalled. A forced write that displaces a
+  read counts as a bank conflict.
+
+The release and write rules cannot wait on each other: writing C row ``q``
+needs A row ``q - 65``, whose release needed only C rows up to ``q - 5``.
+
+Bank allocation and verify
+--------------------------
+
+The candidate unit issues the slot stream of consecutive rows as groups of
+``LANES`` slots, one slot per lane, one group per cycle. A group may span two
+rows, so a row of 64 slots takes 64 / ``LANES`` cycles. Slots without a valid
+pair pass as bubbles.
+
+Each lane reprojects its slot (``tce_lane``, a fixed-latency pipeline) and
+presents the result to its issue register. In the cycle after issue, the
+arbiter compares the requested C rows of the group, merges equal rows onto
+one read, grants one row per bank (lowest lane first), and stalls the group
+until all of its rows have been granted. A granted lane keeps a granted flag,
+so its row is not read twice. The loop from issue register through row
+compare and grant back to the issue register's enable closes in one cycle.
+
+The stall is registered once and holds the candidate issue, the skid buffers
+and every lane stage up to the issue register. A two-entry skid buffer ahead
+of each issue register absorbs the registered stall's cycle. Stages after the
+grant never stall: a granted read completes, is captured in its lane with its
+own slot coordinates, and waits in the lane's result register until the whole
+group has its results. Groups then enter the result buffer in issue order.
+The issue proceeds only while the result buffer has room for every group in
+flight, so back-pressure from the triangulator and ``pt_tready`` never
+discards a read.
+
+Verify from the issue register to the result register takes five cycles
+without conflicts: grant and address, SRAM read, capture at the macro, return
+through the crossbar to the lane, and compare against the eight C slots. The
+return crossbar carries 4 banks x 128 bits to ``LANES`` lanes.
+
+Throughput
+~~~~~~~~~~
+
+Without bank conflicts a row takes 64 / ``LANES`` core cycles (16 at four
+lanes), and rows follow each other with no bubble. At 160 MHz and 2,048-row
+profiles this is 160e6 / (2048 x 64 / ``LANES``) profiles per second (4,883 at
+four lanes). A conflict costs one cycle per extra row in a bank within a
+group. Every other unit is sized for six lanes: ingress corrects one peak per
+cycle (at most eight cycles per row), and the triangulator takes one survivor
+per cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk_peak``
+     - 10.0 ns (40 ns in shift)
+     - stream inputs, profile barrier, write ports of the two delay macros,
+       write sides of the three dual-clock FIFOs
+   * - ``clk_core``
+     - 6.25 ns (40 ns in shift)
+     - everything else, including the read ports of the delay macros
+
+The clocks are asynchronous. Every crossing is a two-port delay macro with
+Gray-coded row pointers through two-flop synchronizers, a flop-based
+dual-clock FIFO with Gray pointers (camera C peaks, configuration, profile
+status), a single-bit level through a two-flop synchronizer, or a quasi-static
+register sampled under a synchronized qualifier (``LAST_ROW`` into the
+stream inputs, sampled when the profile barrier opens). Every crossing path is
+bounded by a maximum delay of 6.25 ns.
+
+Resets
+~~~~~~
+
+Each domain has its own reset pin (``rst_core_n``, ``rst_peak_n``), active low
+and asynchronous at the pin. Each passes a two-flop synchronizer in its own
+domain and then acts as a synchronous reset.
+
+A reset of ``clk_peak`` alone resets the stream inputs, the barrier and the
+write sides of every crossing, so every ``cam_x_tready`` is low. The core
+sees the reset through its own synchronizer and, while it lasts, holds the
+read sides of the crossings and the whole datapath from ingress to the
+triangulator in reset. This aborts the open profile: rows in flight are
+discarded, the window is emptied and the sequence count restarts. Records
+already in the output queue are still sent, and ``pt_tvalid`` keeps its
+AXI4-Stream behaviour throughout. If a profile was open in the core, the
+output queue then receives an end record with flag ``aborted`` set. The
+configuration registers and the grids are kept. A configuration packet that
+was open in the core when the reset came sets ``cfg_incomplete``, which stays
+set until a whole packet has been applied.
+
+A reset of ``clk_core`` takes effect in the core only after ``clk_peak`` has
+seen ``rst_core_n`` through its own synchronizer and lowered every
+``cam_x_tready``, so no beat is accepted while the core is in reset. The
+stream inputs and the write sides of the crossings stay in reset until
+``rst_core_n`` is released, and the core resets everything, configuration
+included: every register takes its reset value, ``pt_tvalid`` is low, and the
+grids are cleared to zero (256 cycles) before the barrier can open. Note that
+a core reset needs ``clk_peak`` running.
+
+After either reset the stream inputs drop row beats until a first-row beat,
+and accept configuration on camera A. ``cam_x_tready`` rises two to three
+``clk_peak`` cycles after the reset pin is released. A beat offered in the
+first cycle after the release is held by its source until then, and is then
+taken as the first beat after the reset.
+
+Modes
+~~~~~
+
+There are two modes, ``func`` and ``shift``. Shift runs both clocks at 25 MHz
+with ``scan_en`` and ``test_mode`` at 1. The flops are full scan in 16 chains
+(14 on ``clk_core``, 2 on ``clk_peak``). Clock gates are integrated gating
+cells whose test enable is ``test_mode``, so they are open in shift. The reset
+synchronizers are bypassed by ``test_mode``, so the tester controls reset.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Work
+   * - ``tce_resets``
+     - both
+     - reset synchronizers and the core reset handshake
+   * - ``tce_stream_rx`` (3)
+     - ``clk_peak``
+     - beat reception, row checks, empty-row fill, configuration beats (A)
+   * - ``tce_barrier``
+     - ``clk_peak``
+     - profile barrier, profile status, ``LAST_ROW`` sampling
+   * - ``tce_delay`` (2)
+     - both
+     - 64-row delay of A and B raw rows in the two-port macros, release rule
+   * - ``tce_cdc_fifo`` (3)
+     - both
+     - camera C beats, configuration beats and profile status into ``clk_core``
+   * - ``tce_config``
+     - ``clk_core``
+     - packet checks, registers, grid writes and clearing
+   * - ``tce_ingress`` (3)
+     - ``clk_core``
+     - grid correction with a prefetched band of grid nodes
+   * - ``tce_rectify`` (3)
+     - ``clk_core``
+     - filing of corrected peaks under rectified rows
+   * - ``tce_verify``
+     - ``clk_core``
+     - candidates, lanes, window and select
+   * - ``tce_candidates``
+     - ``clk_core``
+     - pair test and issue of ``LANES`` slots per cycle
+   * - ``tce_lane`` (``LANES``)
+     - ``clk_core``
+     - reprojection, C row request, compare against eight C slots
+   * - ``tce_window``
+     - ``clk_core``
+     - C window banks, bank allocation, C row writes, return crossbar
+   * - ``tce_select``
+     - ``clk_core``
+     - result buffer, best match per A slot, survivor queue
+   * - ``tce_triangulator``
+     - ``clk_core``
+     - pipelined refinement and triangulation, one survivor per cycle
+   * - ``tce_egress``
+     - ``clk_core``
+     - output queue, end records, ``pt_*`` handshake
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 3
+     - grid of each camera, one node per word
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2
+     - 64-row delay of A and B, four words per row, written on ``clk_peak``
+       and read on ``clk_core``
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 8
+     - C window, in pairs forming four banks of 64 words x 128 bits
+
+Every SRAM is reached only through its wrapper. Every read is captured in a
+register at the macro's pins with no logic in between, and the next cycle
+does the work. BIST pins are tied inactive, ``A_DLY`` and ``B_DLY`` are tied
+to 1, and bit masks are all ones.
