@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the
+plan and working concrete cases through them. A second reading added cases
+S1 to S4. Each finding below held for the plan. The fix is part of the
+specification, and the last column names the testbench run (``+test=NAME``)
+or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A stall on the losing lane alone lets the lanes behind it run on. Four
+       lanes asking for rows 100, 104, 108 and 112 (all bank 0) overflow a
+       two-entry skid and lose a pair, and the granted lanes leave results out
+       of issue order.
+     - serious
+     - The group advances only when all its rows are granted. Granted lanes
+       keep a flag and are not read twice. The registered stall holds the
+       issue and the lanes up to the issue register, and the skid buffer
+       covers its cycle.
+     - ``conflicts``, ``mixed`` (every pair checked once and in order against
+       the model)
+   * - R2
+     - A triangulator at one pair per two cycles needs 16 cycles for a row of
+       eight survivors, so it limits the rate at four lanes and caps five and
+       six lanes.
+     - serious
+     - One triangulation per cycle. Groups may span rows.
+     - ``workload`` (eight points on every row, ``row_cycles`` equal to
+       64 / ``LANES``)
+   * - R3
+     - Configuration held until the profile ends deadlocks: a 768-beat grid
+       reload between rows fills the configuration FIFO, camera A stops, and
+       the C row that A's release needs never arrives.
+     - serious
+     - Configuration is accepted only between profiles (and before the first
+       profile). Inside a profile, and on cameras B and C, it is dropped and
+       flagged. Grid bands are fetched again before the barrier opens.
+     - ``config_mid``
+   * - R4
+     - A reset of ``clk_peak`` alone leaves the core on a profile that can
+       never finish, so it gets no ``pt_tlast``.
+     - serious
+     - The core discards the open profile, empties the window, restarts the
+       sequence count and queues an end record marked aborted. Configuration
+       and grids are kept.
+     - ``reset_peak``
+   * - R5
+     - A south strip of grids A and B and both delays is 2,419 um wide and
+       fits only above 1.52 mm2 of cells.
+     - serious
+     - Grids A and B sit back to back on the delays. The strip holds delay A,
+       delay B and grid C (1,943 um).
+     - floorplan check in CI, ``signoff run --early`` on the placed DEF
+   * - R6
+     - Grid C at the spine's north end covers most of two channel mouths,
+       leaving 258 tracks for about 268 wires.
+     - serious
+     - No macro in the spine. Grid C moves to the south strip. Channels are
+       about 110 um.
+     - global route with the congestion map at the channel mouths
+   * - R7
+     - The SRAM read capture does not close: a 5.33 ns read, 5% derate,
+       0.35 ns setup and 0.19 ns uncertainty use 6.14 ns of 6.25 before clock
+       derates. Input hold is up to 1.05 ns.
+     - moderate
+     - SRAM clock pins run 0.3 to 0.4 ns ahead of their capture flops, within
+       the 0.6 ns skew, and captures sit at the pins.
+     - sign-off timing of every SRAM capture and input hold at both corners
+   * - R8
+     - A 5.3 ns logic budget leaves 0.46 ns for a scan flop's 0.41 ns
+       clock-to-output and 0.35 ns setup, and clock OCV costs 0.19 ns.
+     - moderate
+     - 4.8 ns per stage, and multipliers of 24 x 16 over two stages.
+     - placed slow-corner timing with scan flops and derates
+   * - R9
+     - A forced C row write steals a bank cycle. Traffic that uses all four
+       banks in every group leaves no idle cycle, so every row takes 17
+       cycles.
+     - moderate
+     - A forced write that displaces a read counts as a conflict. The
+       throughput workload is conflict-free with idle bank cycles, and a
+       second run measures mixed traffic.
+     - ``workload``, ``mixed`` (``mixed_row_cycles``)
+   * - R10
+     - Beats are accepted while ``clk_core`` is in reset, because the peak
+       side learns of the reset later than the core. A peak reset inside a
+       grid packet leaves a half-written grid without warning.
+     - moderate
+     - The core enters reset only after the peak side has lowered every
+       ``tready``. A cut packet sets ``cfg_incomplete`` until a whole packet
+       is applied.
+     - ``reset_core``, ``reset_peak`` (beats accepted in reset: 0),
+       ``cut_packet``
+   * - R11
+     - One missing or mis-tagged row corrupts later rows, and a third beat
+       overwrites the next row's delay slot.
+     - moderate
+     - Row tags are checked at each input. Gaps are filled with empty rows,
+       backward rows and extra beats are dropped, each with a flag.
+     - ``malformed``
+   * - R12
+     - The delay takes 32 bits per ``clk_peak`` cycle, and a one-beat row
+       left words from 64 rows earlier in the delay.
+     - minor
+     - Cameras A and B take one beat per two cycles, and a one-beat row is
+       padded to four words of empty slots.
+     - ``malformed`` (an eight-peak row, then a one-beat row 64 rows later)
+   * - S1
+     - Peaks were paired by sensor row. An A peak on sensor row 100 with a
+       row offset of +3 and its B partner on row 104 with -1 both lie on
+       rectified row 103, but were never paired.
+     - serious
+     - Each camera files corrected peaks under rectified row ``s + k`` in an
+       eight-row buffer, with ``k`` from -3 to +3. Overflow and range are
+       flagged. The release rule moves to ``S + 57`` so that the window
+       margins of ``r - 191`` and ``r + 60`` hold for rectified rows.
+     - ``rectify``
+   * - S2
+     - A group stall that holds every lane stage also freezes reads already
+       granted. Lane 0's row read in cycle 2 returns while its return
+       register is held, and the bank's capture register is overwritten.
+     - serious
+     - The stall holds only the issue, the skid buffers and the lane stages up
+       to the issue register. Granted reads complete and wait in each lane's
+       result register. The issue proceeds only with room in the result
+       buffer for every group in flight.
+     - ``conflicts``, ``backpressure``
+   * - S3
+     - Configuration sent after reset and before the first profile was
+       dropped, because no last-row beat had been seen, so the first profile
+       ran on reset values and an uninitialized grid.
+     - serious
+     - Configuration is also accepted from the end of a reset to the first
+       first-row beat. Packets start with a header beat, so the rest of a
+       packet cut by a reset is discarded through its ``tlast``. Grids are
+       cleared by a core reset.
+     - ``boundaries``, ``cut_packet``
+   * - S4
+     - A ``clk_peak`` reset lowered ``pt_tvalid`` while a record waited for
+       ``pt_tready`` on the running ``clk_core`` interface.
+     - moderate
+     - The point output keeps running through a ``clk_peak`` reset. Only a
+       core reset forces ``pt_tvalid`` low.
+     - ``reset_peak`` (``pt_*`` held stable while waiting)
