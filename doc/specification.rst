@@ -387,3 +387,105 @@ Every SRAM is reached only through its wrapper. Every read is captured in a
 register at the macro's pins with no logic in between, and the next cycle
 does the work. BIST pins are tied inactive, ``A_DLY`` and ``B_DLY`` are tied
 to 1, and bit masks are all ones.
+
+Timing budget
+-------------
+
+At ``clk_core`` the 6.25 ns period loses 0.19 ns of setup uncertainty, a scan
+flop's 0.41 ns clock-to-output and 0.35 ns setup, 5% derate on the data path
+and on about 1.9 ns of clock tree that launch and capture do not share. About
+4.8 ns of logic and wire remain for each stage at the slow corner. The kit has
+no full-adder cell, so every product wider than 24 x 16 bits is split over two
+stages.
+
+Every SRAM read uses the whole cycle for access and capture. The slow-corner
+access time is 5.13 to 5.57 ns over the Liberty tables, about 5.33 ns for the
+two-port macro at 0.19 ns clock slew and 6 fF. With 5% derate, 0.35 ns setup
+and 0.19 ns uncertainty the capture needs 6.14 ns before clock derates, so the
+SRAM clock pins are clocked 0.3 to 0.4 ns ahead of their capture flops, within
+the 0.6 ns skew limit. Input hold at the slow corner is up to 1.05 ns on the
+data and mask pins, so every driven SRAM input needs hold delay, and the early
+SRAM clock reduces it. The kit's SRAM fast views are characterized at -55 C
+and the standard cells at -40 C; sign-off times both at the fast corner.
+
+Every port is registered at the boundary with only buffers between pin and
+flop. The peak inputs have 4.0 ns outside the block in both directions
+(``tready`` included) and the point output 2.5 ns, both counted from the mean
+clock arrival at the port registers. A registered port path uses well under
+half the period, so the later budgets of 5.0 ns and 3.0 ns are met by the
+same paths.
+
+Window margins
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+     - Reason
+   * - rectified row complete
+     - after sensor row ``r + 3``
+     - row offsets are limited to -3 to +3
+   * - release of A and B sensor row ``S``
+     - C rows up to ``S + 57`` written
+     - rectified row ``S - 3`` then sees C rows up to ``r + 60``
+   * - lookup range of a pair in row ``r``
+     - ``r - 191`` to ``r + 60``
+     - the 256-row window less the rows in flight
+   * - write of C row ``q``
+     - A and B rows up to ``q - 65`` verified
+     - row ``q - 256`` is below every lookup still in flight
+   * - rows in flight between write and release
+     - 4
+     - ``q - 5`` is the last C row that row ``q - 65``'s release needed
+   * - delay depth
+     - 64 rows
+     - 61 rows between a sensor row's arrival and its release, three spare
+
+At full rate the window rule costs no cycles: the C stream runs about 60 rows
+ahead of A and B, and the write of C row ``q`` waits for A row ``q - 65``,
+which is about five rows behind the rows being verified.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6:1 with the long edge south, sized for 62%
+starting utilization (cells and macros over the core) with a 20 um margin.
+The macros take 0.745 mm2: three 256x32 grids (416.6 x 118.8 um), two
+two-port 256x32 delays (702.8 x 137.0 um) and eight 64x64 window macros
+(784.5 x 64.4 um).
+
+Every pin is on the south edge. From the west corner they are in the stream
+hub's order: camera A, camera B, camera C, then the point output. The east
+quarter carries only clock, reset and scan pins (38) and keeps 99 free slots
+for the point output of the later pin move, 137 slots in all.
+
+The window is two columns of two banks each, flush with the north edge on
+either side of a 460 um spine. Each bank is a pair of 64x64 macros facing a
+channel of about 110 um that holds the capture registers, the address and
+write-data registers and their hold delay. The spine holds the arbiter, the
+C row write scheduling and the return multiplexers, and no macro. The south
+strip holds delay A, delay B and grid C with 60 um gaps, pins facing south,
+and grids A and B sit back to back on the delays with pins facing north. The
+stream inputs, the write ports of the delays, the read captures, the C FIFO,
+ingress C and egress lie between the strip and the pins. Placement density in
+channels, gaps and the spine is limited by partial blockages so that the
+routes fit.
+
+Clock tree and power
+--------------------
+
+``clk_core`` enters in the east quarter, runs in a buffered trunk to the
+middle of the die and is balanced from there over flops and SRAM clock pins,
+with at most 3.0 ns insertion delay and 0.6 ns skew over all ``clk_core``
+sinks. The SRAM clock pins are clocked 0.3 to 0.4 ns early. ``clk_peak``
+serves the south band and the delay write ports. Both trees keep the kit's
+fanout limit of 8.
+
+The power grid is Metal1 followpins, vertical TopMetal1 straps with stacked
+vias to Metal1, and horizontal Metal5 straps over the SRAMs, which reach
+their Metal4 supply pins. The block's supply pins are its TopMetal1 straps.
+The top's TopMetal2 straps, horizontal on a 100 um pitch, cross them and feed
+the block at the crossings. Static drop is at most 3% per rail. Metal fill is
+left to the chip.
