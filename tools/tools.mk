@@ -1,0 +1,30 @@
+# versions, which go into the stage stamps
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1 | head -n 1)
+LAYOUT_VERSION := $(shell laypnr --version 2>&1 | head -n 1)
+SIMULATOR_VERSION := $(shell poppy --version 2>&1 | head -n 1)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1 | head -n 1)
+
+# synthesis
+# $(call synthesize,OUT,SDC) writes OUT/$(TOP).v, its reports and OUT/synth.log
+SYNTHESIS_SCRIPT := tools/synth.tcl
+define synthesize
+	@mkdir -p $(1)
+	@echo "synthesis of $(TOP) into $(1)"
+	@SYNTH_TOP='$(TOP)' SYNTH_RTL='$(RTL_FILES)' SYNTH_MACROS='$(MACROS)' SYNTH_SDC='$(2)' \
+	  SYNTH_OUT='$(1)' SYNTH_THREADS='$(THREADS)' \
+	  gatesyn $(SYNTHESIS_SCRIPT) > $(1)/synth.log 2>&1 \
+	  || { tail -n 40 $(1)/synth.log; echo "synthesis failed: see $(1)/synth.log"; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(1)/synth.log || true
+endef
+
+# layout stages
+# $(LAYOUT) SCRIPT runs one OpenROAD Tcl script in the layout tool and exits.
+LAYOUT := laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation
+# $(SIMULATE) FILES.. --top TB compiles and runs a testbench in four states.
+SIMULATE := poppy sim
+
+# equivalence
+# $(EQUIVALENCE) JOB.yaml proves the job's two netlists equal; only exit 0 passes.
+EQUIVALENCE := eqcheck --config
