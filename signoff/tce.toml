@@ -1,0 +1,55 @@
+include = "signoff/tce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tce.v"
+def = "build/route/tce.def"
+gds = "build/route/tce.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tce_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_peak_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters its domain through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_peak_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset pin in step with its shift clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["*.stage1"]
+reason = "two-flop synchronizers carry Gray-coded pointers and single-bit levels between the clocks"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after the floorplan"
+
+# The grid is fed where the top's horizontal TopMetal2 straps (100 um pitch)
+# cross the block's TopMetal1 straps. Those points need the die size and
+# strap places of the layout, so power.sources is set once the floorplan
+# exists, and signoff/pending holds the row until then.
+[power]
+mode = "func"
