@@ -1,0 +1,71 @@
+TOP := tce
+THREADS ?= 4
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+# design files, as design.json lists them
+design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))')
+RTL_FILES := $(call design_list,files)
+MACROS := $(call design_list,macros)
+
+CONSTRAINTS := constraints/tce_func.sdc constraints/tce_shift.sdc constraints/tce_shared.sdc
+SIGNOFF_HELPER := /opt/signoff/sdc.tcl
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all synth ci signoff clean FORCE
+FORCE:
+
+# content stamps
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp holds the hashes of the prerequisites and the words given to it, and
+# is rewritten only when these differ, so a touched but unchanged file
+# rebuilds nothing. A stage lists its stamp as its only prerequisite.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(CONSTRAINTS) $(SIGNOFF_HELPER) \
+                            $(SYNTHESIS_SCRIPT) tools/tools.mk FORCE
+	$(call content_stamp,$(SYNTHESIS_VERSION) threads=$(THREADS) macros=$(MACROS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR),constraints/tce_func.sdc)
+	@cat $(SYNTH_DIR)/$(TOP).counts
+
+# layout
+# The layout stages (floorplan to routing and the hand-off views) are defined
+# in flow/flow.mk, which adds its last stage to 'all'. Synthesis and cleaning
+# do without it.
+LAYOUT_FREE_GOALS := synth clean
+ifeq ($(wildcard flow/flow.mk),)
+ifneq ($(filter-out $(LAYOUT_FREE_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error flow/flow.mk is missing, so the layout stages are not defined; only 'make synth' works without it)
+endif
+else
+include flow/flow.mk
+endif
+
+all: synth
+
+# checks of every landing, as .ci/run runs them
+ci:
+	@bash .ci/run --no-install
+
+# whole sign-off
+# Every stage is rebuilt from the checkout first, then the sign-off command
+# judges the result.
+signoff: all
+	signoff run signoff/$(TOP).toml
+
+clean:
+	rm -rf build/synth build/ci
