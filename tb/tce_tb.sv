@@ -9,6 +9,9 @@ module tce_tb;
   localparam int QUIET_CYCLES = 4500;
   localparam int STALL_CYCLES = 2000;
   localparam int INITIAL_RESET_CYCLES = 32;
+  localparam int CORE_RESET_GRACE = 8;
+  localparam int CORE_RESET_QUIET = 200;
+  localparam int GRID_CLEAR_CYCLES = 256;
   localparam logic [31:0] UNLOADED = 32'hDEAD_BEEF;
 
   // clocks
@@ -250,11 +253,11 @@ module tce_tb;
   logic case_reset_risen;
   logic core_reset_request = 1'b0;
   logic reset_effective = 1'b0;
-  int   peak_edges_low = 0;
+  int   peak_edges_after_fall = 0;
   int   beats_in_reset = 0;
   int   core_edges_effective = 0;
-  int   core_edges_released = 0;
   int   pt_valid_checks = 0;
+  longint unsigned core_fall_cycle = 0;
 
   assign case_reset_fallen = peak_reset_fallen | core_reset_fallen;
   assign case_reset_risen = peak_reset_risen | core_reset_risen;
@@ -287,7 +290,6 @@ module tce_tb;
   always @(posedge clk_peak) begin
     logic handshake [CAMERAS];
     logic restart_now;
-    logic case_pin_low;
 
     if (started && !done) begin
       for (int camera = 0; camera < CAMERAS; camera++) begin
@@ -302,18 +304,17 @@ module tce_tb;
       end
 
       // beats taken while a reset is in effect
-      case_pin_low = (reset_kind == 1) ? !rst_peak_n : (reset_kind == 2) ? !rst_core_n : 1'b0;
-      if (case_reset_fallen && !case_reset_risen && case_pin_low) begin
-        peak_edges_low++;
-        if (peak_edges_low > 3) begin
+      if (case_reset_fallen && !restarted) begin
+        peak_edges_after_fall++;
+        if (peak_edges_after_fall == 3)
           reset_effective <= 1'b1;
+        if (peak_edges_after_fall > 3)
           for (int camera = 0; camera < CAMERAS; camera++)
             if (handshake[camera]) begin
               beats_in_reset++;
               $display("camera %0d beat %0d accepted at %0t while the reset is in effect",
                        camera, position[camera] - 1, $time);
             end
-        end
       end
 
       // beat offered at the release
@@ -324,6 +325,9 @@ module tce_tb;
             resume_offered[camera] = 1'b0;
             if (resume_wait[camera] < 2)
               fail($sformatf("camera %0d took a beat in the first cycle after the reset", camera));
+            if (reset_kind == 2 && core_cycle < core_fall_cycle + GRID_CLEAR_CYCLES)
+              fail($sformatf("camera %0d took a beat %0d core cycles after rst_core_n fell, before the grid clear",
+                             camera, core_cycle - core_fall_cycle));
             $display("camera %0d took the beat offered at the release after %0d clk_peak cycles",
                      camera, resume_wait[camera]);
           end
@@ -391,6 +395,7 @@ module tce_tb;
       if (core_reset_request && !case_reset_fallen) begin
         rst_core_n <= 1'b0;
         core_reset_fallen <= 1'b1;
+        core_fall_cycle = core_cycle;
         core_reset_left = reset_length;
         $display("rst_core_n asserted at %0t after %0d camera A beats", $time, accepted[0]);
       end else if (case_reset_fallen && !case_reset_risen) begin
@@ -443,7 +448,6 @@ module tce_tb;
   logic            held = 1'b0;
   logic [95:0]     held_data;
   logic            held_last;
-  int              core_reset_settle = 0;
   int unsigned     end_records = 0;
   longint unsigned first_end_cycle = 0;
   longint unsigned last_end_cycle = 0;
@@ -458,13 +462,9 @@ module tce_tb;
       if ($isunknown({pt_tvalid, pt_tlast, pt_tdata}))
         fail($sformatf("pt_* unknown at %0t: tvalid %b tlast %b tdata %h", $time, pt_tvalid, pt_tlast, pt_tdata));
 
-      // A core reset may drop pt_tvalid, so the hold rule is waived while the pin is
-      // low and for the few cycles that the core takes to leave reset.
-      if (!rst_core_n)
-        core_reset_settle = 4;
-      else if (core_reset_settle > 0)
-        core_reset_settle--;
-      if (held && core_reset_settle == 0)
+      // A core reset may drop pt_tvalid, so the hold rule is waived from the fall of
+      // rst_core_n until the reset must have reached the output.
+      if (held && !(reset_kind == 2 && core_reset_fallen && core_edges_effective <= CORE_RESET_GRACE))
         if (!pt_tvalid || pt_tdata !== held_data || pt_tlast !== held_last)
           fail($sformatf("pt_* changed at %0t while stalled: held %h last %b, now valid %b %h last %b",
                          $time, held_data, held_last, pt_tvalid, pt_tdata, pt_tlast));
@@ -472,23 +472,20 @@ module tce_tb;
       held_data = pt_tdata;
       held_last = pt_tlast;
 
-      // pt_tvalid while the core is in reset
-      if (reset_kind == 2 && reset_effective) begin
-        if (!case_reset_risen || core_edges_released < 2) begin
-          core_edges_effective++;
-          if (case_reset_risen)
-            core_edges_released++;
-          if (core_edges_effective > 6) begin
-            pt_valid_checks++;
-            if (pt_tvalid)
-              fail($sformatf("pt_tvalid high at %0t during the clk_core reset", $time));
-          end
+      // The core takes a reset only after clk_peak has seen the pin, which may be after
+      // the pin has risen again. Records up to then belong to the old traffic, and for
+      // a while after it the core is in reset or clearing its grids.
+      if (reset_kind == 2 && reset_effective && core_edges_effective <= CORE_RESET_GRACE + CORE_RESET_QUIET) begin
+        core_edges_effective++;
+        if (core_edges_effective == CORE_RESET_GRACE) begin
+          comparing = 1'b1;
+          $display("comparing records from %0t", $time);
         end
-      end
-
-      if (reset_kind == 2 && case_reset_risen && !comparing) begin
-        comparing = 1'b1;
-        $display("comparing records from %0t", $time);
+        if (core_edges_effective > CORE_RESET_GRACE) begin
+          pt_valid_checks++;
+          if (pt_tvalid)
+            fail($sformatf("pt_tvalid high at %0t after the clk_core reset", $time));
+        end
       end
 
       handshake = pt_tvalid && pt_tready;
@@ -556,8 +553,8 @@ module tce_tb;
       fail("the case reset was never applied");
     if (reset_kind == 1 && !aborted_seen)
       fail("no aborted end record after the clk_peak reset");
-    if (reset_kind == 2 && pt_valid_checks == 0)
-      fail("the clk_core reset was too short to check pt_tvalid");
+    if (reset_kind == 2 && pt_valid_checks < CORE_RESET_QUIET)
+      fail("the run ended before pt_tvalid was checked after the clk_core reset");
     for (int camera = 0; camera < CAMERAS; camera++) begin
       if (resume_offered[camera])
         fail($sformatf("camera %0d never took the beat offered at the release", camera));
