@@ -1,0 +1,712 @@
+#!/usr/bin/env python3
+"""Write the testbench cases into tests/cases/<name>/ from the reference model."""
+
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import tce_model as m
+
+CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
+LAST = 63
+PX = 16
+
+# control.hex lines
+BEATS_A, BEATS_B, BEATS_C, RECORDS = 0, 1, 2, 3
+RESET_KIND, RESET_POINT, RESUME_A, RESUME_B, RESUME_C = 4, 5, 6, 7, 8
+READY_PATTERN, INPUT_GAPS, MEASURE, MEASURED_LAST_ROW, RESET_LENGTH = 9, 10, 11, 12, 13
+
+NO_RESET, PEAK_RESET, CORE_RESET = 0, 1, 2
+
+
+class Config:
+    """Register values and grids, kept in step with the packets that load them."""
+
+    def __init__(self):
+        self.engine = m.Engine()
+
+    def packet(self, registers=None, grids=None, raw=()):
+        writes = [(m.ADDRESS[name], value) for name, value in (registers or {}).items()]
+        for camera, words in (grids or {}).items():
+            writes += [(m.GRID_BASE[camera] + n, word) for n, word in enumerate(words)]
+        writes += list(raw)
+        beats = m.packet(writes)
+        for tdata, _, tlast in beats:
+            self.engine.config_beat(tdata, tlast)
+        return beats
+
+    @property
+    def registers(self):
+        return dict(self.engine.registers)
+
+    @property
+    def grids(self):
+        return {camera: list(words) for camera, words in self.engine.grids.items()}
+
+
+def smooth_grid(rng, dx_span, dy_low, dy_high):
+    return [m.grid_word(rng.randint(-dx_span, dx_span), rng.randint(dy_low, dy_high))
+            for _ in range(256)]
+
+
+def column_grid(rng, dx_span, dy_by_column):
+    """Row offsets set per grid column, equal in every grid row."""
+    return [m.grid_word(rng.randint(-dx_span, dx_span), dy_by_column[n % 16])
+            for n in range(256)]
+
+
+class Scene:
+    """Peaks of one profile by camera and sensor row, placed through the grids."""
+
+    def __init__(self, config, rng, last=LAST, ordered=False):
+        self.ordered = ordered
+        self.registers = config.registers
+        self.grids = config.grids
+        self.rng = rng
+        self.last = last
+        self.sensor = {camera: [[] for _ in range(last + 1)] for camera in m.CAMERAS}
+        self.rectified = {camera: [[] for _ in range(last + 1)] for camera in m.CAMERAS}
+
+    def room(self, camera, s, r):
+        return len(self.sensor[camera][s]) < 8 and len(self.rectified[camera][r]) < 8
+
+    def place(self, camera, target, r, error=2):
+        """Sensor position whose corrected peak is nearest target on rectified row r."""
+        grid = self.grids[camera]
+        rows = [s for s in range(r - 3, r + 4) if 0 <= s <= self.last]
+        self.rng.shuffle(rows)
+        best = None
+        for s in rows:
+            if not self.room(camera, s, r):
+                continue
+            x = target
+            for _ in range(4):
+                corrected = m.correct(grid, max(0, min(0xFFFE, x)), s)
+                if corrected is None:
+                    break
+                x += target - corrected[0]
+            for candidate in range(x - 3, x + 4):
+                if not 0 <= candidate <= 0xFFFE or candidate in self.sensor[camera][s]:
+                    continue
+                corrected = m.correct(grid, candidate, s)
+                if corrected is None or s + corrected[1] != r:
+                    continue
+                miss = abs(corrected[0] - target)
+                if miss <= error and (best is None or miss < best[0]):
+                    best = (miss, s, candidate, corrected[0])
+        return None if best is None else best[1:]
+
+    def add(self, camera, s, x, r, xr):
+        self.sensor[camera][s].append(x)
+        self.rectified[camera][r].append(xr)
+
+    def pair(self, a, r, disparity):
+        """A and B peaks of a true point; returns their corrected columns."""
+        placed_a = self.place("a", a, r)
+        if placed_a is None:
+            return None
+        self.add("a", placed_a[0], placed_a[1], r, placed_a[2])
+        placed_b = self.place("b", placed_a[2] - disparity, r)
+        if placed_b is None:
+            self.remove("a", placed_a, r)
+            return None
+        self.add("b", placed_b[0], placed_b[1], r, placed_b[2])
+        return placed_a, placed_b
+
+    def remove(self, camera, placed, r):
+        self.sensor[camera][placed[0]].remove(placed[1])
+        self.rectified[camera][r].remove(placed[2])
+
+    def point(self, a, r, disparity):
+        """A true point seen by all three cameras. False if it can't be placed."""
+        placed = self.pair(a, r, disparity)
+        if placed is None:
+            return False
+        placed_a, placed_b = placed
+        u = placed_a[2]
+        d = u - placed_b[2]
+        projection = None
+        if self.registers["DISP_MIN"] <= d <= self.registers["DISP_MAX"]:
+            projection = m.reproject(self.registers, u, r, d)
+        placed_c = None
+        if projection is not None:
+            xc, _, rc = projection
+            if 0 <= rc <= self.last and r - 191 <= rc <= r + 60 and 0 <= xc <= 0xFFFE:
+                placed_c = self.place("c", xc, rc, error=1)
+        if placed_c is None:
+            self.remove("a", placed_a, r)
+            self.remove("b", placed_b, r)
+            return False
+        self.add("c", placed_c[0], placed_c[1], rc, placed_c[2])
+        return True
+
+    def noise(self, camera, per_row, low=100, high=3900):
+        for s in range(self.last + 1):
+            for _ in range(per_row):
+                x = self.rng.randint(low * PX, high * PX)
+                corrected = m.correct(self.grids[camera], x, s)
+                if corrected is None:
+                    continue
+                r = s + corrected[1]
+                if 0 <= r <= self.last and self.room(camera, s, r) \
+                        and x not in self.sensor[camera][s]:
+                    self.add(camera, s, x, r, corrected[0])
+
+    def fill(self, per_row, disparity=(30, 400), columns=(300, 3600)):
+        for r in range(self.last + 1):
+            for _ in range(per_row):
+                self.point(self.rng.randint(columns[0] * PX, columns[1] * PX), r,
+                           self.rng.randint(disparity[0] * PX, disparity[1] * PX))
+
+    def rows(self, camera):
+        if self.ordered:
+            return [list(peaks) for peaks in self.sensor[camera]]
+        return [sorted(peaks) for peaks in self.sensor[camera]]
+
+    def beats(self, camera):
+        return m.profile_beats(self.rows(camera), self.last)
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.beats = {camera: [] for camera in m.CAMERAS}
+        self.control = [0] * 16
+        self.control[MEASURED_LAST_ROW] = LAST
+        self.expected = None
+
+    def extend(self, camera, beats):
+        self.beats[camera].extend(beats)
+
+    def add_scene(self, scene):
+        for camera in m.CAMERAS:
+            self.extend(camera, scene.beats(camera))
+
+    def mark(self, camera):
+        return len(self.beats[camera])
+
+    def write(self):
+        if self.expected is None:
+            self.expected = m.run(self.beats["a"], self.beats["b"], self.beats["c"])
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        for index, camera in enumerate(m.CAMERAS):
+            beats = self.beats[camera]
+            self.control[BEATS_A + index] = len(beats)
+            lines = [f"{(tlast & 1) << 78 | (tuser & 0x3FFF) << 64 | tdata:020x}"
+                     for tdata, tuser, tlast in beats] or ["0" * 20]
+            write_lines(os.path.join(folder, f"cam_{camera}.hex"), lines)
+        self.control[RECORDS] = len(self.expected)
+        lines = [f"{(tlast & 1) << 96 | tdata:025x}" for tdata, tlast in self.expected]
+        write_lines(os.path.join(folder, "expected.hex"), lines or ["0" * 25])
+        write_lines(os.path.join(folder, "control.hex"), [f"{value:08x}" for value in self.control])
+        ends = [tdata for tdata, tlast in self.expected if tlast]
+        points = len(self.expected) - len(ends)
+        flags = " ".join(f"{(tdata & 0xFFFFFFFF):08x}" for tdata in ends)
+        print(f"{self.name:13s} beats {len(self.beats['a']):5d} {len(self.beats['b']):5d} "
+              f"{len(self.beats['c']):5d}  points {points:5d}  end flags {flags}")
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# geometries
+
+def midpoint_geometry():
+    """Camera C between A and B, on the same rows."""
+    return {
+        "LAST_ROW": LAST,
+        "DISP_MIN": -65536,
+        "DISP_MAX": 65535,
+        "TOLERANCE": 32,
+        "HX0": 0x102000, "HX1": 0, "HX2": -0x7F000, "HX3": 192 << 16,
+        "HY0": 0, "HY1": 0x100000, "HY2": 0, "HY3": 0,
+        "HZ0": 0, "HZ1": 0, "HZ2": 0, "HZ3": 0x100000,
+        "GAIN": 0xC000, "KZ": 0x600000, "KX": 0xC000, "KY": -0x8000 & 0x3FFFF,
+        "CX": 2048 * PX, "CY": 32 * PX,
+    }
+
+
+def offset_geometry():
+    """Camera C displaced along the rows too, with a perspective term."""
+    registers = midpoint_geometry()
+    registers.update({
+        "DISP_MIN": 16, "DISP_MAX": 1000 * PX, "TOLERANCE": 24,
+        "HX0": 0x100000, "HX1": 0x800, "HX2": -0x80000, "HX3": 150 << 16,
+        "HY0": 0x400, "HY1": 0x100000, "HY2": 0x8000, "HY3": -(8 * PX) << 16,
+        "HZ2": 0x100,
+        "GAIN": -0x6000 & 0x3FFFF,
+    })
+    return registers
+
+
+def row_step_geometry():
+    """Camera C one row further per 16 pixels of disparity, no perspective."""
+    registers = midpoint_geometry()
+    registers.update({
+        "DISP_MIN": 0, "DISP_MAX": 0xFFFF,
+        "HX0": 0x100000, "HX2": -0x80000, "HX3": 0,
+        "HY2": 0x10000,
+    })
+    return registers
+
+
+def standard_grids(rng):
+    return {camera: smooth_grid(rng, 40, -8, 7) for camera in m.CAMERAS}
+
+
+def basic_case(name, seed, profiles, per_row, noise, geometry=offset_geometry):
+    rng = random.Random(seed)
+    case = Case(name)
+    config = Config()
+    case.extend("a", config.packet(geometry(), standard_grids(rng)))
+    for _ in range(profiles):
+        scene = Scene(config, rng)
+        scene.fill(per_row)
+        for camera in m.CAMERAS:
+            scene.noise(camera, noise)
+        case.add_scene(scene)
+    return case, config, rng
+
+
+# cases
+
+def workload():
+    rng = random.Random(101)
+    case = Case("workload")
+    config = Config()
+    case.extend("a", config.packet(midpoint_geometry(), standard_grids(rng)))
+    registers = config.registers
+    for _ in range(6):
+        scene = Scene(config, rng)
+        for r in range(LAST + 1):
+            while not workload_row(scene, registers, r, rng):
+                pass
+        case.add_scene(scene)
+    case.control[MEASURE] = 1
+    return case
+
+
+def workload_row(scene, registers, r, rng):
+    """Eight true points on row r and no false match among the 64 pairs."""
+    columns = sorted(rng.sample(range(400, 3800, 8), 8))
+    placed = 0
+    for column in columns:
+        if scene.point(column * PX + rng.randint(0, 15), r, rng.randint(30, 300) * PX):
+            placed += 1
+    c = scene.rectified["c"][r]
+    good = placed == 8 and len(c) == 8
+    matches = 0
+    for u in scene.rectified["a"][r] if good else []:
+        for v in scene.rectified["b"][r]:
+            xc, _, rc = m.reproject(registers, u, r, u - v)
+            good = good and rc == r
+            if m.match(registers, c, xc) is not None:
+                matches += 1
+    if good and matches == 8:
+        return True
+    for camera in m.CAMERAS:
+        for s in range(max(0, r - 3), min(LAST, r + 3) + 1):
+            scene.sensor[camera][s] = [x for x in scene.sensor[camera][s]
+                                       if not rectified_on(scene, camera, x, s, r)]
+        scene.rectified[camera][r] = []
+    return False
+
+
+def rectified_on(scene, camera, x, s, r):
+    corrected = m.correct(scene.grids[camera], x, s)
+    return corrected is not None and s + corrected[1] == r
+
+
+def mixed():
+    rng = random.Random(202)
+    case = Case("mixed")
+    config = Config()
+    registers = offset_geometry()
+    registers.update({"DISP_MIN": -65536, "DISP_MAX": 65535})
+    case.extend("a", config.packet(registers, standard_grids(rng)))
+    # a narrow band of columns keeps most of the 64 pairs of a row valid and
+    # spreads their C rows over about 30 rows
+    for _ in range(3):
+        scene = Scene(config, rng)
+        scene.fill(5, disparity=(40, 500), columns=(1600, 2000))
+        scene.noise("a", 3, 1600, 2000)
+        scene.noise("b", 3, 1100, 1960)
+        scene.noise("c", 2, 500, 3500)
+        # peaks in random slot order, so the rows of a group are unordered too
+        scene.ordered = True
+        for rows in scene.sensor.values():
+            for peaks in rows:
+                rng.shuffle(peaks)
+        case.add_scene(scene)
+    return case
+
+
+def conflicts():
+    rng = random.Random(303)
+    case = Case("conflicts")
+    config = Config()
+    grids = {camera: smooth_grid(rng, 0, 0, 0) for camera in m.CAMERAS}
+    case.extend("a", config.packet(row_step_geometry(), grids))
+    registers = config.registers
+    # row offsets of the four lanes of a group for B slots 0-3 and 4-7
+    patterns = [
+        ([12, 8, 4, 0], [3, 3, 3, 3]),
+        ([9, 8, 4, 0], [6, 4, 1, 0]),
+        ([6, 4, 1, 0], [12, 8, 4, 0]),
+        ([8, 8, 4, 4], [2, 2, 2, 2]),
+        ([3, 3, 3, 3], [9, 8, 4, 0]),
+    ]
+    for profile in range(2):
+        # B peaks keep their slot order so that each group gets its pattern
+        scene = Scene(config, rng, ordered=True)
+        for r in range(LAST - 15):
+            first, second = patterns[(r + profile) % len(patterns)]
+            directed_row(scene, registers, r, first + second, rng)
+        case.add_scene(scene)
+    return case
+
+
+def directed_row(scene, registers, r, offsets, rng):
+    """A peaks and eight B peaks, in slot order, whose pairs reach the given C rows."""
+    a = rng.randint(2200, 3000) * PX
+    disparities = []
+    while len(set(disparities)) < 8:
+        disparities = [rng.randint(max(16, offset * 256 - 128), offset * 256 + 127)
+                       for offset in offsets]
+    columns_a = [a, a + 1024] if r + max(offsets) + 4 <= LAST else [a]
+    for u in columns_a:
+        scene.add("a", r, u, r, u)
+    for w in disparities:
+        scene.add("b", r, a - w, r, a - w)
+    for u in columns_a:
+        for w in rng.sample(disparities, 2):
+            xc, _, rc = m.reproject(registers, u, r, u - (a - w))
+            if 0 <= rc <= LAST and len(scene.rectified["c"][rc]) < 8 \
+                    and xc not in scene.sensor["c"][rc]:
+                scene.add("c", rc, xc, rc, xc)
+
+
+def boundaries():
+    rng = random.Random(404)
+    case = Case("boundaries")
+    config = Config()
+    case.extend("a", config.packet(offset_geometry(), standard_grids(rng)))
+
+    def profile(per_row=3, noise=1):
+        scene = Scene(config, rng)
+        scene.fill(per_row)
+        for camera in m.CAMERAS:
+            scene.noise(camera, noise)
+        case.add_scene(scene)
+
+    profile()
+    profile()
+    grids = {"b": smooth_grid(rng, 60, -8, 7)}
+    case.extend("a", config.packet(
+        {"TOLERANCE": 8, "GAIN": 0x1A000, "KZ": 0xFFFFFF, "LAST_ROW": 5,
+         "DISP_MIN": 40 * PX},
+        grids, raw=[(0x0030, 0x12345678), (0x0005, 1)]))
+    profile()
+    case.extend("a", config.packet())
+    profile(4, 0)
+    return case
+
+
+def config_mid():
+    rng = random.Random(505)
+    case = Case("config_mid")
+    config = Config()
+    case.extend("a", config.packet(offset_geometry(), standard_grids(rng)))
+    reload_grids = {camera: smooth_grid(rng, 80, -8, 7) for camera in m.CAMERAS}
+    reload = m.packet([(m.GRID_BASE[camera] + n, word)
+                       for camera, words in reload_grids.items()
+                       for n, word in enumerate(words)])
+
+    scene = Scene(config, rng)
+    scene.fill(4)
+    case.add_scene(scene)
+
+    scene = Scene(config, rng)
+    scene.fill(4)
+    beats_a = scene.beats("a")
+    half = len(beats_a) // 2
+    while beats_a[half - 1][2] == 0:
+        half += 1
+    case.extend("a", beats_a[:half] + reload + beats_a[half:])
+    for camera, position in (("b", 20), ("c", 70)):
+        beats = scene.beats(camera)
+        while beats[position - 1][2] == 0:
+            position += 1
+        extra = [m.config_beat(0, 0), m.config_beat(m.ADDRESS["TOLERANCE"], 1, 1)]
+        case.extend(camera, beats[:position] + extra + beats[position:])
+
+    case.extend("a", config.packet(grids=reload_grids))
+    scene = Scene(config, rng)
+    scene.fill(4)
+    case.add_scene(scene)
+    return case
+
+
+def backpressure():
+    case, _, _ = basic_case("backpressure", 606, 2, 3, 1)
+    case.control[READY_PATTERN] = 2
+    return case
+
+
+def malformed():
+    rng = random.Random(707)
+    case = Case("malformed")
+    config = Config()
+    case.extend("a", config.packet(offset_geometry(), standard_grids(rng)))
+
+    def scene(per_row=3):
+        built = Scene(config, rng)
+        built.fill(per_row)
+        return built
+
+    def rows_by_tag(beats):
+        grouped = {}
+        for beat in beats:
+            grouped.setdefault(beat[1] & 0xFFF, []).append(beat)
+        return grouped
+
+    # an eight-peak row of true points on A and B, then a one-beat row at the
+    # same row of the next profile, whose C rows still confirm the old slots
+    first = scene()
+    for camera in m.CAMERAS:
+        for s in range(7, 14):
+            first.sensor[camera][s] = [x for x in first.sensor[camera][s]
+                                       if not rectified_on(first, camera, x, s, 10)]
+        first.rectified[camera][10] = []
+    while len(first.rectified["a"][10]) < 8:
+        first.point(rng.randint(300, 3600) * PX, 10, rng.randint(30, 400) * PX)
+    rows_a = rows_by_tag(first.beats("a"))
+    beats_a = []
+    for tag in sorted(rows_a):
+        # A rows 40 and 41 swapped
+        if tag == 40:
+            continue
+        beats_a += rows_a[tag]
+        if tag == 41:
+            beats_a += rows_a[40]
+    case.extend("a", beats_a)
+    beats_b = first.beats("b")
+    position = sum(1 for beat in beats_b if (beat[1] & 0xFFF) < 20)
+    beats_b.insert(position, m.config_beat(m.ADDRESS["KZ"], 5, 1))
+    case.extend("b", beats_b)
+    # C row 30 missing
+    case.extend("c", [beat for beat in first.beats("c") if beat[1] & 0xFFF != 30])
+
+    second = Scene(config, rng)
+    for camera in ("a", "b"):
+        second.noise(camera, 2)
+        second.sensor[camera][10] = sorted(first.sensor[camera][10])[:2]
+    second.sensor["c"] = [list(peaks) for peaks in first.sensor["c"]]
+    beats_a = []
+    for tag, beats in sorted(rows_by_tag(second.beats("a")).items()):
+        if tag == 25:
+            # three beats on one row
+            slots = [(1000 + 40 * n) * PX for n in range(12)]
+            beats = [(m.pack_slots(slots[0:4]), m.tuser(m.ROW, 25), 0),
+                     (m.pack_slots(slots[4:8]), m.tuser(m.ROW, 25), 0),
+                     (m.pack_slots(slots[8:12]), m.tuser(m.ROW, 25), 1)]
+        beats_a += beats
+    case.extend("a", beats_a)
+    beats_b = []
+    for tag, beats in sorted(rows_by_tag(second.beats("b")).items()):
+        beats_b += beats
+        if tag == 30:
+            # row tag past LAST_ROW
+            beats_b += m.row_beats(100, [2000 * PX])
+    case.extend("b", beats_b)
+    case.extend("c", second.beats("c"))
+
+    third = scene()
+    case.extend("a", third.beats("a"))
+    case.extend("b", third.beats("b"))
+    # C profile closes early at row 50
+    beats_c = [beat for beat in third.beats("c") if beat[1] & 0xFFF <= 50]
+    beats_c = [(tdata, m.tuser(m.LAST, 50) if tuser & 0xFFF == 50 else tuser, tlast)
+               for tdata, tuser, tlast in beats_c]
+    case.extend("c", beats_c)
+
+    # a B row beat between profiles
+    case.extend("b", m.row_beats(7, [1500 * PX]))
+    fourth = scene()
+    case.add_scene(fourth)
+    return case
+
+
+def rectify():
+    rng = random.Random(808)
+    case = Case("rectify")
+    config = Config()
+    step = [-48, -48, -32, -32, -16, -16, 0, 0, 16, 16, 32, 32, 48, 48]
+    grids = {
+        "a": column_grid(rng, 30, step + [64, 64]),
+        "b": column_grid(rng, 30, list(reversed(step)) + [0, 0]),
+        "c": column_grid(rng, 30, step[7:] + step[:7] + [0, 0]),
+    }
+    case.extend("a", config.packet(midpoint_geometry(), grids))
+    for profile in range(3):
+        scene = Scene(config, rng)
+        scene.fill(4, disparity=(30, 300), columns=(300, 3400))
+        if profile == 1:
+            overflow_and_range(scene, rng)
+        case.add_scene(scene)
+    return case
+
+
+def overflow_and_range(scene, rng):
+    """A ninth peak on an A rectified row, and one A peak with row offset +4."""
+    target = 20
+    # cell 6 has a row offset of 0 and cell 4 one of -1
+    row = [6 * 4096 + rng.randint(0, 4000) for _ in range(8)]
+    scene.sensor["a"][target] = sorted(set(row))
+    scene.sensor["a"][target + 1] = sorted(set(scene.sensor["a"][target + 1][:7]
+                                               + [4 * 4096 + 2000]))
+    scene.sensor["a"][40] = sorted(scene.sensor["a"][40][:7] + [15 * 4096 + 1000])
+
+
+def reset_peak():
+    case, config, rng = basic_case("reset_peak", 909, 2, 3, 1)
+    starts = {camera: case.mark(camera) for camera in m.CAMERAS}
+    for _ in range(2):
+        scene = Scene(config, rng)
+        scene.fill(3)
+        for camera in m.CAMERAS:
+            scene.noise(camera, 1)
+        case.add_scene(scene)
+    second = first_row_beats(case.beats["a"])[1]
+    resume_a = starts["a"] - 4
+    case.control[RESET_KIND] = PEAK_RESET
+    case.control[RESET_POINT] = (second + starts["a"]) // 2
+    case.control[RESUME_A] = resume_a
+    case.control[RESUME_B] = starts["b"]
+    case.control[RESUME_C] = starts["c"]
+    case.control[READY_PATTERN] = 1
+    case.control[RESET_LENGTH] = 4
+    engine = m.Engine()
+    engine.run(case.beats["a"][:second], [], [])
+    engine.reset_peak(profile_open=True)
+    case.expected = engine.run(case.beats["a"][resume_a:], case.beats["b"][starts["b"]:],
+                               case.beats["c"][starts["c"]:])
+    return case
+
+
+def reset_core():
+    case, config, rng = basic_case("reset_core", 1010, 2, 3, 1)
+    setup = first_row_beats(case.beats["a"])[0]
+    resume_a = case.mark("a")
+    case.extend("a", case.beats["a"][:setup])
+    starts = {camera: case.mark(camera) for camera in m.CAMERAS}
+    for _ in range(2):
+        scene = Scene(config, rng)
+        scene.fill(3)
+        for camera in m.CAMERAS:
+            scene.noise(camera, 1)
+        case.add_scene(scene)
+    second = first_row_beats(case.beats["a"])[1]
+    case.control[RESET_KIND] = CORE_RESET
+    case.control[RESET_POINT] = (second + resume_a) // 2
+    case.control[RESUME_A] = resume_a
+    case.control[RESUME_B] = starts["b"]
+    case.control[RESUME_C] = starts["c"]
+    case.control[RESET_LENGTH] = 4
+    case.expected = m.run(case.beats["a"][resume_a:], case.beats["b"][starts["b"]:],
+                          case.beats["c"][starts["c"]:])
+    return case
+
+
+def first_row_beats(beats):
+    """Indices of the beats that open a profile."""
+    return [index for index, beat in enumerate(beats) if (beat[1] >> 12) == m.FIRST
+            and (index == 0 or beats[index - 1][2] == 1)]
+
+
+def cut_packet():
+    rng = random.Random(1111)
+    case = Case("cut_packet")
+    config = Config()
+    cut = m.packet([(m.GRID_BASE["a"] + n, word)
+                    for n, word in enumerate(smooth_grid(rng, 40, -8, 7))])
+    case.extend("a", cut)
+    resume = 200
+    case.extend("a", config.packet(offset_geometry(), standard_grids(rng)))
+    scene = Scene(config, rng)
+    scene.fill(4)
+    for camera in m.CAMERAS:
+        scene.noise(camera, 1)
+    case.add_scene(scene)
+    case.control[RESET_KIND] = PEAK_RESET
+    case.control[RESET_POINT] = resume
+    case.control[RESUME_A] = resume
+    case.control[RESET_LENGTH] = 4
+    engine = m.Engine()
+    engine.run(case.beats["a"][:resume], [], [])
+    engine.reset_peak()
+    case.expected = engine.run(case.beats["a"][resume:], case.beats["b"], case.beats["c"])
+    return case
+
+
+def random_traffic():
+    rng = random.Random(1212)
+    case = Case("random")
+    config = Config()
+
+    def random_registers():
+        registers = offset_geometry()
+        registers.update({
+            "TOLERANCE": rng.randint(8, 64),
+            "DISP_MIN": rng.randint(-50, 40) * PX,
+            "DISP_MAX": rng.randint(500, 1500) * PX,
+            "HX1": rng.randint(-0x1000, 0x1000),
+            "HY2": rng.randint(0x4000, 0xC000),
+            "HZ0": rng.randint(-0x20, 0x20),
+            "HZ2": rng.randint(0, 0x200),
+            "GAIN": rng.randint(-0x1FFFF, 0x1FFFF) & 0x3FFFF,
+            "KZ": rng.randint(0x100000, 0xFFFFFF),
+            "KX": rng.randint(-0x1FFFF, 0x1FFFF) & 0x3FFFF,
+            "KY": rng.randint(-0x1FFFF, 0x1FFFF) & 0x3FFFF,
+            "CX": rng.randint(0, 0xFFFF),
+            "CY": rng.randint(0, 64 * PX),
+        })
+        return registers
+
+    grids = {camera: smooth_grid(rng, 60, -20, 20) for camera in m.CAMERAS}
+    case.extend("a", config.packet(random_registers(), grids))
+    for profile in range(3):
+        if profile == 2:
+            case.extend("a", config.packet(random_registers()))
+        scene = Scene(config, rng)
+        for r in range(LAST + 1):
+            for _ in range(rng.choice([0, 1, 2, 3, 5, 8])):
+                scene.point(rng.randint(100, 3900) * PX, r, rng.randint(-60, 1200) * PX)
+        for camera in m.CAMERAS:
+            scene.noise(camera, rng.choice([0, 1, 2]), low=0, high=4095)
+        case.add_scene(scene)
+    case.control[READY_PATTERN] = 1
+    case.control[INPUT_GAPS] = 1
+    return case
+
+
+BUILDERS = [workload, mixed, conflicts, boundaries, config_mid, backpressure, malformed,
+            rectify, reset_peak, reset_core, cut_packet, random_traffic]
+
+
+def main(names):
+    for builder in BUILDERS:
+        case = builder()
+        if names and case.name not in names:
+            continue
+        case.write()
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
