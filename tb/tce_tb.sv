@@ -269,6 +269,10 @@ module tce_tb;
   int          resume_wait [CAMERAS];
   int          peak_reset_left = 0;
   logic        restarted = 1'b0;
+  logic        a_profile_open = 1'b0;
+  logic        a_rows_seen = 1'b0;
+  logic        reset_mid_profile = 1'b0;
+  logic        reset_before_rows = 1'b0;
 
   initial
     foreach (position[i]) begin
@@ -301,6 +305,15 @@ module tce_tb;
           accepted[camera]++;
           last_move_peak = core_cycle;
         end
+      end
+
+      // profile state of camera A, for the outcome of a clk_peak reset
+      if (handshake[0] && cam_tuser[0][13:12] != 2'd3) begin
+        a_rows_seen = 1'b1;
+        if (cam_tuser[0][13:12] == 2'd1)
+          a_profile_open = 1'b1;
+        if (cam_tuser[0][13:12] == 2'd2)
+          a_profile_open = 1'b0;
       end
 
       // beats taken while a reset is in effect
@@ -340,7 +353,13 @@ module tce_tb;
         peak_reset_fallen <= 1'b1;
         peak_reset_left = reset_length;
         last_move_peak = core_cycle;
+        reset_mid_profile <= a_profile_open;
+        reset_before_rows <= !a_rows_seen;
         $display("rst_peak_n asserted at %0t after %0d camera A beats", $time, accepted[0]);
+        if (!a_rows_seen)
+          $display("no profile has started, so nothing is aborted");
+        if (a_rows_seen && !a_profile_open)
+          fail("a clk_peak reset between profiles has an outcome that depends on the core's progress");
       end else if (reset_kind == 1 && case_reset_fallen && !case_reset_risen) begin
         peak_reset_left--;
         if (peak_reset_left == 0) begin
@@ -475,6 +494,12 @@ module tce_tb;
       // The core takes a reset only after clk_peak has seen the pin, which may be after
       // the pin has risen again. Records up to then belong to the old traffic, and for
       // a while after it the core is in reset or clearing its grids.
+      // With no profile yet, a clk_peak reset aborts nothing and every later record is compared.
+      if (reset_kind == 1 && peak_reset_fallen && reset_before_rows && !comparing) begin
+        comparing = 1'b1;
+        $display("comparing records from %0t", $time);
+      end
+
       if (reset_kind == 2 && reset_effective && core_edges_effective <= CORE_RESET_GRACE + CORE_RESET_QUIET) begin
         core_edges_effective++;
         if (core_edges_effective == CORE_RESET_GRACE) begin
@@ -496,8 +521,8 @@ module tce_tb;
 
         if (!comparing) begin
           if (pt_tlast && pt_tdata[24]) begin
-            if (reset_kind != 1 || !case_reset_fallen)
-              fail($sformatf("aborted end record at %0t without a clk_peak reset: %h", $time, pt_tdata));
+            if (reset_kind != 1 || !case_reset_fallen || !reset_mid_profile)
+              fail($sformatf("aborted end record at %0t without a clk_peak reset inside a profile: %h", $time, pt_tdata));
             comparing = 1'b1;
             aborted_seen = 1'b1;
             $display("aborted end record at %0t: %h", $time, pt_tdata);
@@ -531,7 +556,7 @@ module tce_tb;
       if (core_cycle - last_move_core > IDLE_LIMIT && core_cycle - last_move_peak > IDLE_LIMIT) begin
         $display("beats accepted %0d %0d %0d, %0d of %0d records compared", accepted[0], accepted[1], accepted[2],
                  compared, record_count);
-        if (reset_kind == 1 && !aborted_seen)
+        if (reset_kind == 1 && reset_mid_profile && !aborted_seen)
           $display("no aborted end record seen yet");
         fail($sformatf("nothing moved for %0d core cycles", IDLE_LIMIT));
       end
@@ -551,7 +576,7 @@ module tce_tb;
 
     if (reset_kind != 0 && !case_reset_risen)
       fail("the case reset was never applied");
-    if (reset_kind == 1 && !aborted_seen)
+    if (reset_kind == 1 && reset_mid_profile && !aborted_seen)
       fail("no aborted end record after the clk_peak reset");
     if (reset_kind == 2 && pt_valid_checks < CORE_RESET_QUIET)
       fail("the run ended before pt_tvalid was checked after the clk_core reset");
@@ -564,7 +589,7 @@ module tce_tb;
     if (done)
       return;
 
-    if (measure == 1) begin
+    if (measure == 1 || test_name == "mixed") begin
       if (last_end_index < 2) begin
         fail($sformatf("%0d end records, too few to measure the row rate", end_records));
         return;
