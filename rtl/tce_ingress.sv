@@ -30,10 +30,6 @@ module tce_ingress
     $error("tce_ingress: CAMERA out of range");
   end
 
-  localparam logic [1:0] DEST_LOW = 2'd0;
-  localparam logic [1:0] DEST_HIGH = 2'd1;
-  localparam logic [1:0] DEST_NEXT = 2'd2;
-
   function automatic logic [3:0] occupied(input logic [63:0] beat);
     logic [3:0] result;
     for (int i = 0; i < 4; i++) begin
@@ -192,47 +188,42 @@ module tce_ingress
   // band fetch
   logic        restart;
   logic        job_active;
-  logic [1:0]  job_dest;
+  logic [1:0]  job_rows;
   logic [3:0]  job_row;
   logic [3:0]  job_col;
   logic        read_issue;
   logic        read_valid;
-  logic [1:0]  read_dest;
   logic [3:0]  read_col;
   logic        fill_valid;
-  logic [1:0]  fill_dest;
   logic [3:0]  fill_col;
+  logic        row_filled;
+  logic [1:0]  priming;
+  logic        shift;
   logic [31:0] grid_rdata;
   logic [31:0] grid_captured;
-  logic        crossing_issue;
 
   // A grid write between profiles may touch rows already in the band, so the
   // fetch starts over. The fetch after a profile waits until its last item
   // has left stage 1, which is the only reader of the band.
   assign restart = (grid_write & ~in_profile) | (advance & s1_profile_end);
   assign read_issue = job_active & ~grid_write;
-  assign crossing_issue = issue & crossing;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       job_active <= 1'b1;
-      job_dest <= DEST_LOW;
+      job_rows <= 2'd3;
       job_row <= '0;
       job_col <= '0;
-    end else if (crossing_issue) begin
+    end else if (issue && crossing) begin
       job_active <= 1'b1;
-      job_dest <= DEST_NEXT;
-      job_row <= (job_row == 4'd15) ? 4'd15 : job_row + 4'd1;
+      job_rows <= 2'd1;
       job_col <= '0;
     end else if (read_issue) begin
       job_col <= job_col + 4'd1;
       if (job_col == 4'd15) begin
-        if (job_dest == DEST_NEXT) begin
-          job_active <= 1'b0;
-        end else begin
-          job_dest <= job_dest + 2'd1;
-          job_row <= job_row + 4'd1;
-        end
+        job_rows <= job_rows - 2'd1;
+        job_active <= (job_rows != 2'd1);
+        job_row <= (job_row == 4'd15) ? 4'd15 : job_row + 4'd1;
       end
     end
   end
@@ -241,16 +232,16 @@ module tce_ingress
     if (rst || restart) begin
       read_valid <= 1'b0;
       fill_valid <= 1'b0;
+      row_filled <= 1'b0;
     end else begin
       read_valid <= read_issue;
       fill_valid <= read_valid;
+      row_filled <= fill_valid & (fill_col == 4'd15);
     end
   end
 
   always_ff @(posedge clk) begin
-    read_dest <= job_dest;
     read_col <= job_col;
-    fill_dest <= read_dest;
     fill_col <= read_col;
     grid_captured <= grid_rdata;
   end
@@ -264,19 +255,27 @@ module tce_ingress
     .rdata  (grid_rdata)
   );
 
+  // Every fetched row lands in band_next. The first two rows of a profile
+  // reach the low and high rows by shifting, so those take no fill path.
+  assign shift = (issue & crossing) | (row_filled & (priming != 2'd0));
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
+      priming <= 2'd2;
       band_ready <= 1'b0;
       next_ready <= 1'b0;
     end else begin
+      if (row_filled && priming != 2'd0) begin
+        priming <= priming - 2'd1;
+      end
       if (profile_done) begin
         band_ready <= 1'b0;
-      end else if (fill_valid && fill_dest == DEST_HIGH && fill_col == 4'd15) begin
+      end else if (row_filled && priming == 2'd1) begin
         band_ready <= 1'b1;
       end
-      if (crossing_issue) begin
+      if (shift) begin
         next_ready <= 1'b0;
-      end else if (fill_valid && fill_dest == DEST_NEXT && fill_col == 4'd15) begin
+      end else if (row_filled) begin
         next_ready <= 1'b1;
       end
     end
@@ -288,21 +287,14 @@ module tce_ingress
   logic [31:0] band_next [16];
 
   always_ff @(posedge clk) begin
-    if (crossing_issue) begin
+    if (shift) begin
       band_low <= band_high;
       band_high <= band_next;
-    end else if (fill_valid) begin
-      if (fill_dest == DEST_LOW) begin
-        band_low[fill_col] <= grid_captured;
-      end
-      if (fill_dest == DEST_HIGH) begin
-        band_high[fill_col] <= grid_captured;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_valid && fill_dest == DEST_NEXT) begin
+    if (fill_valid) begin
       band_next[fill_col] <= grid_captured;
     end
   end

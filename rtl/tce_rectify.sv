@@ -27,7 +27,7 @@ module tce_rectify
   logic [11:0] sensor_row;
   logic [2:0]  sensor_slot;
   logic [11:0] emit_row;
-  logic [2:0]  emit_slot;
+  logic [7:0]  emit_slot;
   logic [2:0]  backlog;
   logic        input_done;
 
@@ -50,15 +50,22 @@ module tce_rectify
   logic       store;
   logic       overflow;
 
+  // The row checks for each offset are made when the sensor row advances,
+  // so that the slot write enables do not wait for an adder and a compare.
+  logic [11:0] following_row;
+  logic [7:0]  following_fits;
+
+  assign following_row = in_profile_end ? 12'd0 : sensor_row + 12'd1;
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       logic signed [2:0]  offset;
       logic signed [13:0] rectified;
       offset = 3'(i);
-      rectified = $signed({2'b00, sensor_row}) + 14'(offset);
-      row_fits[i] = (offset != -3'sd4)
-                  && rectified >= 0
-                  && rectified <= $signed({2'b00, last_row});
+      rectified = $signed({2'b00, following_row}) + 14'(offset);
+      following_fits[i] = (offset != -3'sd4)
+                        && rectified >= 0
+                        && rectified <= $signed({2'b00, last_row});
     end
   end
 
@@ -75,9 +82,11 @@ module tce_rectify
     if (rst) begin
       sensor_row <= '0;
       sensor_slot <= '0;
+      row_fits <= 8'b0000_1111;
     end else if (row_end_take) begin
-      sensor_row <= in_profile_end ? 12'd0 : sensor_row + 12'd1;
+      sensor_row <= following_row;
       sensor_slot <= sensor_slot + 3'd1;
+      row_fits <= following_fits;
     end
   end
 
@@ -101,7 +110,7 @@ module tce_rectify
       end
     end else begin
       for (int j = 0; j < 8; j++) begin
-        if (emit && emit_slot == 3'(j)) begin
+        if (emit && emit_slot[j]) begin
           slot_count[j] <= '0;
         end else if (store && target == 3'(j)) begin
           slot_count[j] <= slot_count[j] + 4'd1;
@@ -113,7 +122,7 @@ module tce_rectify
   always_ff @(posedge clk) begin
     if (rst) begin
       emit_row <= '0;
-      emit_slot <= '0;
+      emit_slot <= 8'b0000_0001;
       input_done <= 1'b0;
       backlog <= '0;
     end else begin
@@ -125,7 +134,7 @@ module tce_rectify
       end
       if (emit) begin
         emit_row <= emit_last ? 12'd0 : emit_row + 12'd1;
-        emit_slot <= emit_slot + 3'd1;
+        emit_slot <= {emit_slot[6:0], emit_slot[7]};
       end
     end
   end
@@ -140,12 +149,28 @@ module tce_rectify
     end
   end
 
+  logic [3:0]   emit_count;
+  logic [127:0] emit_peaks;
+
+  always_comb begin
+    emit_count = '0;
+    emit_peaks = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (emit_slot[j]) begin
+        emit_count = emit_count | slot_count[j];
+        for (int i = 0; i < 8; i++) begin
+          emit_peaks[16*i +: 16] = emit_peaks[16*i +: 16] | slot_peaks[j][i];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (emit) begin
       out_row.row <= emit_row;
       out_row.last <= emit_last;
       for (int i = 0; i < 8; i++) begin
-        out_row.peaks[16*i +: 16] <= (4'(i) < slot_count[emit_slot]) ? slot_peaks[emit_slot][i] : EMPTY_PEAK;
+        out_row.peaks[16*i +: 16] <= (4'(i) < emit_count) ? emit_peaks[16*i +: 16] : EMPTY_PEAK;
       end
     end
   end
