@@ -11,7 +11,7 @@ module tce_tb;
   localparam int INITIAL_RESET_CYCLES = 32;
   localparam int CORE_RESET_GRACE = 8;
   localparam int CORE_RESET_QUIET = 200;
-  localparam int GRID_CLEAR_CYCLES = 256;
+  localparam longint GRID_CLEAR_CYCLES = 256;
   localparam logic [31:0] UNLOADED = 32'hDEAD_BEEF;
 
   // clocks
