@@ -683,7 +683,10 @@ def random_traffic():
     case.extend("a", config.packet(random_registers(), grids))
     for profile in range(3):
         if profile == 2:
-            case.extend("a", config.packet(random_registers()))
+            # the largest depth scale with negative disparities saturates Z, X and Y
+            registers = random_registers()
+            registers.update({"KZ": 0xFFFFFF, "DISP_MIN": -60 * PX})
+            case.extend("a", config.packet(registers))
         scene = Scene(config, rng)
         for r in range(LAST + 1):
             for _ in range(rng.choice([0, 1, 2, 3, 5, 8])):
