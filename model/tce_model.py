@@ -1,9 +1,8 @@
 """Bit-exact reference model of the Huetel-TCE correspondence engine.
 
-The model is untimed. Each camera is a list of beats (tdata, tuser, tlast) in
-arrival order, and the result is the list of output records (tdata, tlast).
-Profiles are lined up across the cameras as the profile barrier lines them up,
-so configuration taken between two profiles applies to the next one.
+The model is untimed. Profiles are lined up across the cameras as the profile
+barrier lines them up, so configuration taken between two profiles applies to
+the next one.
 """
 
 EMPTY = 0xFFFF
