@@ -157,7 +157,15 @@ that saw the beat. Events between two profiles count for the later one.
      - ``config``
 
 A first-row beat may carry any row tag. The profile then starts at row 0, and
-rows below the tag are filled as a gap.
+rows below the tag are filled as a gap. A first-row beat tagged above
+``LAST_ROW`` opens the profile and is then dropped as ``outside``.
+
+A dropped beat leaves the open row open. A last-row beat closes the profile
+when its row ends, so the second beat of a two-beat last row is kept. Flag
+``short`` is set only when rows are filled: a first-row beat that arrives
+while row ``LAST_ROW`` is open closes the profile without a flag. Row beats
+dropped after a reset, while the inputs wait for a first-row beat, set
+``outside`` for the next profile.
 
 Point output
 ------------
@@ -269,7 +277,10 @@ value in ``tdata[31:0]``. Bits 63:48 are ignored. A packet is a header beat at
 address 16'h0000, then any number of register beats, and ends at the beat with
 ``tlast`` set (a header with ``tlast`` is an empty packet). Writes to
 addresses that the map does not list are ignored. Values take effect for the
-next profile that enters the core.
+next profile that enters the core. A header inside an open packet is ignored.
+While the core discards beats up to a ``tlast``, a header is discarded too.
+An empty packet counts as a whole packet and clears ``cfg_incomplete``. A
+reset of ``clk_peak`` closes the core's open packet and ends a discard.
 
 .. list-table:: Register map
    :header-rows: 1
