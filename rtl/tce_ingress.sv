@@ -429,23 +429,24 @@ module tce_ingress
   end
 
   // stage 5: interpolation along the row and rounding
+  // The column is added in units of 2^-20 before the shift, and the row
+  // offset's own rounding (+8, then >>> 4) is folded into the same sum,
+  // which gives xr and k without a further adder.
   logic signed [8:0]  fy;
-  logic signed [37:0] value [2];
+  logic signed [17:0] corrected_x;
+  logic signed [13:0] row_offset;
 
   assign fy = $signed({1'b0, s4_fy});
-
-  always_comb begin
-    for (int f = 0; f < 2; f++) begin
-      value[f] = (38'(s4_top[f]) <<< 8) + s4_step[f] * fy + 38'sd524288;
-    end
-  end
+  assign corrected_x = 18'(((38'(s4_top[0]) <<< 8) + s4_step[0] * fy + 38'sd524288
+                            + $signed({2'b00, s4_x, 20'd0})) >>> 20);
+  assign row_offset = 14'(((38'(s4_top[1]) <<< 8) + s4_step[1] * fy + 38'sd524288
+                           + 38'sd8388608) >>> 24);
 
   logic               s5_peak;
   logic               s5_row_end;
   logic               s5_profile_end;
-  logic [15:0]        s5_x;
-  logic signed [15:0] s5_dx;
-  logic signed [15:0] s5_dy;
+  logic signed [17:0] s5_corrected_x;
+  logic signed [13:0] s5_row_offset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -461,23 +462,18 @@ module tce_ingress
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      s5_x <= s4_x;
-      s5_dx <= value[0][35:20];
-      s5_dy <= value[1][35:20];
+      s5_corrected_x <= corrected_x;
+      s5_row_offset <= row_offset;
     end
   end
 
-  // output: corrected column, row offset and range check
-  logic signed [17:0] corrected_x;
-  logic signed [12:0] row_offset;
-  logic               out_of_range;
+  // output and range check
+  logic out_of_range;
 
-  assign corrected_x = $signed({2'b00, s5_x}) + 18'(s5_dx);
-  assign row_offset = 13'((17'(s5_dy) + 17'sd8) >>> 4);
-  assign out_of_range = corrected_x < 0
-                      || corrected_x > 18'sh0FFFE
-                      || row_offset < -13'sd3
-                      || row_offset > 13'sd3;
+  assign out_of_range = s5_corrected_x < 0
+                      || s5_corrected_x > 18'sh0FFFE
+                      || s5_row_offset < -14'sd3
+                      || s5_row_offset > 14'sd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -497,8 +493,8 @@ module tce_ingress
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      out_x <= corrected_x[15:0];
-      out_offset <= row_offset[2:0];
+      out_x <= s5_corrected_x[15:0];
+      out_offset <= s5_row_offset[2:0];
     end
   end
 
