@@ -117,9 +117,8 @@ module tce_config
     end
   end
 
-  // The barrier counts every configuration beat with tlast that it passes
-  // on, so a discarded run also counts here, or the barrier would wait for
-  // it forever. Only a whole packet clears cfg_incomplete.
+  // count every run that ends in in_last, discarded ones too, because the
+  // barrier counts each tlast it passes on and would otherwise wait forever
   logic run_done;
   logic packet_done;
 

@@ -38,9 +38,8 @@ module tce_ingress
     return result;
   endfunction
 
-  // The whole pipeline holds while the output item waits. out_ready comes
-  // straight from a register in the rectifier, so the enable tree has the
-  // full cycle.
+  // one enable holds the whole pipeline, and out_ready is a register compare
+  // in the rectifier, so the enable tree gets most of the cycle
   logic advance;
 
   assign advance = ~((out_valid | out_row_end) & ~out_ready);
@@ -159,7 +158,7 @@ module tce_ingress
     end
   end
 
-  // stage 1: peak and fraction
+  // stage 1
   logic        s1_peak;
   logic        s1_row_end;
   logic        s1_profile_end;
@@ -202,9 +201,9 @@ module tce_ingress
   logic [31:0] grid_rdata;
   logic [31:0] grid_captured;
 
-  // A grid write between profiles may touch rows already in the band, so the
-  // fetch starts over. The fetch after a profile waits until its last item
-  // has left stage 1, which is the only reader of the band.
+  // a grid write between profiles may change rows already fetched, so the
+  // fetch starts over, and the fetch for the next profile waits until the
+  // last item has left stage 1, the only reader of the band
   assign restart = (grid_write & ~in_profile) | (advance & s1_profile_end);
   assign read_issue = job_active & ~grid_write;
 
@@ -255,8 +254,8 @@ module tce_ingress
     .rdata  (grid_rdata)
   );
 
-  // Every fetched row lands in band_next. The first two rows of a profile
-  // reach the low and high rows by shifting, so those take no fill path.
+  // every row is fetched into band_next, and the first two reach band_low
+  // and band_high by shifting, to keep a fill path off those 1,024 bits
   assign shift = (issue & crossing) | (row_filled & (priming != 2'd0));
 
   always_ff @(posedge clk) begin
@@ -281,7 +280,7 @@ module tce_ingress
     end
   end
 
-  // band rows gy, gy + 1 and the prefetched gy + 2, each clamped at 15
+  // grid rows gy, gy + 1 and gy + 2, clamped at 15
   logic [31:0] band_low [16];
   logic [31:0] band_high [16];
   logic [31:0] band_next [16];
@@ -299,7 +298,8 @@ module tce_ingress
     end
   end
 
-  // stage 2: nodes and column differences, field 0 is dx and field 1 is dy
+  // stage 2 corner nodes
+  // index 0 of each pair is dx and index 1 is dy
   logic [3:0]  gx;
   logic [3:0]  gx1;
   logic [31:0] node_00;
@@ -351,7 +351,7 @@ module tce_ingress
     end
   end
 
-  // stage 3: interpolation along the column
+  // stage 3 column interpolation
   logic signed [12:0] fx;
   logic signed [29:0] top_sum [2];
   logic signed [29:0] bottom_sum [2];
@@ -396,7 +396,7 @@ module tce_ingress
     end
   end
 
-  // stage 4: row difference
+  // stage 4 row step
   logic               s4_peak;
   logic               s4_row_end;
   logic               s4_profile_end;
@@ -428,10 +428,9 @@ module tce_ingress
     end
   end
 
-  // stage 5: interpolation along the row and rounding
-  // The column is added in units of 2^-20 before the shift, and the row
-  // offset's own rounding (+8, then >>> 4) is folded into the same sum,
-  // which gives xr and k without a further adder.
+  // stage 5 row interpolation
+  // x is added at 2^20 and the rounding of k (+8, >>> 4) at 2^24 inside the
+  // same sums, which gives xr and k without two more adders
   logic signed [8:0]  fy;
   logic signed [17:0] corrected_x;
   logic signed [13:0] row_offset;
@@ -467,7 +466,9 @@ module tce_ingress
     end
   end
 
-  // output and range check
+  // range check and output
+  // an item with out_valid low and out_row_end high closes a row whose
+  // remaining peaks were empty or dropped
   logic out_of_range;
 
   assign out_of_range = s5_corrected_x < 0

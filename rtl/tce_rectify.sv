@@ -21,9 +21,8 @@ module tce_rectify
   output logic [1:0]  pflags
 );
 
-  // Ring slots follow a running row count that does not restart at a
-  // profile, so the next profile can fill while the last rows of the
-  // previous one still wait for the output.
+  // ring slots follow a row count that runs on across profiles, so the next
+  // profile can fill while the last rows of the previous one wait to leave
   logic [11:0] sensor_row;
   logic [2:0]  sensor_slot;
   logic [11:0] emit_row;
@@ -34,9 +33,8 @@ module tce_rectify
   logic [15:0] slot_peaks [8][8];
   logic [3:0]  slot_count [8];
 
-  // Rows s - 3 to s + 3 are filed while sensor row s is open, and the eighth
-  // slot holds one complete row for the output, so input waits once the
-  // output falls five rows behind.
+  // sensor row s files into rows s - 3 to s + 3 and the eighth slot holds
+  // one finished row, so input waits once the output is five rows behind
   assign in_ready = (backlog < 3'd5);
 
   // filing
@@ -50,8 +48,8 @@ module tce_rectify
   logic       store;
   logic       overflow;
 
-  // The row checks for each offset are made when the sensor row advances,
-  // so that the slot write enables do not wait for an adder and a compare.
+  // check the rows of all seven offsets when the sensor row advances, to
+  // keep an adder and a compare off the slot write enables
   logic [11:0] following_row;
   logic [7:0]  following_fits;
 
