@@ -123,7 +123,7 @@ module tce_config
   logic packet_done;
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst) begin
       run_done <= 1'b0;
     end else begin
       run_done <= run_end;
@@ -138,8 +138,10 @@ module tce_config
     end
   end
 
+  // the count is kept through a peak reset, and the barrier takes it up
+  // again at its first packet, which leaves no race with the reset
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst) begin
       applied_gray <= '0;
     end else if (run_done) begin
       applied_gray <= gray_increment(applied_gray);
