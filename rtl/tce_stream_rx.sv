@@ -189,34 +189,50 @@ module tce_stream_rx
         closing_next = 1'b0;
       end
     end else if (head_valid) begin
-      if (row_open) begin
-        // second beat, or an empty second beat when any other beat ends the row
+      if (head_type == TYPE_CONFIG) begin
+        pop = 1'b1;
+        events[FLAG_CONFIG] = 1'b1;
+      end else if (row_open && head_previous) begin
+        // second beat, whatever its type
         if (out_free) begin
           emit = 1'b1;
           emit_row_end = 1'b1;
+          pop = 1'b1;
           row_open_next = 1'b0;
           closing_next = row_final;
-          if (head_previous && head_type != TYPE_CONFIG) begin
-            pop = 1'b1;
-          end else begin
-            emit_empty = 1'b1;
-          end
         end
-      end else if (head_type == TYPE_CONFIG) begin
-        pop = 1'b1;
-        events[FLAG_CONFIG] = 1'b1;
       end else if (head_type == TYPE_FIRST && !fresh) begin
-        closing_next = 1'b1;
+        if (!row_open) begin
+          closing_next = 1'b1;
+        end else if (out_free) begin
+          emit = 1'b1;
+          emit_empty = 1'b1;
+          emit_row_end = 1'b1;
+          row_open_next = 1'b0;
+          closing_next = 1'b1;
+        end
       end else if (head_outside) begin
         pop = 1'b1;
-        fresh_next = 1'b0;
         events[FLAG_OUTSIDE] = 1'b1;
+      end else if (row_open) begin
+        // a later row ends the open one with an empty second beat
+        if (head_expected || head_ahead) begin
+          if (out_free) begin
+            emit = 1'b1;
+            emit_empty = 1'b1;
+            emit_row_end = 1'b1;
+            row_open_next = 1'b0;
+            closing_next = row_final;
+          end
+        end else begin
+          pop = 1'b1;
+          events[FLAG_BACKWARD] = 1'b1;
+        end
       end else if (head_expected) begin
         if (out_free) begin
           emit = 1'b1;
           emit_row_end = head_last;
           pop = 1'b1;
-          fresh_next = 1'b0;
           next_row_next = next_row + 13'd1;
           if (head_last) begin
             closing_next = head_final;
@@ -235,13 +251,15 @@ module tce_stream_rx
         end
       end else if (head_previous) begin
         pop = 1'b1;
-        fresh_next = 1'b0;
         events[FLAG_EXTRA] = 1'b1;
       end else begin
         pop = 1'b1;
-        fresh_next = 1'b0;
         events[FLAG_BACKWARD] = 1'b1;
       end
+    end
+
+    if (pop) begin
+      fresh_next = 1'b0;
     end
 
     if (closing_next && !closing) begin
