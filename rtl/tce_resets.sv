@@ -39,7 +39,25 @@ module tce_resets (
   );
 
   assign core_reset_seen = test_mode ? ~rst_core_n : ~core_pin_seen_n;
-  assign peak_reset = peak_own_reset | core_reset_seen;
+
+  // wait for the core grid clear
+  // The inputs stay in reset until the core has cleared its grids, which
+  // takes 256 clk_core cycles (1.6 us) after the core reset ends. 192
+  // clk_peak cycles cover that, the release of the core reset and both
+  // synchronizers.
+  localparam logic [7:0] CLEAR_WAIT = 8'd192;
+
+  logic [7:0] clear_wait;
+
+  always_ff @(posedge clk_peak) begin
+    if (core_reset_seen) begin
+      clear_wait <= CLEAR_WAIT;
+    end else if (clear_wait != 8'd0) begin
+      clear_wait <= clear_wait - 8'd1;
+    end
+  end
+
+  assign peak_reset = peak_own_reset | core_reset_seen | (~test_mode & (clear_wait != 8'd0));
 
   // requests to clk_core
   // both stay high four cycles after their reset ends, so that every read side
