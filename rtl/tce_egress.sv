@@ -49,7 +49,7 @@ module tce_egress (
     logic [1:0] count;
     logic       slot;
 
-    assign slot = (count == 2'd2 || (count == 2'd1 && !flags_pop)) ? 1'b1 : 1'b0;
+    assign slot = (count == 2'd2) | ((count == 2'd1) & ~flags_pop);
 
     always_ff @(posedge clk) begin
       if (rst || flush) begin
