@@ -225,6 +225,7 @@ module tce_tb;
 
   // initial reset
   logic started = 1'b0;
+  logic comparing = 1'b0;
 
   initial begin
     foreach (cam_tvalid[i]) begin
@@ -461,7 +462,6 @@ module tce_tb;
   end
 
   // output stream
-  logic            comparing = 1'b0;
   int unsigned     compared = 0;
   logic            aborted_seen = 1'b0;
   logic            held = 1'b0;
