@@ -26,9 +26,6 @@ module tce_ingress
   output logic        range_event
 );
 
-  if (CAMERA < CAMERA_A || CAMERA > CAMERA_C) begin : g_camera_check
-    $error("tce_ingress: CAMERA out of range");
-  end
 
   function automatic logic [3:0] occupied(input logic [63:0] beat);
     logic [3:0] result;
