@@ -41,7 +41,6 @@ module tce_cdc_fifo #(
   logic [POINTER_BITS-1:0] write_gray;
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_gray_seen;
-  logic [POINTER_BITS-1:0] read_count_seen;
   logic                    full;
   logic                    write;
 
@@ -54,14 +53,9 @@ module tce_cdc_fifo #(
     );
   end
 
-  always_comb begin
-    for (int i = 0; i < POINTER_BITS; i++) begin
-      read_count_seen[i] = ^(read_gray_seen >> i);
-    end
-  end
-
-  assign full = (write_count[DEPTH_LOG2] != read_count_seen[DEPTH_LOG2])
-              & (write_count[DEPTH_LOG2-1:0] == read_count_seen[DEPTH_LOG2-1:0]);
+  // a difference of DEPTH inverts the two top bits of the Gray pointer
+  assign full = write_gray == {~read_gray_seen[DEPTH_LOG2:DEPTH_LOG2-1],
+                               read_gray_seen[DEPTH_LOG2-2:0]};
   assign w_ready = ~write_resetting & ~full;
   assign write = w_valid & w_ready;
   assign write_count_next = write_count + 1'b1;
@@ -86,7 +80,6 @@ module tce_cdc_fifo #(
   logic [POINTER_BITS-1:0] read_count;
   logic [POINTER_BITS-1:0] read_count_next;
   logic [POINTER_BITS-1:0] write_gray_seen;
-  logic [POINTER_BITS-1:0] write_count_seen;
   logic                    load;
 
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_write_sync
@@ -98,13 +91,7 @@ module tce_cdc_fifo #(
     );
   end
 
-  always_comb begin
-    for (int i = 0; i < POINTER_BITS; i++) begin
-      write_count_seen[i] = ^(write_gray_seen >> i);
-    end
-  end
-
-  assign load = (write_count_seen != read_count) & (~r_valid | r_ready);
+  assign load = (write_gray_seen != read_gray) & (~r_valid | r_ready);
   assign read_count_next = read_count + 1'b1;
 
   always_ff @(posedge rclk) begin

@@ -57,7 +57,6 @@ module tce_delay
   logic [6:0] read_gray;
   logic [6:0] read_gray_seen;
   logic [6:0] read_rows_seen;
-  logic [6:0] rows_used;
 
   for (genvar i = 0; i < 7; i++) begin : g_read_sync
     tce_sync u_sync (
@@ -74,8 +73,6 @@ module tce_delay
     end
   end
 
-  assign rows_used = write_rows - read_rows_seen;
-
   // word writes, four per row
   logic [63:0] write_beat;
   logic        write_beat_end;
@@ -88,8 +85,12 @@ module tce_delay
   logic        start_padding;
   logic        register_free;
   logic        starts_row;
+  logic        room;
+  logic        room_after_commit;
   logic        slot_free;
   logic        accept;
+  logic [6:0]  write_rows_after;
+  logic [6:0]  rows_used_after;
 
   assign writing = write_beat_valid | padding;
   assign commit = writing & (write_word == 2'd3);
@@ -97,10 +98,24 @@ module tce_delay
   assign start_padding = beat_done & write_beat_end & (write_word == 2'd1);
   assign register_free = (padding ? commit : (~write_beat_valid | beat_done)) & ~start_padding;
   assign starts_row = (writing ? write_word + 2'd1 : write_word) == 2'd0;
-  assign slot_free = commit ? (rows_used < 7'd63) : (rows_used < 7'd64);
+  assign slot_free = commit ? room_after_commit : room;
   assign in_ready = ~write_resetting & register_free & (~starts_row | slot_free);
   assign accept = in_valid & in_ready;
   assign write_rows_next = write_rows + 7'd1;
+
+  // room for the next rows, registered from the pointer that the cycle leaves
+  assign write_rows_after = commit ? write_rows_next : write_rows;
+  assign rows_used_after = write_rows_after - read_rows_seen;
+
+  always_ff @(posedge wclk) begin
+    if (wrst) begin
+      room <= 1'b0;
+      room_after_commit <= 1'b0;
+    end else begin
+      room <= rows_used_after < 7'd64;
+      room_after_commit <= rows_used_after < 7'd63;
+    end
+  end
 
   always_ff @(posedge wclk) begin
     if (wrst) begin
@@ -157,7 +172,6 @@ module tce_delay
 
   // rows written, seen on the read side
   logic [6:0] write_gray_seen;
-  logic [6:0] write_rows_seen;
 
   for (genvar i = 0; i < 7; i++) begin : g_write_sync
     tce_sync u_sync (
@@ -166,12 +180,6 @@ module tce_delay
       .d   (write_gray[i]),
       .q   (write_gray_seen[i])
     );
-  end
-
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      write_rows_seen[i] = ^(write_gray_seen >> i);
-    end
   end
 
   // release rule
@@ -184,11 +192,21 @@ module tce_delay
   logic        ahead_written;
   logic        profile_written;
   logic        row_released;
+  logic        row_finished;
 
   assign profile_end = profile_base + {4'd0, last_row} + 16'd1;
   assign ahead_written = $signed(c_written - sequence_ahead) >= 16'sd0;
   assign profile_written = $signed(c_written - profile_end) >= 16'sd0;
-  assign row_released = (write_rows_seen != read_rows) & (ahead_written | profile_written);
+
+  // the decision is registered, so for one cycle after a row finishes it
+  // still describes that row, and no row may start in that cycle
+  always_ff @(posedge rclk) begin
+    if (rrst) begin
+      row_released <= 1'b0;
+    end else begin
+      row_released <= (write_gray_seen != read_gray) & (ahead_written | profile_written);
+    end
+  end
 
   // word reads
   logic       reading;
@@ -199,7 +217,7 @@ module tce_delay
   logic       row_finish;
 
   assign credit = ({1'b0, beats_held} + {1'b0, beats_in_flight}) < 3'd2;
-  assign sram_renable = reading ? (read_word[0] | credit) : (row_released & credit);
+  assign sram_renable = reading ? (read_word[0] | credit) : (row_released & ~row_finished & credit);
   assign sram_raddr = {read_rows[5:0], read_word};
   assign row_finish = sram_renable & (read_word == 2'd3);
   assign read_rows_next = read_rows + 7'd1;
@@ -245,11 +263,13 @@ module tce_delay
 
   always_ff @(posedge rclk) begin
     if (rrst) begin
+      row_finished <= 1'b0;
       read_pending <= 1'b0;
       read_pending_word <= '0;
       captured_valid <= 1'b0;
       captured_index <= '0;
     end else begin
+      row_finished <= row_finish;
       read_pending <= sram_renable;
       read_pending_word <= read_word;
       captured_valid <= read_pending;

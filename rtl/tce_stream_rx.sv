@@ -121,6 +121,7 @@ module tce_stream_rx
   logic        head_outside;
   logic        head_final;
   logic        rows_left;
+  logic        rows_after;
 
   assign out_free = ~out_valid | out_ready;
   assign head_expected = {1'b0, head_row} == next_row;
@@ -129,6 +130,7 @@ module tce_stream_rx
   assign head_outside = head_row > last_row;
   assign head_final = (head_type == TYPE_LAST) | (head_row == last_row);
   assign rows_left = next_row <= {1'b0, last_row};
+  assign rows_after = next_row < {1'b0, last_row};
 
   // a configuration beat still waiting for its FIFO must be counted before the
   // barrier can open
@@ -200,16 +202,19 @@ module tce_stream_rx
           pop = 1'b1;
           row_open_next = 1'b0;
           closing_next = row_final;
+          events[FLAG_SHORT] = row_final & rows_left;
         end
       end else if (head_type == TYPE_FIRST && !fresh) begin
         if (!row_open) begin
           closing_next = 1'b1;
+          events[FLAG_SHORT] = rows_left;
         end else if (out_free) begin
           emit = 1'b1;
           emit_empty = 1'b1;
           emit_row_end = 1'b1;
           row_open_next = 1'b0;
           closing_next = 1'b1;
+          events[FLAG_SHORT] = rows_left;
         end
       end else if (head_outside) begin
         pop = 1'b1;
@@ -223,6 +228,7 @@ module tce_stream_rx
             emit_row_end = 1'b1;
             row_open_next = 1'b0;
             closing_next = row_final;
+            events[FLAG_SHORT] = row_final & rows_left;
           end
         end else begin
           pop = 1'b1;
@@ -236,6 +242,7 @@ module tce_stream_rx
           next_row_next = next_row + 13'd1;
           if (head_last) begin
             closing_next = head_final;
+            events[FLAG_SHORT] = head_final & rows_after;
           end else begin
             row_open_next = 1'b1;
             row_final_next = head_final;
@@ -260,10 +267,6 @@ module tce_stream_rx
 
     if (pop) begin
       fresh_next = 1'b0;
-    end
-
-    if (closing_next && !closing) begin
-      events[FLAG_SHORT] = next_row_next <= {1'b0, last_row};
     end
   end
 
