@@ -1,0 +1,70 @@
+# kit views
+export KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+
+# floorplan
+export CORE_UTILIZATION = 62
+export DIE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 20
+export PLACE_SITE = CoreSite
+export TRACK_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# scan insertion
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAINS = clk_core 14 clk_peak 2
+export SYNC_FIRST_STAGE = stage1
+export SYNC_SECOND_STAGE = stage2
+export SCAN_OUT_BUFFER = sg13g2_buf_2
+
+# macro placement
+export MACRO_HALO = 10
+export WINDOW_MACRO = RM_IHPSG13_1P_64x64_c2_bm_bist
+export WINDOW_INSTANCE = u_window
+export WINDOW_BANK_REGEX = bank[^0-9]*([0-9]+)
+export WINDOW_HIGH_REGEX = [._](hi|high)[._]
+export WINDOW_LOW_REGEX = [._](lo|low)[._]
+export WINDOW_SPINE = 460
+export WINDOW_CHANNEL = 110
+export WINDOW_BANK_GAP = 20
+export DELAY_MACRO = RM_IHPSG13_2P_256x32_c2_bm_bist
+export DELAY_INSTANCES = u_delay_a u_delay_b
+export GRID_MACRO = RM_IHPSG13_1P_256x32_c2_bm_bist
+export GRID_INSTANCES = u_ingress_a u_ingress_b u_ingress_c
+export STRIP_GAP = 60
+export STRIP_BAND = 150
+export CHANNEL_DENSITY = 50
+export GAP_DENSITY = 40
+export SPINE_DENSITY = 65
+
+# pins
+export IO_PIN_LAYER = Metal4
+export IO_STREAM_GROUPS = cam_a_ cam_b_ cam_c_ pt_
+export IO_EAST_PORTS = clk_core clk_peak rst_core_n rst_peak_n test_mode scan_en scan_in scan_out
+export IO_SLOT_PITCH = 4.32
+export IO_FREE_SLOTS = 99
+export IO_CORNER_SPACE = 10
+
+# power grid
+export PDN_RAIL_WIDTH = 0.44
+export PDN_STRAP_WIDTH = 2.2
+export PDN_STRAP_PITCH = 75.6
+export PDN_STRAP_OFFSET = 10
+export PDN_SRAM_STRAP_WIDTH = 1.6
+export PDN_SRAM_STRAP_PITCH = 16
+export PDN_SRAM_STRAP_OFFSET = 4
+
+# placement
+export PLACE_DENSITY = 0.70
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
