@@ -22,9 +22,10 @@ module tce_barrier (
   logic [2:0] applied_gray_seen;
   logic [2:0] applied_seen;
 
+  // no synchronizer takes a reset, so that no gate sits before its first stage
   tce_sync u_ready_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (core_ready),
     .q   (core_ready_seen)
   );
@@ -32,7 +33,7 @@ module tce_barrier (
   for (genvar i = 0; i < 3; i++) begin : g_applied_sync
     tce_sync u_sync (
       .clk (clk),
-      .rst (rst),
+      .rst (1'b0),
       .d   (applied_gray[i]),
       .q   (applied_gray_seen[i])
     );

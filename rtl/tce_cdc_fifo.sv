@@ -44,10 +44,11 @@ module tce_cdc_fifo #(
   logic                    full;
   logic                    write;
 
+  // no synchronizer takes a reset, so that no gate sits before its first stage
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_read_sync
     tce_sync u_sync (
       .clk (wclk),
-      .rst (wrst),
+      .rst (1'b0),
       .d   (read_gray[i]),
       .q   (read_gray_seen[i])
     );
@@ -85,7 +86,7 @@ module tce_cdc_fifo #(
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_write_sync
     tce_sync u_sync (
       .clk (rclk),
-      .rst (rrst),
+      .rst (1'b0),
       .d   (write_gray[i]),
       .q   (write_gray_seen[i])
     );

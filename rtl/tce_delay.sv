@@ -58,10 +58,11 @@ module tce_delay
   logic [6:0] read_gray_seen;
   logic [6:0] read_rows_seen;
 
+  // no synchronizer takes a reset, so that no gate sits before its first stage
   for (genvar i = 0; i < 7; i++) begin : g_read_sync
     tce_sync u_sync (
       .clk (wclk),
-      .rst (wrst),
+      .rst (1'b0),
       .d   (read_gray[i]),
       .q   (read_gray_seen[i])
     );
@@ -176,7 +177,7 @@ module tce_delay
   for (genvar i = 0; i < 7; i++) begin : g_write_sync
     tce_sync u_sync (
       .clk (rclk),
-      .rst (rrst),
+      .rst (1'b0),
       .d   (write_gray[i]),
       .q   (write_gray_seen[i])
     );
