@@ -185,17 +185,20 @@ Three rules keep the window consistent:
   is complete after sensor row ``r + 3``, so it always finds C rows up to
   ``r + 60``.
 * Write. Rectified C row ``q`` is written only when every A and B rectified
-  row up to ``q - 65`` has finished verification, that is every window read of
+  row up to ``q - 64`` has finished verification, that is every window read of
   its pairs has been captured. Row ``q`` replaces row ``q - 256``, which no
   pair still in flight can reach, because such a pair's row is at least
-  ``q - 64`` and its lookup reaches down only 191 rows.
+  ``q - 63`` and its lookup reaches down only 191 rows. While row ``r`` is
+  verified, the next C row to be written is ``r + 63`` at most, which lies in
+  another bank than ``r``, so traffic whose pairs all look up their own row
+  leaves the write a free bank cycle.
 * Bank cycle. A C row write takes a bank cycle in which no lane has been
   granted that bank. After waiting eight cycles it is forced, and lanes that
   request that bank in that cycle are stalled. A forced write that displaces a
   read counts as a bank conflict.
 
 The release and write rules cannot wait on each other: writing C row ``q``
-needs A row ``q - 65``, whose release needed only C rows up to ``q - 5``.
+needs A row ``q - 64``, whose release needed only C rows up to ``q - 4``.
 
 Bank allocation and verify
 --------------------------
@@ -434,18 +437,21 @@ Window margins
      - ``r - 191`` to ``r + 60``
      - the 256-row window less the rows in flight
    * - write of C row ``q``
-     - A and B rows up to ``q - 65`` verified
-     - row ``q - 256`` is below every lookup still in flight
+     - A and B rows up to ``q - 64`` verified
+     - row ``q - 256`` is below every lookup still in flight, and ``q`` is
+       in another bank than the row being verified
    * - rows in flight between write and release
-     - 4
-     - ``q - 5`` is the last C row that row ``q - 65``'s release needed
+     - 3
+     - ``q - 4`` is the last C row that row ``q - 64``'s release needed
    * - delay depth
      - 64 rows
      - 61 rows between a sensor row's arrival and its release, three spare
 
 At full rate the window rule costs no cycles: the C stream runs about 60 rows
-ahead of A and B, and the write of C row ``q`` waits for A row ``q - 65``,
-which is about five rows behind the rows being verified.
+ahead of A and B, and the write of C row ``q`` waits for A row ``q - 64``.
+With the plan's ``q - 65`` the row written next always fell in the bank of
+the row being verified, so on traffic whose pairs look up their own row every
+write was forced and every row took 17 cycles (16.75 on the workload run).
 
 Floorplan
 ---------

@@ -200,8 +200,23 @@ module tce_ingress
 
   // a grid write between profiles may change rows already fetched, so the
   // fetch starts over, and the fetch for the next profile waits until the
-  // last item has left stage 1, the only reader of the band
-  assign restart = (grid_write & ~in_profile) | (advance & s1_profile_end);
+  // last item has left stage 1, the only reader of the band; a profile that
+  // never left grid rows 0 and 1 keeps its band, so profiles of up to 256
+  // rows follow each other without a fetch
+  logic        band_moved;
+  logic        moved_now;
+
+  assign moved_now = band_moved | (issue & crossing);
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      band_moved <= 1'b0;
+    end else if (issue && crossing) begin
+      band_moved <= 1'b1;
+    end
+  end
+
+  assign restart = (grid_write & ~in_profile) | (advance & s1_profile_end & band_moved);
   assign read_issue = job_active & ~grid_write;
 
   always_ff @(posedge clk) begin
@@ -264,7 +279,7 @@ module tce_ingress
       if (row_filled && priming != 2'd0) begin
         priming <= priming - 2'd1;
       end
-      if (profile_done) begin
+      if (profile_done && moved_now) begin
         band_ready <= 1'b0;
       end else if (row_filled && priming == 2'd1) begin
         band_ready <= 1'b1;

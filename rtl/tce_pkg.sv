@@ -18,7 +18,7 @@ package tce_pkg;
   // row flow
   parameter int RECTIFY_REACH = 3;
   parameter int RELEASE_AHEAD = 58;
-  parameter int WRITE_BEHIND = 64;
+  parameter int WRITE_BEHIND = 63;
   parameter int WINDOW_BELOW = 191;
   parameter int WINDOW_ABOVE = 60;
 
