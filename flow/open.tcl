@@ -1,0 +1,11 @@
+read_db $::env(LAYOUT_INPUT)
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_sdc $::env(FLOW_SDC)
+source $::env(RC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}

@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] open.tcl]
+set reports $::env(LAYOUT_REPORTS)
+set started [clock seconds]
+
+proc elapsed {} {
+  expr {[clock seconds] - $::started}
+}
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+puts "place: global placement done after [elapsed] s"
+
+# The legalizer treats a partial blockage as a hard one and would empty the
+# channels and the spine, so the blockages are removed once global placement
+# has spread the cells by them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+# scan chains
+source [file join [file dirname [info script]] stitch.tcl]
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+puts "place: repair and legalization done after [elapsed] s"
+
+# scan enable tree
+set enable_loads 0
+set enable_buffers 0
+set pending [list [[[ord::get_db_block] findBTerm $::env(SCAN_ENABLE_PORT)] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCE"} {
+      incr enable_loads
+    } elseif {[llength [signal_pins $inst Output]] == 1} {
+      incr enable_buffers
+      lappend pending [[lindex [signal_pins $inst Output] 0] getNet]
+    }
+  }
+}
+puts "place: $::env(SCAN_ENABLE_PORT) reaches $enable_loads scan flops through $enable_buffers buffers"
+
+# timing at the slow corner
+# The SDC carries the uncertainties and the 5% derates, and the clocks are
+# still ideal.
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/timing.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $reports/timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $::env(LAYOUT_OUTPUT)
+write_def [file rootname $::env(LAYOUT_OUTPUT)].def
+puts "place: written after [elapsed] s"
+
+# congestion
+# A global route of the placed design, not kept, shows whether the channel
+# mouths and the spine have room.
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+puts "place: global route done after [elapsed] s"
