@@ -1,0 +1,101 @@
+include flow/settings.mk
+
+LAYOUT_DIR := build/layout
+FLOORPLAN_DIR := $(LAYOUT_DIR)/floorplan
+PLACE_DIR := $(LAYOUT_DIR)/place
+
+# inputs of the layout
+# NETLIST may name another netlist with the same top ports and macros.
+NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC := constraints/tce_func.sdc
+export TOP NETLIST FLOW_SDC MACROS
+
+.PHONY: floorplan place check_floorplan
+floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
+place: $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).png
+all: place
+
+# settings that each stage reads
+KIT_SETTINGS := KIT_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES RC_FILE DONT_USE_CELLS
+FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_SITE \
+  TRACK_LAYERS TRACK_PITCH_X TRACK_PITCH_Y
+SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS \
+  SYNC_FIRST_STAGE SYNC_SECOND_STAGE SCAN_OUT_BUFFER
+MACRO_SETTINGS := MACRO_HALO WINDOW_MACRO WINDOW_INSTANCE WINDOW_BANK_REGEX \
+  WINDOW_HIGH_REGEX WINDOW_LOW_REGEX WINDOW_SPINE WINDOW_CHANNEL WINDOW_BANK_GAP \
+  DELAY_MACRO DELAY_INSTANCES GRID_MACRO GRID_INSTANCES STRIP_GAP STRIP_BAND \
+  CHANNEL_DENSITY GAP_DENSITY SPINE_DENSITY
+PIN_SETTINGS := IO_PIN_LAYER IO_STREAM_GROUPS IO_EAST_PORTS IO_SLOT_PITCH IO_FREE_SLOTS \
+  IO_CORNER_SPACE
+PDN_SETTINGS := PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_SRAM_STRAP_WIDTH \
+  PDN_SRAM_STRAP_PITCH PDN_SRAM_STRAP_OFFSET
+PLACE_SETTINGS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS
+
+stage_words = $(LAYOUT_VERSION) $(foreach name,$(1),$(name)=$($(name)))
+
+# $(call layout_step,SCRIPT,INPUT,OUTPUT) runs flow/SCRIPT.tcl from INPUT to OUTPUT
+define layout_step
+	@mkdir -p $(dir $(3))
+	@echo "layout: $(1) into $(3)"
+	@LAYOUT_INPUT='$(2)' LAYOUT_OUTPUT='$(3)' LAYOUT_REPORTS='$(dir $(3))' \
+	  $(LAYOUT) flow/$(1).tcl > $(basename $(3)).log 2>&1 \
+	  || { tail -n 40 $(basename $(3)).log; echo "$(1) failed: see $(basename $(3)).log"; exit 1; }
+endef
+
+# floorplan
+$(FLOORPLAN_DIR)/1_init.sha256: flow/floorplan.tcl $(NETLIST) $(FLOW_SDC) \
+                                constraints/tce_shared.sdc tools/tools.mk FORCE
+	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(FLOORPLAN_SETTINGS)))
+
+$(FLOORPLAN_DIR)/1_init.odb: $(FLOORPLAN_DIR)/1_init.sha256
+	$(call layout_step,floorplan,,$@)
+	@grep '^floorplan:' $(basename $@).log
+
+$(FLOORPLAN_DIR)/2_scan.sha256: flow/scan.tcl $(FLOORPLAN_DIR)/1_init.odb FORCE
+	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(SCAN_SETTINGS)))
+
+$(FLOORPLAN_DIR)/2_scan.odb: $(FLOORPLAN_DIR)/2_scan.sha256
+	$(call layout_step,scan,$(FLOORPLAN_DIR)/1_init.odb,$@)
+	@grep '^scan:' $(basename $@).log
+
+$(FLOORPLAN_DIR)/3_macros.sha256: flow/macros.tcl $(FLOORPLAN_DIR)/2_scan.odb FORCE
+	$(call content_stamp,$(call stage_words,$(MACRO_SETTINGS)))
+
+$(FLOORPLAN_DIR)/3_macros.odb: $(FLOORPLAN_DIR)/3_macros.sha256
+	$(call layout_step,macros,$(FLOORPLAN_DIR)/2_scan.odb,$@)
+
+$(FLOORPLAN_DIR)/4_pins.sha256: flow/pins.tcl $(FLOORPLAN_DIR)/3_macros.odb FORCE
+	$(call content_stamp,$(call stage_words,$(PIN_SETTINGS)))
+
+$(FLOORPLAN_DIR)/4_pins.odb: $(FLOORPLAN_DIR)/4_pins.sha256
+	$(call layout_step,pins,$(FLOORPLAN_DIR)/3_macros.odb,$@)
+
+$(FLOORPLAN_DIR)/$(TOP).sha256: flow/pdn.tcl $(FLOORPLAN_DIR)/4_pins.odb FORCE
+	$(call content_stamp,$(call stage_words,$(PDN_SETTINGS)))
+
+$(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/$(TOP).sha256
+	$(call layout_step,pdn,$(FLOORPLAN_DIR)/4_pins.odb,$@)
+
+# placement
+$(PLACE_DIR)/$(TOP).sha256: flow/place.tcl flow/stitch.tcl flow/open.tcl \
+                            $(FLOORPLAN_DIR)/$(TOP).odb $(FLOW_SDC) constraints/tce_shared.sdc FORCE
+	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)))
+
+$(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/$(TOP).sha256
+	$(call layout_step,place,$(FLOORPLAN_DIR)/$(TOP).odb,$@)
+	@grep -E '^place:|^worst slack|^tns|utilization' $(basename $@).log
+
+$(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/$(TOP).odb
+
+# A picture of the placed DEF, drawn by the open tool because the layout tool
+# draws none.
+$(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
+	@test -n '$(OPENROAD)' || { echo "OPENROAD is not set: tools/tools.mk defines the picture tool"; exit 1; }
+	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(PLACE_DIR)/picture.log; echo "picture failed: see $(PLACE_DIR)/picture.log"; exit 1; }
+
+# floorplan targets on the placed design
+check_floorplan: $(PLACE_DIR)/$(TOP).def
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def \
+	  --settings flow/settings.mk --netlist $(NETLIST)
