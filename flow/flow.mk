@@ -10,10 +10,11 @@ NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC := constraints/tce_func.sdc
 export TOP NETLIST FLOW_SDC MACROS
 
-.PHONY: floorplan place check_floorplan
+.PHONY: floorplan place picture check_floorplan
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
-place: $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).png
-all: place
+place: $(PLACE_DIR)/$(TOP).odb
+picture: $(PLACE_DIR)/$(TOP).png
+all: place picture
 
 # settings that each stage reads
 KIT_SETTINGS := KIT_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES RC_FILE DONT_USE_CELLS
