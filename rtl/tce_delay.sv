@@ -189,18 +189,31 @@ module tce_delay
   logic [15:0] sequence_ahead;
   logic [15:0] profile_base;
   logic [11:0] profile_row;
+  logic [15:0] written;
   logic [15:0] profile_end;
   logic        ahead_written;
   logic        profile_written;
   logic        row_released;
-  logic        row_finished;
+  logic [1:0]  finish_trail;
 
-  assign profile_end = profile_base + {4'd0, last_row} + 16'd1;
-  assign ahead_written = $signed(c_written - sequence_ahead) >= 16'sd0;
-  assign profile_written = $signed(c_written - profile_end) >= 16'sd0;
+  always_ff @(posedge rclk) begin
+    if (rrst) begin
+      written <= '0;
+    end else begin
+      written <= c_written;
+    end
+  end
 
-  // the decision is registered, so for one cycle after a row finishes it
-  // still describes that row, and no row may start in that cycle
+  always_ff @(posedge rclk) begin
+    profile_end <= profile_base + {4'd0, last_row} + 16'd1;
+  end
+
+  assign ahead_written = $signed(written - sequence_ahead) >= 16'sd0;
+  assign profile_written = $signed(written - profile_end) >= 16'sd0;
+
+  // profile_end and the decision are both registered, so for two cycles
+  // after a row finishes they may still describe that row, and no row may
+  // start then
   always_ff @(posedge rclk) begin
     if (rrst) begin
       row_released <= 1'b0;
@@ -218,7 +231,7 @@ module tce_delay
   logic       row_finish;
 
   assign credit = ({1'b0, beats_held} + {1'b0, beats_in_flight}) < 3'd2;
-  assign sram_renable = reading ? (read_word[0] | credit) : (row_released & ~row_finished & credit);
+  assign sram_renable = reading ? (read_word[0] | credit) : (row_released & ~(|finish_trail) & credit);
   assign sram_raddr = {read_rows[5:0], read_word};
   assign row_finish = sram_renable & (read_word == 2'd3);
   assign read_rows_next = read_rows + 7'd1;
@@ -264,13 +277,13 @@ module tce_delay
 
   always_ff @(posedge rclk) begin
     if (rrst) begin
-      row_finished <= 1'b0;
+      finish_trail <= 2'b11;
       read_pending <= 1'b0;
       read_pending_word <= '0;
       captured_valid <= 1'b0;
       captured_index <= '0;
     end else begin
-      row_finished <= row_finish;
+      finish_trail <= {finish_trail[0], row_finish};
       read_pending <= sram_renable;
       read_pending_word <= read_word;
       captured_valid <= read_pending;

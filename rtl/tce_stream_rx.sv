@@ -99,6 +99,7 @@ module tce_stream_rx
   logic        row_open;
   logic        row_final;
   logic [12:0] next_row;
+  logic [11:0] previous_row;
 
   logic        in_profile_next;
   logic        closing_next;
@@ -106,6 +107,7 @@ module tce_stream_rx
   logic        row_open_next;
   logic        row_final_next;
   logic [12:0] next_row_next;
+  logic [11:0] previous_row_next;
   logic        closed_next;
 
   logic        emit;
@@ -126,7 +128,7 @@ module tce_stream_rx
   assign out_free = ~out_valid | out_ready;
   assign head_expected = {1'b0, head_row} == next_row;
   assign head_ahead = {1'b0, head_row} > next_row;
-  assign head_previous = {1'b0, head_row} + 13'd1 == next_row;
+  assign head_previous = (next_row != 13'd0) & (head_row == previous_row);
   assign head_outside = head_row > last_row;
   assign head_final = (head_type == TYPE_LAST) | (head_row == last_row);
   assign rows_left = next_row <= {1'b0, last_row};
@@ -143,6 +145,7 @@ module tce_stream_rx
     row_open_next = row_open;
     row_final_next = row_final;
     next_row_next = next_row;
+    previous_row_next = previous_row;
     closed_next = 1'b0;
     emit = 1'b0;
     emit_empty = 1'b0;
@@ -240,6 +243,7 @@ module tce_stream_rx
           emit_row_end = head_last;
           pop = 1'b1;
           next_row_next = next_row + 13'd1;
+          previous_row_next = next_row[11:0];
           if (head_last) begin
             closing_next = head_final;
             events[FLAG_SHORT] = head_final & rows_after;
@@ -254,6 +258,7 @@ module tce_stream_rx
           emit_empty = 1'b1;
           emit_row_end = 1'b1;
           next_row_next = next_row + 13'd1;
+          previous_row_next = next_row[11:0];
           events[FLAG_GAP] = 1'b1;
         end
       end else if (head_previous) begin
@@ -278,6 +283,7 @@ module tce_stream_rx
       row_open <= 1'b0;
       row_final <= 1'b0;
       next_row <= '0;
+      previous_row <= '0;
       closed <= 1'b0;
       flags <= '0;
     end else begin
@@ -287,6 +293,7 @@ module tce_stream_rx
       row_open <= row_open_next;
       row_final <= row_final_next;
       next_row <= next_row_next;
+      previous_row <= previous_row_next;
       closed <= closed_next;
       flags <= (closed ? 6'd0 : flags) | events;
     end
