@@ -38,7 +38,7 @@ module tce_resets (
     .q   (core_pin_seen_n)
   );
 
-  assign core_reset_seen = test_mode ? ~rst_core_n : ~core_pin_seen_n;
+  assign core_reset_seen = ~core_pin_seen_n;
 
   // wait for the core grid clear
   // The inputs stay in reset until the core has cleared its grids, which
@@ -104,6 +104,6 @@ module tce_resets (
   // can rise
   assign core_reset = test_mode ? core_own_reset
                     : acknowledge_seen & (core_own_reset | ~acknowledge_trail[7]);
-  assign core_flush = test_mode ? ~rst_peak_n : flush_seen;
+  assign core_flush = flush_seen;
 
 endmodule
