@@ -1,7 +1,7 @@
 package tce_pkg;
 
   // sizing
-  parameter int LANES = 4;
+  parameter int LANES = 2;
 
   // stream formats
   parameter logic [15:0] EMPTY_PEAK = 16'hFFFF;
