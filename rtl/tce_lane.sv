@@ -412,6 +412,13 @@ module tce_lane
     skid <= front;
   end
 
+  // the stall is registered once, so the skid entry takes at most one group
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(skid_valid && push));
+    end
+  end
+
   // issue register, loaded whenever the group is not held
   issue_t issue;
   logic   issue_clk;

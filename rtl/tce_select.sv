@@ -193,6 +193,12 @@ module tce_select
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (count <= ($clog2(QUEUE_DEPTH) + 1)'(QUEUE_DEPTH));
+    end
+  end
+
   assign survivor_valid = (count != '0);
   assign survivor = queue[read_pointer];
 
