@@ -231,7 +231,8 @@ module tce_delay
   logic       row_finish;
 
   assign credit = ({1'b0, beats_held} + {1'b0, beats_in_flight}) < 3'd2;
-  assign sram_renable = reading ? (read_word[0] | credit) : (row_released & ~(|finish_trail) & credit);
+  assign sram_renable = reading ? (read_word[0] | credit)
+                                 : (row_released & ~(|finish_trail) & credit);
   assign sram_raddr = {read_rows[5:0], read_word};
   assign row_finish = sram_renable & (read_word == 2'd3);
   assign read_rows_next = read_rows + 7'd1;

@@ -41,10 +41,9 @@ module tce_resets (
   assign core_reset_seen = ~core_pin_seen_n;
 
   // wait for the core grid clear
-  // The inputs stay in reset until the core has cleared its grids, which
-  // takes 256 clk_core cycles (1.6 us) after the core reset ends. 192
-  // clk_peak cycles cover that, the release of the core reset and both
-  // synchronizers.
+  // the inputs stay in reset through the 256-cycle grid clear (1.6 us) that
+  // follows a core reset, and 192 clk_peak cycles also cover the release of
+  // the core reset and both synchronizers
   localparam logic [7:0] CLEAR_WAIT = 8'd192;
 
   logic [7:0] clear_wait;
@@ -57,7 +56,8 @@ module tce_resets (
     end
   end
 
-  assign peak_reset = peak_own_reset | core_reset_seen | (~test_mode & (clear_wait != 8'd0));
+  assign peak_reset = peak_own_reset | core_reset_seen
+                    | (~test_mode & (clear_wait != 8'd0));
 
   // requests to clk_core
   // both stay high four cycles after their reset ends, so that every read side
