@@ -430,5 +430,6 @@ Requests that meet
        restart at the next first-row beat
    * - first cycle after either reset
      - ``cam_x_tready`` is low; it rises two to three ``clk_peak`` cycles
-       after the release, and a beat held by its source is then taken as
-       the first beat after the reset
+       after the release of a ``clk_peak`` reset, or once the grid clear is
+       done after a ``clk_core`` reset, and a beat held by its source is then
+       taken as the first beat after the reset

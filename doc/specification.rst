@@ -297,10 +297,12 @@ grids are cleared to zero (256 cycles) before the barrier can open. Note that
 a core reset needs ``clk_peak`` running.
 
 After either reset the stream inputs drop row beats until a first-row beat,
-and accept configuration on camera A. ``cam_x_tready`` rises two to three
-``clk_peak`` cycles after the reset pin is released. A beat offered in the
-first cycle after the release is held by its source until then, and is then
-taken as the first beat after the reset.
+and accept configuration on camera A. After a reset of ``clk_peak`` alone,
+``cam_x_tready`` rises two to three ``clk_peak`` cycles after the reset pin is
+released. After a reset of ``clk_core`` it rises once the core has left its
+reset and cleared the grids, about 270 ``clk_core`` cycles after the release.
+A beat offered in the first cycle after the release is held by its source
+until then, and is then taken as the first beat after the reset.
 
 Modes
 ~~~~~

@@ -40,6 +40,7 @@ module tce
   logic core_flush;
   logic peak_reset;
   logic core_datapath_reset;
+  logic core_ready;
 
   tce_resets u_resets (
     .clk_core   (clk_core),
@@ -47,6 +48,7 @@ module tce
     .rst_core_n (rst_core_n),
     .rst_peak_n (rst_peak_n),
     .test_mode  (test_mode),
+    .core_ready (core_ready),
     .core_reset (core_reset),
     .core_flush (core_flush),
     .peak_reset (peak_reset)
@@ -163,7 +165,6 @@ module tce
 
   // profile barrier and status
   config_t     cfg;
-  logic        core_ready;
   logic [2:0]  applied_gray;
   logic        status_w_valid;
   logic        status_w_ready;

@@ -4,6 +4,7 @@ module tce_resets (
   input  logic rst_core_n,
   input  logic rst_peak_n,
   input  logic test_mode,
+  input  logic core_ready,
   output logic core_reset,
   output logic core_flush,
   output logic peak_reset
@@ -41,23 +42,27 @@ module tce_resets (
   assign core_reset_seen = ~core_pin_seen_n;
 
   // wait for the core grid clear
-  // the inputs stay in reset through the 256-cycle grid clear (1.6 us) that
-  // follows a core reset, and 192 clk_peak cycles also cover the release of
-  // the core reset and both synchronizers
-  localparam logic [7:0] CLEAR_WAIT = 8'd192;
+  // the inputs stay in reset until the core has left its reset and cleared
+  // the grids, so that no beat is taken before the core can use it
+  logic core_ready_seen;
 
-  logic [7:0] clear_wait;
+  tce_sync u_ready_sync (
+    .clk (clk_peak),
+    .rst (1'b0),
+    .d   (core_ready),
+    .q   (core_ready_seen)
+  );
+
+  // core_ready falls only once the core has taken the acknowledged reset, so
+  // the inputs also wait for that fall after seeing the reset pin
+  logic ready_fall_pending;
 
   always_ff @(posedge clk_peak) begin
-    if (core_reset_seen) begin
-      clear_wait <= CLEAR_WAIT;
-    end else if (clear_wait != 8'd0) begin
-      clear_wait <= clear_wait - 8'd1;
-    end
+    ready_fall_pending <= core_reset_seen | (ready_fall_pending & core_ready_seen);
   end
 
   assign peak_reset = peak_own_reset | core_reset_seen
-                    | (~test_mode & (clear_wait != 8'd0));
+                    | (~test_mode & (ready_fall_pending | ~core_ready_seen));
 
   // requests to clk_core
   // both stay high four cycles after their reset ends, so that every read side
