@@ -29,8 +29,9 @@ module tce_select
   localparam int QUEUE_DEPTH = 8;
 
   // best match of each segment of the group
-  // A group holds at most one slot with j = 7, which closes its A slot. Lanes
-  // up to that slot form the first segment and the lanes after it the second.
+  // With fewer than eight lanes a group holds at most one slot with j = 7, which
+  // closes its A slot. Lanes up to that slot form the first segment and the
+  // lanes after it the second.
   logic [LANES-1:0] matched;
   logic [LANES-1:0] later;
   logic [LANES-1:0] first_wins;

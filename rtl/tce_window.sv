@@ -126,7 +126,7 @@ module tce_window
   end
 
   // c row writes
-  logic accept;
+  logic        accept;
   logic [15:0] verified;
 
   assign c_ready = ~write_pending;
