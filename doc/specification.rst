@@ -217,14 +217,25 @@ so its row is not read twice. The loop from issue register through row
 compare and grant back to the issue register's enable closes in one cycle.
 
 The stall is registered once and holds the candidate issue, the skid buffers
-and every lane stage up to the issue register. A two-entry skid buffer ahead
-of each issue register absorbs the registered stall's cycle. Stages after the
-grant never stall: a granted read completes, is captured in its lane with its
-own slot coordinates, and waits in the lane's result register until the whole
-group has its results. Groups then enter the result buffer in issue order.
-The issue proceeds only while the result buffer has room for every group in
-flight, so back-pressure from the triangulator and ``pt_tready`` never
-discards a read.
+and every lane stage up to the issue register. A skid entry ahead of each
+issue register absorbs the registered stall's cycle, so skid and issue
+register hold two groups. Stages after the grant never stall: a granted read
+completes, is captured in its lane with its own slot coordinates, and waits
+in the lane's result register until the whole group has its results. The
+group is then reduced to its survivors in issue order, straight into the
+eight-entry survivor queue. A group that closes an A slot reserves one queue
+entry when it leaves the issue register, and one that also ends a profile
+reserves two, so the issue proceeds only while the queue has room for every
+group in flight, and back-pressure from the triangulator and ``pt_tready``
+never discards a read. A reservation that is not used is returned.
+
+A group continues into the next row only if that row is already loaded.
+Otherwise the rest of the row leaves with its remaining lanes empty and the
+next row starts at lane 0. This can happen only when 64 is not a multiple of
+``LANES``. Slots without a valid pair, and pairs that fail a range check,
+pass through the lanes as bubbles. Rows of one group lie within 253 sequence
+numbers of each other, so the merge compares the low eight bits of the C
+sequence numbers.
 
 Verify from the issue register to the result register takes five cycles
 without conflicts: grant and address, SRAM read, capture at the macro, return
