@@ -41,6 +41,17 @@ from = ["*"]
 to = ["*.stage1"]
 reason = "two-flop synchronizers carry Gray-coded pointers and single-bit levels between the clocks"
 
+[[crossing]]
+scheme = "qualified"
+from = ["*.storage"]
+reason = "a dual-clock FIFO word is read only after the write pointer, Gray-coded through its synchronizer, shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.cfg"]
+to = ["u_barrier.last_row"]
+reason = "the barrier loads the last-row setting only as it opens, once the applied count has come through its synchronizer, and the core changes the setting only between profiles"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
