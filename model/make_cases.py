@@ -12,6 +12,7 @@ import tce_model as m
 
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
 LAST = 63
+LONG_LAST = 271
 PX = 16
 
 # control.hex lines
@@ -396,10 +397,16 @@ def boundaries():
     rng = random.Random(404)
     case = Case("boundaries")
     config = Config()
-    case.extend("a", config.packet(offset_geometry(), standard_grids(rng)))
+
+    # Two 272-row profiles back to back cross from grid row 0 to grid row 1
+    # at sensor row 256, and the second starts again at grid row 0. The odd
+    # profile lengths also give sequence bases that are not multiples of 64.
+    registers = offset_geometry()
+    registers["LAST_ROW"] = LONG_LAST
+    case.extend("a", config.packet(registers, standard_grids(rng)))
 
     def profile(per_row=3, noise=1):
-        scene = Scene(config, rng)
+        scene = Scene(config, rng, last=m.last_row(config.registers))
         scene.fill(per_row)
         for camera in m.CAMERAS:
             scene.noise(camera, noise)
@@ -409,10 +416,11 @@ def boundaries():
     profile()
     grids = {"b": smooth_grid(rng, 60, -8, 7)}
     case.extend("a", config.packet(
-        {"TOLERANCE": 8, "GAIN": 0x1A000, "KZ": 0xFFFFFF, "LAST_ROW": 5,
+        {"TOLERANCE": 8, "GAIN": 0x1A000, "KZ": 0xFFFFFF, "LAST_ROW": 86,
          "DISP_MIN": 40 * PX},
         grids, raw=[(0x0030, 0x12345678), (0x0005, 1)]))
     profile()
+    case.extend("a", config.packet({"LAST_ROW": 5}))
     case.extend("a", config.packet())
     profile(4, 0)
     return case
@@ -438,7 +446,10 @@ def config_mid():
     half = len(beats_a) // 2
     while beats_a[half - 1][2] == 0:
         half += 1
-    case.extend("a", beats_a[:half] + reload + beats_a[half:])
+    # The reload is sent twice so that camera A stops long enough for its
+    # delay to run empty, while camera C is far enough ahead to release the
+    # row that A has not sent yet.
+    case.extend("a", beats_a[:half] + reload * 2 + beats_a[half:])
     for camera, position in (("b", 20), ("c", 70)):
         beats = scene.beats(camera)
         while beats[position - 1][2] == 0:
