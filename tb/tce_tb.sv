@@ -12,6 +12,7 @@ module tce_tb;
   localparam int CORE_RESET_GRACE = 8;
   localparam int CORE_RESET_QUIET = 200;
   localparam longint GRID_CLEAR_CYCLES = 256;
+  localparam real ROW_RATE_LIMIT = 1.015;
   localparam logic [31:0] UNLOADED = 32'hDEAD_BEEF;
 
   // clocks
@@ -601,6 +602,9 @@ module tce_tb;
         $display("FIGURE row_cycles %0.2f", row_cycles);
         $display("FIGURE lanes %0d", tce_pkg::LANES);
         $display("FIGURE profiles_per_s %0d", longint'(160.0e6 / (2048.0 * row_cycles) + 0.5));
+        if (row_cycles * real'(tce_pkg::LANES) > 64.0 * ROW_RATE_LIMIT)
+          fail($sformatf("%0.2f core cycles per row, more than %0.3f times 64 / %0d lanes",
+                         row_cycles, ROW_RATE_LIMIT, tce_pkg::LANES));
       end
     end
     $display("FIGURE cycles %0d", core_cycle);
