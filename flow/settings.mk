@@ -25,7 +25,6 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = clk_core 14 clk_peak 2
 export SYNC_FIRST_STAGE = stage1
-export SYNC_SECOND_STAGE = stage2
 export SCAN_OUT_BUFFER = sg13g2_buf_2
 
 # macro placement

@@ -63,22 +63,12 @@ foreach inst [$block getInsts] {
 }
 
 # synchronizer first stages
-# A flop named P.stage1 whose output feeds P.stage2 is the first stage of a
-# synchronizer. It may sit inside a chain but never at its end, because the
-# scan output would then time a path from a metastable flop.
+# Only the synchronizers (tce_sync, tce_reset_sync) name a register stage1,
+# so the name alone marks a first stage. It may sit inside a chain but never
+# at its end, because the scan output would then time a path from a
+# metastable flop.
 proc first_stage {flop} {
-  if {![regexp {^(.+)([./])([^./]+)$} [$flop getName] -> prefix separator leaf]} {
-    return 0
-  }
-  if {![regexp "^$::env(SYNC_FIRST_STAGE)(\\W|_reg|\$)" $leaf]} {
-    return 0
-  }
-  foreach iterm [[q_net $flop] getITerms] {
-    if {[string first "$prefix$separator$::env(SYNC_SECOND_STAGE)" [[$iterm getInst] getName]] == 0} {
-      return 1
-    }
-  }
-  return 0
+  regexp "\[./\]$::env(SYNC_FIRST_STAGE)(\\W|_reg|\$)" [$flop getName]
 }
 
 # chains by location
@@ -214,4 +204,10 @@ foreach {chain clock order} $chains {
   drive_scan_out $chain $previous [lindex $order end]
   puts "stitch: chain $chain on $clock, [llength $order] flops"
 }
-puts "stitch: [expr {[llength $chains] / 3}] chains, $first_stages synchronizer first stages moved off chain ends"
+set found 0
+foreach {chain clock order} $chains {
+  foreach flop $order {
+    incr found [first_stage $flop]
+  }
+}
+puts "stitch: [expr {[llength $chains] / 3}] chains, $found synchronizer first stages, $first_stages of them moved off a chain end"
