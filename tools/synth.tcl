@@ -1,19 +1,29 @@
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow_1p08V_125C
 
 set_thread_count $::env(SYNTH_THREADS)
 
-# libraries, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach macro $::env(SYNTH_MACROS) {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
+# Views are those that sign-off times with: the flow platform's copy where it
+# has one (cell Liberty and LEF, technology LEF, the 64x64 macro), else the
+# kit's. The two differ in revision and timing tables.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+proc view {kind name kit_folder} {
+  set copy $::platform/$kind/$name
+  if {[file exists $copy]} { return $copy }
+  return $::kit/$kit_folder/$kind/$name
 }
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# libraries, macros last
+read_liberty [view lib sg13g2_stdcell_$corner.lib sg13g2_stdcell]
 foreach macro $::env(SYNTH_MACROS) {
-  read_lef $kit/sg13g2_sram/lef/$macro.lef
+  read_liberty [view lib ${macro}_$corner.lib sg13g2_sram]
+}
+read_lef [view lef sg13g2_tech.lef sg13g2_stdcell]
+read_lef [view lef sg13g2_stdcell.lef sg13g2_stdcell]
+foreach macro $::env(SYNTH_MACROS) {
+  read_lef [view lef $macro.lef sg13g2_sram]
 }
 
 # cells left to later steps
