@@ -151,9 +151,11 @@ foreach {x banks} $columns {
 # south strip
 # Delay A, delay B and grid C in a row with their pins south, above the band
 # that holds the receivers. Grids A and B sit on the delays, back to back with
-# them and pins north.
+# them and pins north. The strip stands off the west edge, because no wire
+# crosses a macro north to south and a strip flush with the edge left the
+# wires round delay A only the die margin.
 set strip_y [expr {$core_y0 + int(ceil(double([dbu $::env(STRIP_BAND)]) / $row_height)) * $row_height}]
-set x $core_x0
+set x [on_sites [expr {$core_x0 + [dbu $::env(STRIP_WEST_GAP)]}]]
 set gap_boxes {}
 set strip [concat $delays [lindex $grids 2]]
 foreach inst $strip {

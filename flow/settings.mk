@@ -42,6 +42,7 @@ export DELAY_INSTANCES = u_delay_a u_delay_b
 export GRID_MACRO = RM_IHPSG13_1P_256x32_c2_bm_bist
 export GRID_INSTANCES = u_ingress_a u_ingress_b u_ingress_c
 export STRIP_GAP = 60
+export STRIP_WEST_GAP = 120
 export STRIP_BAND = 150
 export CHANNEL_DENSITY = 50
 export GAP_DENSITY = 40
