@@ -470,7 +470,7 @@ def check_pins(design, settings):
     free = max(stretches)
     if free < FREE_SLOTS:
         fail(f"the east quarter keeps {free} free slots of {pitch} um together, {FREE_SLOTS} wanted")
-    note(f"pins: east quarter holds {len(east)} clock, reset and scan pins and {free} free slots", start)
+    note(f"pins: east quarter holds {len(east)} pins and {free} free slots", start)
 
 
 def check_chains(design, macros, settings):
@@ -519,8 +519,15 @@ def check_chains(design, macros, settings):
                         pending.append(following)
         return found
 
+    clock_of = {}
+
     def clock_port(inst):
-        net = net_of(inst, "CLK")
+        start = net_of(inst, "CLK")
+        if start not in clock_of:
+            clock_of[start] = trace_clock(start)
+        return clock_of[start]
+
+    def trace_clock(net):
         for _ in range(32):
             if net is None:
                 return None
