@@ -19,6 +19,8 @@ PX = 16
 BEATS_A, BEATS_B, BEATS_C, RECORDS = 0, 1, 2, 3
 RESET_KIND, RESET_POINT, RESUME_A, RESUME_B, RESUME_C = 4, 5, 6, 7, 8
 READY_PATTERN, INPUT_GAPS, MEASURE, MEASURED_LAST_ROW, RESET_LENGTH = 9, 10, 11, 12, 13
+ABORT_FLAGS, SECOND_RESET, THIRD_RESET, STALL_START = 14, 15, 16, 17
+CONTROL_LINES = 18
 
 NO_RESET, PEAK_RESET, CORE_RESET = 0, 1, 2
 
@@ -175,7 +177,7 @@ class Case:
     def __init__(self, name):
         self.name = name
         self.beats = {camera: [] for camera in m.CAMERAS}
-        self.control = [0] * 16
+        self.control = [0] * CONTROL_LINES
         self.control[MEASURED_LAST_ROW] = LAST
         self.expected = None
 
@@ -586,29 +588,69 @@ def overflow_and_range(scene, rng):
 
 
 def reset_peak():
-    case, config, rng = basic_case("reset_peak", 909, 2, 3, 1)
-    starts = {camera: case.mark(camera) for camera in m.CAMERAS}
+    rng = random.Random(909)
+    case = Case("reset_peak")
+    config = Config()
+    grids = standard_grids(rng)
+    # grid column 0 of camera C pulls 2.5 pixels left, so a peak at the
+    # left edge leaves the sensor and sets flag range
+    for n in (0, 16):
+        grids["c"][n] = m.grid_word(-40, 0)
+    case.extend("a", config.packet(offset_geometry(), grids))
     for _ in range(2):
         scene = Scene(config, rng)
         scene.fill(3)
         for camera in m.CAMERAS:
             scene.noise(camera, 1)
         case.add_scene(scene)
+    starts = {camera: case.mark(camera) for camera in m.CAMERAS}
+    for profile in range(2):
+        scene = Scene(config, rng)
+        scene.fill(3)
+        for camera in m.CAMERAS:
+            scene.noise(camera, 1)
+        if profile == 0:
+            range_peak(scene, "c", range(40, 60))
+        case.add_scene(scene)
     second = first_row_beats(case.beats["a"])[1]
     resume_a = starts["a"] - 4
+    profile_3_beats = first_row_beats(case.beats["a"])[3] - starts["a"]
     case.control[RESET_KIND] = PEAK_RESET
     case.control[RESET_POINT] = (second + starts["a"]) // 2
     case.control[RESUME_A] = resume_a
     case.control[RESUME_B] = starts["b"]
     case.control[RESUME_C] = starts["c"]
-    case.control[READY_PATTERN] = 1
+    case.control[READY_PATTERN] = 3
     case.control[RESET_LENGTH] = 4
+
+    # The output stalls 12 camera A beats before the first reset, so the
+    # first aborted end record takes the last entry of the output queue and
+    # the second waits. The second reset comes once camera C has finished
+    # profile 3 with its range flag, and the third 18 camera A beats later,
+    # after the core has opened profile 3 again but before camera C reaches
+    # that flag. The third aborted end record can then carry no camera flags.
+    case.control[STALL_START] = case.control[RESET_POINT] - 12
+    case.control[SECOND_RESET] = 4 + profile_3_beats * 7 // 8
+    case.control[THIRD_RESET] = 18
+    case.control[ABORT_FLAGS] = 0
     engine = m.Engine()
     engine.run(case.beats["a"][:second], [], [])
     engine.reset_peak(profile_open=True)
     case.expected = engine.run(case.beats["a"][resume_a:], case.beats["b"][starts["b"]:],
                                case.beats["c"][starts["c"]:])
     return case
+
+
+def range_peak(scene, camera, rows):
+    """A peak at the left edge whose corrected column is negative, on the first row that takes one."""
+    grid = scene.grids[camera]
+    for s in rows:
+        for x in range(16):
+            if len(scene.sensor[camera][s]) < 8 and x not in scene.sensor[camera][s] \
+                    and m.correct(grid, x, s) is None:
+                scene.sensor[camera][s].append(x)
+                return
+    raise ValueError("no column out of range on the given rows")
 
 
 def reset_core():

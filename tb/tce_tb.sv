@@ -5,6 +5,7 @@ module tce_tb;
   localparam int BEAT_DEPTH = 1 << 17;
   localparam int RECORD_DEPTH = 1 << 17;
   localparam int CAMERAS = 3;
+  localparam int CONTROL_LINES = 18;
   localparam longint IDLE_LIMIT = 20000;
   localparam int QUIET_CYCLES = 4500;
   localparam int STALL_CYCLES = 2000;
@@ -93,7 +94,7 @@ module tce_tb;
   logic [79:0] beats_b  [BEAT_DEPTH];
   logic [79:0] beats_c  [BEAT_DEPTH];
   logic [99:0] expected [RECORD_DEPTH];
-  logic [31:0] control  [16];
+  logic [31:0] control  [CONTROL_LINES];
 
   int unsigned beat_count [CAMERAS];
   int unsigned record_count;
@@ -105,6 +106,10 @@ module tce_tb;
   int unsigned measure;
   int unsigned last_row;
   int unsigned reset_length;
+  int unsigned abort_flag_mask;
+  int unsigned repeat_point [2];
+  int unsigned peak_resets;
+  int unsigned stall_start;
   longint unsigned cycle_budget;
 
   function automatic logic [79:0] beat_at(int camera, int unsigned index);
@@ -167,8 +172,6 @@ module tce_tb;
     foreach (control[i])
       if (control[i] === UNLOADED)
         fail($sformatf("%scontrol.hex: line %0d missing", case_dir, i));
-    if (control[15] != 0)
-      fail($sformatf("%scontrol.hex: reserved line 15 is %h", case_dir, control[15]));
 
     for (int camera = 0; camera < CAMERAS; camera++) begin
       beat_count[camera] = control[camera];
@@ -184,10 +187,19 @@ module tce_tb;
     measure = control[11];
     last_row = control[12];
     reset_length = control[13];
+    abort_flag_mask = control[14];
+    repeat_point[0] = control[15];
+    repeat_point[1] = control[16];
+    stall_start = control[17];
+    peak_resets = 0;
+    if (reset_kind == 1)
+      peak_resets = 1 + (repeat_point[0] != 0) + (repeat_point[1] != 0);
     if (record_count >= RECORD_DEPTH)
       fail($sformatf("%0d expected records, more than the bench holds", record_count));
-    if (reset_kind > 2 || ready_pattern > 2 || input_gaps > 1 || measure > 1)
+    if (reset_kind > 2 || ready_pattern > 3 || input_gaps > 1 || measure > 1)
       fail($sformatf("%scontrol.hex: unknown setting", case_dir));
+    if ((repeat_point[0] != 0 || repeat_point[1] != 0) && (reset_kind != 1 || repeat_point[0] == 0))
+      fail($sformatf("%scontrol.hex: repeated resets need a clk_peak reset and lines 15 and 16 in order", case_dir));
     if (reset_kind != 0 && reset_length == 0)
       fail($sformatf("%scontrol.hex: reset of zero cycles", case_dir));
 
@@ -270,6 +282,10 @@ module tce_tb;
   logic        resume_offered [CAMERAS];
   int          resume_wait [CAMERAS];
   int          peak_reset_left = 0;
+  logic        peak_reset_active = 1'b0;
+  int unsigned peak_resets_done = 0;
+  int unsigned next_reset_point = 0;
+  longint unsigned last_release_cycle = 0;
   logic        restarted = 1'b0;
   logic        a_profile_open = 1'b0;
   logic        a_rows_seen = 1'b0;
@@ -350,23 +366,36 @@ module tce_tb;
 
       // case reset of clk_peak
       restart_now = 1'b0;
-      if (reset_kind == 1 && !case_reset_fallen && accepted[0] >= reset_point) begin
+      if (reset_kind == 1 && !peak_reset_active && peak_resets_done < peak_resets
+          && accepted[0] >= (peak_resets_done == 0 ? reset_point : next_reset_point)) begin
         rst_peak_n <= 1'b0;
         peak_reset_fallen <= 1'b1;
+        peak_reset_active <= 1'b1;
+        restarted <= 1'b0;
+        peak_edges_after_fall = 0;
         peak_reset_left = reset_length;
         last_move_peak = core_cycle;
-        reset_mid_profile <= a_profile_open;
-        reset_before_rows <= !a_rows_seen;
+        if (peak_resets_done == 0) begin
+          reset_mid_profile <= a_profile_open;
+          reset_before_rows <= !a_rows_seen;
+        end
         $display("rst_peak_n asserted at %0t after %0d camera A beats", $time, accepted[0]);
         if (!a_rows_seen)
           $display("no profile has started, so nothing is aborted");
         if (a_rows_seen && !a_profile_open)
           fail("a clk_peak reset between profiles has an outcome that depends on the core's progress");
-      end else if (reset_kind == 1 && case_reset_fallen && !case_reset_risen) begin
+      end else if (reset_kind == 1 && peak_reset_active) begin
         peak_reset_left--;
         if (peak_reset_left == 0) begin
           rst_peak_n <= 1'b1;
-          peak_reset_risen <= 1'b1;
+          peak_reset_active <= 1'b0;
+          peak_resets_done++;
+          if (peak_resets_done == peak_resets) begin
+            peak_reset_risen <= 1'b1;
+            last_release_cycle = core_cycle;
+          end else begin
+            next_reset_point = accepted[0] + repeat_point[peak_resets_done - 1];
+          end
           restart_now = 1'b1;
           $display("rst_peak_n released at %0t", $time);
         end
@@ -401,7 +430,8 @@ module tce_tb;
       end
       if (restart_now) begin
         restarted <= 1'b1;
-        $display("FIGURE beats_in_reset %0d", beats_in_reset);
+        if (reset_kind != 1 || peak_resets_done == peak_resets)
+          $display("FIGURE beats_in_reset %0d", beats_in_reset);
         if (beats_in_reset != 0)
           fail($sformatf("%0d beats accepted while the reset was in effect", beats_in_reset));
       end
@@ -433,6 +463,12 @@ module tce_tb;
   // output ready pattern
   int          stall_left = 0;
   int          burst_left = 0;
+  logic        reset_stall;
+
+  // pattern 3 holds the output across the case resets, so that aborted end
+  // records have to wait for room in the output queue
+  assign reset_stall = accepted[0] >= stall_start
+                     && !(peak_reset_risen && core_cycle >= last_release_cycle + STALL_CYCLES);
 
   always @(posedge clk_core) begin
     if (!started)
@@ -443,6 +479,10 @@ module tce_tb;
         1: begin
           ready_random = next_random(ready_random);
           pt_tready <= ready_random[7];
+        end
+        3: begin
+          ready_random = next_random(ready_random);
+          pt_tready <= ready_random[7] && !reset_stall;
         end
         default: begin
           if (burst_left > 0) begin
@@ -465,6 +505,7 @@ module tce_tb;
   // output stream
   int unsigned     compared = 0;
   logic            aborted_seen = 1'b0;
+  int unsigned     aborted_records = 0;
   logic            held = 1'b0;
   logic [95:0]     held_data;
   logic            held_last;
@@ -524,9 +565,19 @@ module tce_tb;
           if (pt_tlast && pt_tdata[24]) begin
             if (reset_kind != 1 || !case_reset_fallen || !reset_mid_profile)
               fail($sformatf("aborted end record at %0t without a clk_peak reset inside a profile: %h", $time, pt_tdata));
-            comparing = 1'b1;
-            aborted_seen = 1'b1;
-            $display("aborted end record at %0t: %h", $time, pt_tdata);
+            aborted_records++;
+            $display("aborted end record %0d at %0t: %h", aborted_records, $time, pt_tdata);
+
+            // only the core flags (bits 6 and 7 of each camera) can have been collected
+            if (pt_tdata[47:32] != 16'h0000 || (pt_tdata[23:0] & 24'h3F3F3F) != 24'h000000)
+              fail($sformatf("aborted end record %0d carries stream flags: %h", aborted_records, pt_tdata));
+            if (aborted_records == peak_resets) begin
+              if ((pt_tdata[23:0] & ~abort_flag_mask[23:0]) != 24'h000000)
+                fail($sformatf("aborted end record %0d carries camera flags %h, of which only %h can have been collected",
+                               aborted_records, pt_tdata[23:0], abort_flag_mask[23:0]));
+              comparing = 1'b1;
+              aborted_seen = 1'b1;
+            end
           end
         end else begin
           if (compared >= record_count)
@@ -577,8 +628,10 @@ module tce_tb;
 
     if (reset_kind != 0 && !case_reset_risen)
       fail("the case reset was never applied");
+    if (reset_kind == 1 && peak_resets_done != peak_resets)
+      fail($sformatf("%0d of %0d clk_peak resets applied", peak_resets_done, peak_resets));
     if (reset_kind == 1 && reset_mid_profile && !aborted_seen)
-      fail("no aborted end record after the clk_peak reset");
+      fail($sformatf("%0d of %0d aborted end records after the clk_peak resets", aborted_records, peak_resets));
     if (reset_kind == 2 && pt_valid_checks < CORE_RESET_QUIET)
       fail("the run ended before pt_tvalid was checked after the clk_core reset");
     for (int camera = 0; camera < CAMERAS; camera++) begin
