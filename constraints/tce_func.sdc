@@ -40,22 +40,11 @@ set_output_delay {*}$core -max 2.5 [get_ports {pt_tdata* pt_tlast pt_tvalid}]
 set_output_delay {*}$core -min 0.0 [get_ports {pt_tdata* pt_tlast pt_tvalid}]
 
 # scan ports
-# chains 0 to 13 shift on clk_core and chains 14 and 15 on clk_peak, and each
-# takes the budget of its clock's stream ports while idle in this mode
-set scan_core_in {}
-set scan_core_out {}
-set scan_peak_in {}
-set scan_peak_out {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  set side [expr {$chain < 14 ? "core" : "peak"}]
-  lappend scan_${side}_in "scan_in\[$chain\]"
-  lappend scan_${side}_out "scan_out\[$chain\]"
-}
-set_input_delay {*}$core -max 2.5 [get_ports $scan_core_in]
-set_input_delay {*}$core -min 0.0 [get_ports $scan_core_in]
-set_output_delay {*}$core -max 2.5 [get_ports $scan_core_out]
-set_output_delay {*}$core -min 0.0 [get_ports $scan_core_out]
-set_input_delay {*}$peak -max 4.0 [get_ports $scan_peak_in]
-set_input_delay {*}$peak -min 0.0 [get_ports $scan_peak_in]
-set_output_delay {*}$peak -max 4.0 [get_ports $scan_peak_out]
-set_output_delay {*}$peak -min 0.0 [get_ports $scan_peak_out]
+# The scan ports carry no functional data and have no budget in this mode, so
+# they get the bound of an asynchronous pin and no hold check. scan_en already
+# steers every flop to its D input, which timing does not follow through the
+# scan flop, and nothing samples scan_out outside shift.
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 6.25 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
