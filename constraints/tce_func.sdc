@@ -18,7 +18,7 @@ source [file join [file dirname [info script]] tce_shared.sdc]
 
 # asynchronous resets
 # rst_core_n and rst_peak_n are asynchronous at the pins and reach only the
-# first stage of a reset synchronizer, so they have a bound and no hold check.
+# first stages of synchronizers, so they have a bound and no hold check.
 set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_core_n rst_peak_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_peak_n}]
 
