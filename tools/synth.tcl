@@ -49,7 +49,14 @@ set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 set_dont_touch $gates
 puts "clock gates kept: [llength $gates]"
 
+# inferred clock gates
+# Register enables of eight bits or more become gating cells instead of a
+# multiplexer at every flop. The cell's test enable is test_mode, so scan
+# shift clocks every flop.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+
 synthesize -stages $out/stages
+write_hints $out/hints
 
 write_netlist $out/$top.v
 write_register_record $out/$top.registers.tsv
