@@ -57,6 +57,18 @@ endif
 
 all: synth
 
+# synthesized size
+# The locked limit's cell count is twice the planned size, so the project
+# holds synthesis to 1.5 times the planned 105,000 cells itself.
+PLANNED_CELLS := 105000
+SIZE_COUNTS ?= $(SYNTH_DIR)/$(TOP).counts
+.PHONY: check_size
+check_size: $(if $(filter $(SYNTH_DIR)/$(TOP).counts,$(SIZE_COUNTS)),$(SYNTH_NETLIST))
+	@awk -v planned=$(PLANNED_CELLS) -F '\t' \
+	  '$$1 == "cells" { found = 1; limit = planned * 3 / 2; \
+	    printf "size: %d synthesized cells, limit %d\n", $$2, limit; exit !($$2 <= limit) } \
+	   END { if (!found) { print "size: no cell count in $(SIZE_COUNTS)"; exit 1 } }' $(SIZE_COUNTS)
+
 # checks of every landing, as .ci/run runs them
 ci:
 	@bash .ci/run --no-install
