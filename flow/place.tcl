@@ -7,7 +7,7 @@ proc elapsed {} {
 }
 
 # global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 puts "place: global placement done after [elapsed] s"
 
 # The legalizer treats a partial blockage as a hard one and would empty the

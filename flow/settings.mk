@@ -46,7 +46,7 @@ export STRIP_WEST_GAP = 120
 export STRIP_BAND = 150
 export CHANNEL_DENSITY = 50
 export GAP_DENSITY = 40
-export SPINE_DENSITY = 65
+export SPINE_DENSITY = 50
 
 # pins
 export IO_PIN_LAYER = Metal4
@@ -67,4 +67,5 @@ export PDN_SRAM_STRAP_OFFSET = 4
 
 # placement
 export PLACE_DENSITY = 0.70
+export PLACE_SEED = 1
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
