@@ -10,13 +10,12 @@ control-logic draw, and nine mutants survived the twelve testbench runs::
 
 Each survivor was traced from the RTL line that it changes to the behaviour
 at the ports that the specification and the interface description define.
-Two of them change the output for inputs that no case sent, and two cases
-were extended to send them (commit 308e91a). The workload run now also fails
-when a row takes more than 1.5% over 64 / ``LANES`` core cycles, which is the
-row issue goal of the limits (commit 7e93175). That check was seen to fail
-with its bound set to 0.99. No survivor was slower than the design, so the
-check catches none of them, but it covers any later change that only slows
-the row issue.
+Three of them change the output for inputs that no case sent, and three
+cases were extended to send them (commits 308e91a and 7ce8db4). The workload
+run now also fails when a row takes more than 1.5% over 64 / ``LANES`` core
+cycles, which is the row issue goal of the limits (commit 7e93175). No
+survivor was slower than the design, so that check catches none of them, but
+it covers any later change that only slows the row issue.
 
 Extended cases
 --------------
@@ -49,12 +48,30 @@ stops::
    beats accepted 2428 132 174, 365 of 752 records compared
    nothing moved for 20000 core cycles
 
+Mutant 110 keeps the camera flags that the egress holds for an aborted end
+record that waits for room in the output queue. One queue entry is kept back
+for an aborted end record, so a record waits only when a second ``clk_peak``
+reset comes while the first aborted end record fills the queue, and the
+kept flags reach the output only through a third reset that comes while the
+second record still waits. ``reset_peak`` now does exactly that (the
+testbench takes up to three ``clk_peak`` resets per run and a ``pt_tready``
+pattern that stalls across them). Camera C sets flag ``range`` in row 40 of
+profile 3. The second reset comes after camera C has sent all of profile 3,
+and the third 18 camera A beats after the second, before camera C is back at
+row 40, so the third aborted end record can carry no camera flags. The
+testbench now checks that, and that no aborted end record carries stream
+flags. With the mutant the third record repeats the second one's flag::
+
+   aborted end record 3 carries camera flags 800000, of which only 000000 can have been collected
+
+Because the output now stalls across the resets of ``reset_peak``, no run
+applies a ``clk_peak`` reset while records are being taken at the output.
+
 Survivors without a test
 ------------------------
 
-The remaining seven survivors were not caught. For six of them no input was
-found that changes the output, and one needs two peak resets in one output
-stall.
+The remaining six survivors were not caught, and no input was found that
+changes the output.
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +105,8 @@ stall.
        sent the previous profile. In ``boundaries`` the refetch took 35
        cycles and the first B row of the second profile arrived 118 cycles
        after it started (a probe in a scratch copy of the RTL, not
-       committed). The same copy with the mutant written in by hand also
-       passed at four lanes.
+       committed). The mutant, written by hand into that copy, passed
+       ``boundaries`` at two and at four lanes.
    * - 102
      - The end record is completed without camera C's core flags.
      - Camera C's rectified rows lead, and its last row of a profile must be
@@ -100,23 +117,16 @@ stall.
      - The extra pulse is possible only in the first cycle of a reset, and
        every datapath reset lasts several cycles, during which the egress
        ignores the pulse.
-   * - 110
-     - The camera flags kept for an aborted end record that waits for room
-       are not cleared after it is written.
-     - They reach the output only as the flags of a second aborted end
-       record, from a second ``clk_peak`` reset that comes while the first
-       aborted record still waits in a full output queue. The testbench
-       applies one reset per run and does not compare the content of an
-       aborted end record.
 
 Result
 ------
 
-The check was run again on commit 7e93175 with the same command. The
-testbench passed all twelve runs before it (``signoff run --only bench``,
-16 of 16 items, 7 s for all runs)::
+The check was run again with the same command after each step. Before each
+run the testbench passed all twelve runs (``signoff run --only bench``, 16 of
+16 items, 7 s and 8 s for all runs). The run on commit 7ce8db4 gave::
 
-   PASS  mutants      2 of 2 items passed, 477 s
+   PASS  mutants      2 of 2 items passed, 466 s
+           note: survivor 18 (all): rtl/tce_clock_gate.sv:8: ...
 
 .. list-table::
    :header-rows: 1
@@ -124,22 +134,28 @@ testbench passed all twelve runs before it (``signoff run --only bench``,
    * - Draw
      - Commit 1f3ac23
      - Commit 7e93175
+     - Commit 7ce8db4
      - Bar
    * - all modules
      - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
      - 85%
    * - control logic
      - 13 of 20 (65%)
      - 14 of 20 (70%)
+     - 15 of 20 (75%)
      - 70%
    * - survivors
      - 6, 18, 92, 94, 96, 102, 107, 109, 110
      - 18, 92, 94, 96, 102, 109, 110
+     - 18, 92, 94, 96, 102, 109
      -
 
-The control draw now passes exactly at its bar, so one more survivor in a
-later draw will fail it again. The reasons given for mutants 92, 96, 102 and
-109 come from reading the RTL and from the runs named above, not from a
-proof. Mutant 110 is the only one of the seven that changes the output for a
-legal input sequence.
+The control draw passes with one mutant to spare. The reasons given for
+mutants 92, 96, 102 and 109 come from reading the RTL and from the runs named
+above, not from a proof. The new checks of the testbench were each seen to
+fail once: the row bound set to 0.99 on the workload, the stream flag check
+with its mask widened to every flag bit on ``reset_peak``, and the camera
+flag check on mutant 110. The testbench was not run on the synthesized or
+final netlists (the gate-level check of sign-off) after these changes.
