@@ -1,3 +1,8 @@
 stage,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,commit,date
 synthesis,0.11,,,,,3526079,1f3ac23,2026-12-22
 synthesis,0.21,,,,,3530047,ebb3ed3,2026-12-22
+place,-3.855,-413.078,-0.593,,,4962515,ec173aa,2026-12-22
+place,-0.523,-33.195,-0.715,3944,,4962515,ec173aa,2026-12-22
+place,-0.277,-23.880,-0.697,711,,4962515,ec173aa,2026-12-22
+place,-0.684,-29.912,-0.690,1291,,4024561,ebb3ed3,2026-12-22
+place,-0.222,-4.336,-0.695,1476,,4023429,ebb3ed3,2026-12-22
