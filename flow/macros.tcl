@@ -134,7 +134,6 @@ set west_x [on_sites [expr {$core_x0 + ($core_x1 - $core_x0 - $column_span) / 2}
 set east_x [expr {$west_x + $window_width + $spine}]
 set columns [list $west_x {0 1} $east_x {2 3}]
 
-set bank_top $core_y1
 foreach {x banks} $columns {
   set top $core_y1
   foreach bank [lreverse $banks] {
@@ -162,7 +161,7 @@ foreach inst $strip {
   lassign [size_of $inst] width height
   place $inst $x $strip_y R0
   set strip_end [expr {$x + $width}]
-  set x [expr {[on_sites [expr {$strip_end + $strip_gap + $site_width - 1}]]}]
+  set x [on_sites [expr {$strip_end + $strip_gap + $site_width - 1}]]
 }
 if {$strip_end > $core_x1} {
   error "macros: the south strip ends at [microns $strip_end] um, beyond the core"
@@ -181,7 +180,7 @@ set strip_top [expr {$strip_y + $delay_height + $grid_height}]
 if {$strip_top + 2 * $halo > $window_bottom} {
   error "macros: the south strip reaches [microns $strip_top] um, into the window at [microns $window_bottom] um"
 }
-puts "macros: window [microns $column_span] um wide from [microns $window_bottom] um, strip [microns [expr {$strip_end - $core_x0}]] um wide to [microns $strip_top] um"
+puts "macros: window [microns $column_span] um wide down to [microns $window_bottom] um, strip up to [microns $strip_top] um and east to [microns $strip_end] um"
 
 # keep-outs
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
