@@ -107,6 +107,19 @@ the difference between the settings.
      - -4.3 / -18.8 / -8.2 ns
      - 1,476 / 539 / 564
 
+Scan flop sizing
+----------------
+
+The layout's dont-use list keeps the scan flops (``sg13g2_sdf*``) from
+synthesis, so that placement cannot size them. Freeing all but
+``sg13g2_sdfrbp_2`` was tried on the same floorplan and three seeds. It gave
+-1.017 / -0.492 / -0.345 ns of WNS and -46.8 / -22.2 / -9.2 ns of TNS, worse
+on average than the figures above, so the list stays as it is at placement.
+The lane 0 compare path was the worst in every draw. It runs through about 35
+cells from ``compare_row`` to ``result_xm``, with a flop driving 0.10 pF of
+wire at the start, and is the first candidate for timing repair or a
+pipeline change.
+
 Power grid
 ----------
 
