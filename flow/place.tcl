@@ -6,6 +6,45 @@ proc elapsed {} {
   expr {[clock seconds] - $::started}
 }
 
+proc signal_pins {inst direction} {
+  lmap iterm [$inst getITerms] {
+    expr {[$iterm is${direction}Signal] ? $iterm : [continue]}
+  }
+}
+
+# point output flops
+# The flops behind the point output pins are held at the east end of their
+# pin group, beside the free slots of the east quarter, so that a later move
+# of these pins into that quarter finds them within reach.
+set block [ord::get_db_block]
+set flops {}
+set group_end 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match "$::env(ECO_PORT_GROUP)*" [$bterm getName]]} continue
+  set group_end [expr {max($group_end, [[$bterm getBBox] xMax])}]
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[$inst findITerm CLK] ne "NULL"} break
+    set net [[lindex [signal_pins $inst Input] 0] getNet]
+  }
+  if {[$inst findITerm CLK] eq "NULL"} {
+    error "place: no flop drives [$bterm getName]"
+  }
+  lappend flops $inst
+}
+lassign $::env(ECO_FLOP_REGION) width height
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block eco_port_flops]
+odb::dbBox_create $region [expr {$group_end - int($width * $dbu / 2)}] [$core yMin] \
+  [expr {$group_end + int($width * $dbu / 2)}] [expr {[$core yMin] + int($height * $dbu)}]
+$region setRegionType INCLUSIVE
+foreach flop [lsort -unique $flops] {
+  $region addInst $flop
+}
+puts "place: [llength [lsort -unique $flops]] point output flops held within $width x $height um at [expr {double($group_end) / $dbu}] um"
+
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 puts "place: global placement done after [elapsed] s"
