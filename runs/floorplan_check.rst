@@ -13,19 +13,21 @@ netlist of one buffer and one macro::
    python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
      --settings flow/settings.mk --netlist tests/cases/floorplan_bad.v
 
-It exited with status 1 and named every fault, and also the missing chains
-and the netlist too small for the outline::
+It exited with status 1 and named every fault, and also the missing chains,
+the point output pins without their flops and the netlist too small for the
+outline::
 
    FAIL starting utilization 0.72%, 62.0% wanted
    FAIL macro u_delay_b.u_sram.u_macro has halo None, 10.0 um wanted
    FAIL low window macro (pins north, to its channel) u_verify.u_window.u_bank[0].u_low.u_macro is N, FS wanted
    FAIL 1 pins off the south edge, such as cam_b_tdata[0]
    FAIL 1 pins in the east quarter, such as pt_tvalid
+   FAIL 98 output pins of pt_ are driven by no flop, such as pt_tdata[0]
    FAIL scan_in[0] drives nothing
    ...
    FAIL scan_in[15] drives nothing
    FAIL no scan flops
-   0 passed, 22 failed: floorplan check
+   0 passed, 23 failed: floorplan check
 
 A missing input file gives status 2 (``FAIL cannot read /nonexistent.def: No
 such file or directory``).

@@ -120,6 +120,32 @@ cells from ``compare_row`` to ``result_xm``, with a flop driving 0.10 pF of
 wire at the start, and is the first candidate for timing repair or a
 pipeline change.
 
+Point output flops
+------------------
+
+The plan keeps the flops behind the point output pins at the east end of
+their pin group, so that the later move of these pins into the east quarter
+finds them within reach. Placement now holds the 98 flops that drive
+``pt_*`` outputs in a region of 240 x 60 um centred on the east end of the
+group (x = 2,141 um, the east quarter starting at 2,304 um). They were placed
+between x = 2,022 and 2,244 um. Over three seeds the region cost nothing that
+the spread between draws does not hide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Setup WNS
+     - Setup TNS
+     - Overflow (tracks)
+   * - 1 / 2 / 3
+     - -0.410 / -0.230 / -0.540 ns
+     - -16.5 / -10.3 / -12.8 ns
+     - 4,151 / 0 / 946
+
+The overflow of seed 1 sits at the mouths of the east column's channels into
+the spine, not at the region.
+
 Power grid
 ----------
 

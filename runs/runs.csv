@@ -7,3 +7,4 @@ place,-0.277,-23.880,-0.697,711,,4962515,ec173aa,2026-12-22
 place,-0.684,-29.912,-0.690,1291,,4024561,ebb3ed3,2026-12-22
 place,-0.222,-4.336,-0.695,1476,,4023429,ebb3ed3,2026-12-22
 place,-1.017,-46.814,-0.701,1611,,4023948,ebb3ed3,2026-12-22
+place,-0.410,-16.545,-0.700,4151,,4025583,ebb3ed3,2026-12-22

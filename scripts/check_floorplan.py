@@ -66,7 +66,8 @@ def read_settings(path):
               "WINDOW_SPINE", "WINDOW_CHANNEL", "STRIP_GAP", "WINDOW_MACRO", "DELAY_MACRO",
               "GRID_MACRO", "WINDOW_INSTANCE", "WINDOW_BANK_REGEX", "WINDOW_HIGH_REGEX",
               "WINDOW_LOW_REGEX", "DELAY_INSTANCES", "GRID_INSTANCES", "SYNC_FIRST_STAGE",
-              "KIT_DIR", "CHANNEL_DENSITY", "SPINE_DENSITY", "GAP_DENSITY"]
+              "KIT_DIR", "CHANNEL_DENSITY", "SPINE_DENSITY", "GAP_DENSITY",
+              "ECO_PORT_GROUP", "ECO_FLOP_REGION"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise Unreadable(f"{path}: no setting {', '.join(missing)}")
@@ -126,7 +127,9 @@ def read_def(path):
         layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
         power = "USE POWER" in entry or "USE GROUND" in entry
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
         pins[match.group(1).replace("\\", "")] = {
+            "direction": direction.group(1) if direction else None,
             "layers": [layer[0] for layer in layers],
             "box": [int(value) / scale for value in layers[0][1:]] if layers else None,
             "at": (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None,
@@ -609,6 +612,55 @@ def check_chains(design, macros, settings):
     note("scan_en reaches every scan flop through a buffer tree", start)
 
 
+def check_port_flops(design, macros, settings):
+    """The flops behind the point output pins sit at the east end of their pin group."""
+    prefix = settings["ECO_PORT_GROUP"]
+    width, height = (float(value) for value in settings["ECO_FLOP_REGION"].split())
+    pins = {name: pin for name, pin in design["pins"].items()
+            if name.startswith(prefix) and pin["direction"] == "OUTPUT" and pin["at"]}
+    if not pins:
+        fail(f"no pins of the group {prefix}")
+        return
+    group_end = max(pin["at"][0] + pin["box"][2] for pin in pins.values())
+    terminals = defaultdict(list)
+    for net, ends in design["nets"].items():
+        for inst, pin in ends:
+            terminals[(inst, pin)].append(net)
+    core_bottom = min(row[1] for row in design["rows"])
+    start = len(failures)
+    far = []
+    undriven = []
+    for name in sorted(pins):
+        nets = terminals.get(("PIN", name))
+        flop = None
+        net = nets[0] if nets else None
+        for _ in range(8):
+            if net is None:
+                break
+            drivers = [inst for inst, pin in design["nets"][net] if inst != "PIN"
+                       and macros[design["components"][inst]["master"]]["pins"].get(pin) == "OUTPUT"]
+            if not drivers:
+                break
+            cell = macros[design["components"][drivers[0]]["master"]]["pins"]
+            if "CLK" in cell:
+                flop = drivers[0]
+                break
+            inputs = [pin for pin, kind in cell.items() if kind == "INPUT"]
+            following = terminals.get((drivers[0], inputs[0])) if len(inputs) == 1 else None
+            net = following[0] if following else None
+        if flop is None:
+            undriven.append(name)
+            continue
+        x, y = design["components"][flop]["at"]
+        if abs(x - group_end) > width / 2 + 10.0 or y > core_bottom + height + 10.0:
+            far.append(flop)
+    if undriven:
+        fail(f"{len(undriven)} output pins of {prefix} are driven by no flop, such as {undriven[0]}")
+    if far:
+        fail(f"{len(far)} point output flops lie away from the east end of their pins, such as {far[0]}")
+    note(f"point output flops within {width:.0f} x {height:.0f} um of the east end of their pins", start)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -643,6 +695,7 @@ def main():
     if core:
         check_macros(design, macros, settings, core)
     check_pins(design, settings)
+    check_port_flops(design, macros, settings)
     check_chains(design, macros, settings)
     print(f"{0 if failures else 1} passed, {len(failures)} failed: floorplan check")
     return 1 if failures else 0
