@@ -12,9 +12,10 @@ functional SDC, whose uncertainties (0.19 ns on ``clk_core``, 0.30 ns on
 .. image:: place.png
 
 The picture shows placement density in 40 um bins, red near 70% and blue
-near 20%. The window columns sit flush with the north edge beside the
-spine, and the strip of delay A, delay B and grid C stands 120 um off the
-west edge with grids A and B on the delays.
+near 20%, with the flow of commit b6c543f. The window columns sit flush with
+the north edge beside the spine, and the strip of delay A, delay B and grid C
+stands 120 um off the west edge with grids A and B on the delays. The small
+box on the south edge is the region of the point output flops.
 
 Floorplan
 ---------
