@@ -9,3 +9,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# signal pins of an instance, Input or Output
+proc signal_pins {inst direction} {
+  lmap iterm [$inst getITerms] {
+    expr {[$iterm is${direction}Signal] ? $iterm : [continue]}
+  }
+}

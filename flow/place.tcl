@@ -6,12 +6,6 @@ proc elapsed {} {
   expr {[clock seconds] - $::started}
 }
 
-proc signal_pins {inst direction} {
-  lmap iterm [$inst getITerms] {
-    expr {[$iterm is${direction}Signal] ? $iterm : [continue]}
-  }
-}
-
 # point output flops
 # The flops behind the point output pins are held at the east end of their
 # pin group, beside the free slots of the east quarter, so that a later move
@@ -23,12 +17,15 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![string match "$::env(ECO_PORT_GROUP)*" [$bterm getName]]} continue
   set group_end [expr {max($group_end, [[$bterm getBBox] xMax])}]
   set net [$bterm getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set inst [[$net getFirstOutput] getInst]
+  set inst ""
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
     if {[$inst findITerm CLK] ne "NULL"} break
     set net [[lindex [signal_pins $inst Input] 0] getNet]
   }
-  if {[$inst findITerm CLK] eq "NULL"} {
+  if {$inst eq "" || [$inst findITerm CLK] eq "NULL"} {
     error "place: no flop drives [$bterm getName]"
   }
   lappend flops $inst

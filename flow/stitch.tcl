@@ -1,11 +1,5 @@
 set block [ord::get_db_block]
 
-proc signal_pins {inst direction} {
-  lmap iterm [$inst getITerms] {
-    expr {[$iterm is${direction}Signal] ? $iterm : [continue]}
-  }
-}
-
 # scan flops and their clocks
 # A flop's clock is the port found by going back from CLK through clock
 # gates (their CLK pin) and buffers or inverters (their only input).
