@@ -25,7 +25,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Metal5 straps across each SRAM reach its upright Metal4 supply pins and the
 # TopMetal1 straps above. They stay inside the outline, so no strap caps a
 # channel. The pitch puts a VDD strap over both the periphery's VDD! and the
-# array's VDDARRAY! pins in either orientation.
+# array's VDDARRAY! pins in either orientation. The grid claims 2 um round
+# each macro rather than its 10 um placement halo, because with the wider
+# claim the first rail beside a delay macro got no via to the straps.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -halo 2 -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width $::env(PDN_SRAM_STRAP_WIDTH) \
   -pitch $::env(PDN_SRAM_STRAP_PITCH) -offset $::env(PDN_SRAM_STRAP_OFFSET)

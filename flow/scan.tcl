@@ -8,8 +8,9 @@ set db [ord::get_db]
 
 # scan twins
 # The kit's scan flop of sg13g2_NAME is sg13g2_sNAME (its Liberty test_cell
-# is NAME), with the same pins plus SCD and SCE. A master without such a twin
-# is left as it is, so latches and clock gates stay.
+# is NAME), with the same pins plus SCD and SCE. Both must be sequential in
+# the Liberty. A master without such a twin is left as it is, so latches and
+# clock gates stay.
 proc pin_names {master} {
   lsort [lmap mterm [$master getMTerms] { $mterm getName }]
 }
@@ -18,7 +19,7 @@ set twins [dict create]
 foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
   if {![regexp {^([a-z0-9]+_)(.*)$} $master -> prefix rest]} continue
   set twin [$db findMaster ${prefix}s$rest]
-  if {$twin eq "NULL"} continue
+  if {$twin eq "NULL" || ![$twin isSequential] || ![[$db findMaster $master] isSequential]} continue
   set pins [pin_names [$db findMaster $master]]
   set twin_pins [pin_names $twin]
   if {[lsort [concat $pins SCD SCE]] ne $twin_pins} continue
