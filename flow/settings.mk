@@ -1,10 +1,15 @@
 # kit views
+# Views are those that sign-off times and reads with: the flow platform's copy
+# where it has one (technology and cell LEF, cell Liberty, the 64x64 macro),
+# else the kit's.
 export KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-export TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export SC_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
-export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT_DIR)/$(3)/$(1)/$(2))
+export TECH_LEF = $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
+export SC_LEF = $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef,sg13g2_sram))
+export SLOW_LIB_FILES = $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
+  $(foreach macro,$(MACROS),$(call view,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
 export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
