@@ -237,9 +237,11 @@ pass through the lanes as bubbles. Rows of one group lie within 253 sequence
 numbers of each other, so the merge compares the low eight bits of the C
 sequence numbers.
 
-Verify from the issue register to the result register takes five cycles
+Verify from the issue register to the result register takes six cycles
 without conflicts: grant and address, SRAM read, capture at the macro, return
-through the crossbar to the lane, and compare against the eight C slots. The
+through the crossbar to the lane, the distances to the eight C slots, and the
+choice of the nearest. The last two were one stage at first, which placed
+0.51 ns over the period at the slow corner. The
 return crossbar carries 4 banks x 128 bits to ``LANES`` lanes.
 
 Throughput

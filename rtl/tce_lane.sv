@@ -517,15 +517,45 @@ module tce_lane
     assign near[k] = (peak[k] != EMPTY_PEAK) & (distance[k] <= {4'd0, tolerance});
   end
 
+  // distances registered ahead of the selection
+  logic               choose_valid;
+  logic [15:0]        choose_distance [8];
+  logic [7:0]         choose_near;
+  logic [127:0]       choose_row;
+  logic signed [19:0] choose_xc;
+  logic [11:0]        choose_slot_row;
+  logic [15:0]        choose_xa;
+  logic signed [16:0] choose_d;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      choose_valid <= 1'b0;
+    end else begin
+      choose_valid <= compare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      choose_distance[k] <= distance[k][15:0];
+    end
+    choose_near <= near;
+    choose_row <= compare_row;
+    choose_xc <= compare_xc;
+    choose_slot_row <= compare_slot_row;
+    choose_xa <= compare_xa;
+    choose_d <= compare_d;
+  end
+
   // smallest distance wins, and the lowest slot among equals
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      best[k] = near[k];
+      best[k] = choose_near[k];
       for (int other = 0; other < 8; other++) begin
         if (other < k) begin
-          best[k] = best[k] & (~near[other] | (distance[k][15:0] < distance[other][15:0]));
+          best[k] = best[k] & (~choose_near[other] | (choose_distance[k] < choose_distance[other]));
         end else if (other > k) begin
-          best[k] = best[k] & (~near[other] | (distance[k][15:0] <= distance[other][15:0]));
+          best[k] = best[k] & (~choose_near[other] | (choose_distance[k] <= choose_distance[other]));
         end
       end
     end
@@ -535,8 +565,8 @@ module tce_lane
     best_error = '0;
     best_peak = '0;
     for (int k = 0; k < 8; k++) begin
-      best_error = best_error | ({16{best[k]}} & distance[k][15:0]);
-      best_peak = best_peak | ({16{best[k]}} & peak[k]);
+      best_error = best_error | ({16{best[k]}} & choose_distance[k]);
+      best_peak = best_peak | ({16{best[k]}} & choose_row[16 * k +: 16]);
     end
   end
 
@@ -545,7 +575,7 @@ module tce_lane
 
   tce_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (compare_valid | rst),
+    .enable      (choose_valid | rst),
     .test_enable (test_mode),
     .gated_clk   (result_clk)
   );
@@ -554,17 +584,17 @@ module tce_lane
     if (rst) begin
       result_match <= 1'b0;
     end else begin
-      result_match <= |near;
+      result_match <= |choose_near;
     end
   end
 
   always_ff @(posedge result_clk) begin
     result_error <= best_error;
     result_xm <= best_peak;
-    result_xc <= compare_xc;
-    result_row <= compare_slot_row;
-    result_xa <= compare_xa;
-    result_d <= compare_d;
+    result_xc <= choose_xc;
+    result_row <= choose_slot_row;
+    result_xa <= choose_xa;
+    result_d <= choose_d;
   end
 
 endmodule

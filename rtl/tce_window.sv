@@ -252,11 +252,11 @@ module tce_window
     assign return_row[lane] = return_hit[lane][2] ? capture[return_bank[lane][2]] : '1;
   end
 
-  // group results follow the advance by five cycles
-  logic [4:0]       done_stage;
-  logic [LANES-1:0] requested_stage [5];
-  logic [LANES-1:0] closes_stage [5];
-  logic [4:0]       profile_end_stage;
+  // group results follow the advance by six cycles
+  logic [5:0]       done_stage;
+  logic [LANES-1:0] requested_stage [6];
+  logic [LANES-1:0] closes_stage [6];
+  logic [5:0]       profile_end_stage;
   logic [1:0]       row_end_stage;
 
   always_ff @(posedge clk) begin
@@ -265,7 +265,7 @@ module tce_window
       row_end_stage <= '0;
       verified <= '0;
     end else begin
-      done_stage <= {done_stage[3:0], advance};
+      done_stage <= {done_stage[4:0], advance};
       row_end_stage <= {row_end_stage[0], advance & (|issue_row_end)};
       verified <= verified + {15'd0, row_end_stage[1]};
     end
@@ -275,16 +275,16 @@ module tce_window
     requested_stage[0] <= issue_request;
     closes_stage[0] <= issue_closes;
     profile_end_stage[0] <= profile_end_any;
-    for (int stage = 1; stage < 5; stage++) begin
+    for (int stage = 1; stage < 6; stage++) begin
       requested_stage[stage] <= requested_stage[stage - 1];
       closes_stage[stage] <= closes_stage[stage - 1];
       profile_end_stage[stage] <= profile_end_stage[stage - 1];
     end
   end
 
-  assign group_done = done_stage[4];
-  assign group_requested = requested_stage[4];
-  assign group_closes = closes_stage[4];
-  assign group_profile_end = profile_end_stage[4];
+  assign group_done = done_stage[5];
+  assign group_requested = requested_stage[5];
+  assign group_closes = closes_stage[5];
+  assign group_profile_end = profile_end_stage[5];
 
 endmodule
