@@ -59,6 +59,11 @@ source [file join [file dirname [info script]] stitch.tcl]
 # repair and legalization
 estimate_parasitics -placement
 repair_design
+
+# Setup repair keeps the netlist's logic and pin order. Rebuilt cones gained
+# nothing here and make the equivalence proof of the placed netlist slower.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement -verbose
