@@ -8,3 +8,6 @@ place,-0.684,-29.912,-0.690,1291,,4024561,ebb3ed3,2026-12-22
 place,-0.222,-4.336,-0.695,1476,,4023429,ebb3ed3,2026-12-22
 place,-1.017,-46.814,-0.701,1611,,4023948,ebb3ed3,2026-12-22
 place,-0.410,-16.545,-0.700,4151,,4025583,ebb3ed3,2026-12-22
+place,-0.189,-1.555,-0.688,2085,,3828399,600869b,2026-12-22
+place,-0.188,-1.586,-0.687,1720,,3826563,600869b,2026-12-22
+place,0.026,0.000,-0.684,1210,,3825924,600869b,2026-12-22
