@@ -17,8 +17,10 @@ proc view {kind name kit_folder} {
 
 # libraries, macros last
 read_liberty [view lib sg13g2_stdcell_$corner.lib sg13g2_stdcell]
+# the macros' timing is the kit's, since the platform's 64x64 copy gives
+# A_DOUT a capacitance limit that reads as zero
 foreach macro $::env(SYNTH_MACROS) {
-  read_liberty [view lib ${macro}_$corner.lib sg13g2_sram]
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
 }
 read_lef [view lef sg13g2_tech.lef sg13g2_stdcell]
 read_lef [view lef sg13g2_stdcell.lef sg13g2_stdcell]
