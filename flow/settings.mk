@@ -1,7 +1,9 @@
 # kit views
 # Views are those that sign-off times and reads with: the flow platform's copy
-# where it has one (technology and cell LEF, cell Liberty, the 64x64 macro),
-# else the kit's.
+# where it has one (technology and cell LEF, cell Liberty, the 64x64 macro's
+# LEF), else the kit's. The macros' Liberty is always the kit's, because the
+# platform's copy of the 64x64 timing gives A_DOUT its capacitance limit as a
+# quoted string, which reads as zero.
 export KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT_DIR)/$(3)/$(1)/$(2))
@@ -9,7 +11,7 @@ export TECH_LEF = $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
 export SC_LEF = $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
 export MACRO_LEFS = $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef,sg13g2_sram))
 export SLOW_LIB_FILES = $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
-  $(foreach macro,$(MACROS),$(call view,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
+  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
