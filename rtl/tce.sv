@@ -81,6 +81,8 @@ module tce
   logic [15:0] cfg_in_addr;
   logic [31:0] cfg_in_data;
   logic        cfg_in_last;
+  logic        cfg_fifo_ready;
+  logic        config_full;
 
   logic        unused_cfg_valid_b;
   logic [15:0] unused_cfg_addr_b;
@@ -185,6 +187,7 @@ module tce
     .core_ready     (core_ready),
     .applied_gray   (applied_gray),
     .core_last_row  (cfg.last_row),
+    .config_full    (config_full),
     .barrier_open   (barrier_open),
     .last_row       (peak_last_row),
     .status_valid   (status_w_valid),
@@ -206,6 +209,8 @@ module tce
   );
 
   // configuration crossing
+  assign cfg_in_ready = cfg_fifo_ready & ~config_full;
+
   logic        cfg_out_valid;
   logic        cfg_out_ready;
   logic [48:0] cfg_out_data;
@@ -213,8 +218,8 @@ module tce
   tce_cdc_fifo #(.WIDTH(49), .DEPTH_LOG2(3)) u_config_fifo (
     .wclk    (clk_peak),
     .wrst    (peak_reset),
-    .w_valid (cfg_in_valid),
-    .w_ready (cfg_in_ready),
+    .w_valid (cfg_in_valid & ~config_full),
+    .w_ready (cfg_fifo_ready),
     .w_data  ({cfg_in_last, cfg_in_addr, cfg_in_data}),
     .rclk    (clk_core),
     .rrst    (core_datapath_reset),

@@ -10,6 +10,7 @@ module tce_barrier (
   input  logic        core_ready,
   input  logic [2:0]  applied_gray,
   input  logic [11:0] core_last_row,
+  output logic        config_full,
   output logic        barrier_open,
   output logic [11:0] last_row,
   output logic        status_valid,
@@ -61,6 +62,9 @@ module tce_barrier (
   end
 
   assign config_settled = ~counting | (sent == applied_seen);
+
+  // the counts are three bits wide, so no eighth packet may wait
+  assign config_full = counting & (3'(sent + 3'd1) == applied_seen);
 
   // barrier
   // core_ready may fall in the cycle that a packet is counted as applied, and
