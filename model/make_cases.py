@@ -749,6 +749,20 @@ def random_traffic():
         case.add_scene(scene)
     case.control[READY_PATTERN] = 1
     case.control[INPUT_GAPS] = 1
+
+    # A clk_peak reset half-way through camera A's second profile, while
+    # pt_tready toggles and the first profile's records leave. Every source
+    # then starts again from its first beat, so the records after the aborted
+    # end record are the same whichever profile the core had open.
+    first = first_row_beats(case.beats["a"])
+    case.control[RESET_KIND] = PEAK_RESET
+    case.control[RESET_POINT] = (first[1] + first[2]) // 2
+    case.control[RESET_LENGTH] = 4
+    case.control[ABORT_FLAGS] = 0xC0C0C0
+    engine = m.Engine()
+    engine.run(case.beats["a"][:first[0]], [], [])
+    engine.reset_peak(profile_open=True)
+    case.expected = engine.run(case.beats["a"], case.beats["b"], case.beats["c"])
     return case
 
 

@@ -12,6 +12,7 @@ module tce_tb;
   localparam int INITIAL_RESET_CYCLES = 32;
   localparam int CORE_RESET_GRACE = 8;
   localparam int CORE_RESET_QUIET = 200;
+  localparam int PEAK_RESET_WINDOW = 32;
   localparam longint GRID_CLEAR_CYCLES = 256;
   localparam real ROW_RATE_LIMIT = 1.015;
   localparam logic [31:0] UNLOADED = 32'hDEAD_BEEF;
@@ -286,6 +287,7 @@ module tce_tb;
   int unsigned peak_resets_done = 0;
   int unsigned next_reset_point = 0;
   longint unsigned last_release_cycle = 0;
+  longint unsigned release_cycle = 0;
   logic        restarted = 1'b0;
   logic        a_profile_open = 1'b0;
   logic        a_rows_seen = 1'b0;
@@ -390,6 +392,7 @@ module tce_tb;
           rst_peak_n <= 1'b1;
           peak_reset_active <= 1'b0;
           peak_resets_done++;
+          release_cycle = core_cycle;
           if (peak_resets_done == peak_resets) begin
             peak_reset_risen <= 1'b1;
             last_release_cycle = core_cycle;
@@ -506,6 +509,7 @@ module tce_tb;
   int unsigned     compared = 0;
   logic            aborted_seen = 1'b0;
   int unsigned     aborted_records = 0;
+  int unsigned     records_near_reset = 0;
   logic            held = 1'b0;
   logic [95:0]     held_data;
   logic            held_last;
@@ -558,6 +562,8 @@ module tce_tb;
       handshake = pt_tvalid && pt_tready;
       if (handshake) begin
         last_move_core = core_cycle;
+        if (!pt_tlast && peak_reset_fallen && (peak_reset_active || core_cycle <= release_cycle + PEAK_RESET_WINDOW))
+          records_near_reset++;
         if (pt_tlast !== (pt_tdata[83:72] == 12'hFFF))
           fail($sformatf("record at %0t: tlast %b with residual %h", $time, pt_tlast, pt_tdata[83:72]));
 
@@ -634,6 +640,11 @@ module tce_tb;
       fail($sformatf("%0d of %0d aborted end records after the clk_peak resets", aborted_records, peak_resets));
     if (reset_kind == 2 && pt_valid_checks < CORE_RESET_QUIET)
       fail("the run ended before pt_tvalid was checked after the clk_core reset");
+    if (reset_kind == 1)
+      $display("%0d point records taken from the fall of rst_peak_n to %0d core cycles after its release",
+               records_near_reset, PEAK_RESET_WINDOW);
+    if (reset_kind == 1 && ready_pattern == 1 && reset_mid_profile && records_near_reset == 0)
+      fail("no point record was taken around the clk_peak reset while pt_tready toggled");
     for (int camera = 0; camera < CAMERAS; camera++) begin
       if (resume_offered[camera])
         fail($sformatf("camera %0d never took the beat offered at the release", camera));
