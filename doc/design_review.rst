@@ -52,7 +52,8 @@ or the flow run that covers it.
      - The core discards the open profile, empties the window, restarts the
        sequence count and queues an end record marked aborted. Configuration
        and grids are kept.
-     - ``reset_peak``
+     - ``reset_peak``, and ``random`` for a reset while ``pt_tready``
+       toggles
    * - R5
      - A south strip of grids A and B and both delays is 2,419 um wide and
        fits only above 1.52 mm2 of cells.
