@@ -1,0 +1,187 @@
+#!/usr/bin/env python3
+"""Trace the scan chains of a flat netlist for the scan shift testbench."""
+
+import argparse
+import re
+
+STITCH_LINE = re.compile(r"^stitch: chain (\d+) on (\w+), (\d+) flops$")
+CONNECTION = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)])", re.S)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
+CLOCKS = ("clk_core", "clk_peak")
+
+
+def read_report(path):
+    chains = {}
+    with open(path) as handle:
+        for line in handle:
+            found = STITCH_LINE.match(line.strip())
+            if found:
+                chains[int(found.group(1))] = (found.group(2), int(found.group(3)))
+    return chains
+
+
+def read_netlist(path):
+    """Instances as (master, name, {pin: net}), in file order."""
+    with open(path) as handle:
+        text = handle.read()
+    body = text[text.index(";") + 1:text.rindex("endmodule")]
+    instances = []
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if not statement or statement.split(None, 1)[0] in ("input", "output", "wire", "inout"):
+            continue
+        found = INSTANCE.match(statement)
+        if not found:
+            raise SystemExit(f"scan: unparsed statement: {statement[:120]}")
+        master, name, pins = found.groups()
+        connections = {pin: net.strip() for pin, net in CONNECTION.findall(pins + ")")}
+        instances.append((master, name.strip(), connections))
+    return instances
+
+
+class Chains:
+    def __init__(self, instances):
+        self.driver = {}
+        self.flops = {}
+        for master, name, pins in instances:
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    self.driver[net] = (master, name, pin, pins)
+            if "SCD" in pins:
+                self.flops[name] = (master, pins)
+
+    def source(self, net):
+        """Flop, port or other cell that drives net through buffers."""
+        for _ in range(64):
+            if re.fullmatch(r"scan_in\[\d+\]", net):
+                return ("port", net)
+            if net not in self.driver:
+                return ("undriven net", net)
+            master, name, pin, pins = self.driver[net]
+            if re.fullmatch(r"sg13g2_buf_\d+", master):
+                net = pins["A"]
+            elif name in self.flops and pin == "Q":
+                return ("flop", name)
+            else:
+                return ("cell", f"{master} {name}")
+        return ("buffer tree deeper than 64 at", net)
+
+    def trace(self, chain):
+        """Flops from scan_in to scan_out, and how the trace ended."""
+        order = []
+        seen = set()
+        kind, what = self.source(f"scan_out[{chain}]")
+        while kind == "flop":
+            if what in seen:
+                return list(reversed(order)), f"loop at {what}"
+            seen.add(what)
+            order.append(what)
+            scan_input = self.flops[what][1].get("SCD")
+            if not scan_input:
+                return list(reversed(order)), f"scan input of {what} open"
+            kind, what = self.source(scan_input)
+        order.reverse()
+        if kind == "port" and what == f"scan_in[{chain}]":
+            return order, ""
+        return order, f"starts at {kind} {what}"
+
+
+def escaped(name):
+    if name.startswith("\\"):
+        return f"{name} "
+    return name if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name) else f"\\{name} "
+
+
+def write_include(path, report, chains, traces):
+    count = len(report)
+    traced = [len(traces[chain][0]) for chain in range(count)]
+    offsets = [sum(traced[:chain]) for chain in range(count)]
+
+    def array(values):
+        return "'{" + ", ".join(str(value) for value in values) + "}"
+
+    lines = [
+        f"localparam int CHAINS = {count};",
+        f"localparam int SCAN_FLOPS = {len(chains.flops)};",
+        f"localparam int CHAINED_FLOPS = {len({name for order, _ in traces for name in order})};",
+        f"localparam int TRACED_TOTAL = {max(sum(traced), 1)};",
+        f"localparam int REPORTED_LENGTH [CHAINS] = {array(report[chain][1] for chain in range(count))};",
+        f"localparam int TRACED_LENGTH [CHAINS] = {array(traced)};",
+        f"localparam int TRACED_OFFSET [CHAINS] = {array(offsets)};",
+        f"localparam bit ON_PEAK [CHAINS] = {array(int(report[chain][0] == 'clk_peak') for chain in range(count))};",
+        f"localparam bit TRACE_COMPLETE [CHAINS] = {array(int(not traces[chain][1]) for chain in range(count))};",
+        "",
+        "logic chain_state [TRACED_TOTAL];",
+        "",
+        "task automatic sample_chains();",
+    ]
+    index = 0
+    for order, _ in traces:
+        for name in order:
+            lines.append(f"  chain_state[{index}] = dut.{escaped(chains.flops[name][1]['Q'])};")
+            index += 1
+    lines.append("endtask")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_broken(path, source, chains, fault):
+    """A copy of the netlist with the scan inputs of chains 3 and 5 swapped at
+    position 101, which keeps both lengths, or with one scan input left open."""
+    first = chains.trace(3)[0][100]
+    second = chains.trace(5)[0][100]
+    with open(source) as handle:
+        text = handle.read()
+
+    def rewire(text, flop, net):
+        start = re.search(re.escape(escaped(flop).strip()) + r"\s*\(", text).start()
+        end = text.index(";", start)
+        connection = f".SCD({escaped(net) if net else ''})"
+        statement = re.sub(r"\.SCD\([^()]*\)", lambda _: connection, text[start:end], count=1)
+        return text[:start] + statement + text[end:]
+
+    if fault == "swap":
+        text = rewire(text, first, chains.flops[second][1]["SCD"])
+        text = rewire(text, second, chains.flops[first][1]["SCD"])
+        print(f"scan: scan inputs of {first} (chain 3) and {second} (chain 5) swapped")
+    else:
+        text = rewire(text, first, "")
+        print(f"scan: scan input of {first} (chain 3, position 101) left open")
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--report", required=True, help="log of the stitch step")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--break", dest="fault", choices=("swap", "cut"),
+                        help="write a broken copy of the netlist to --out instead")
+    arguments = parser.parse_args()
+
+    report = read_report(arguments.report)
+    if not report or sorted(report) != list(range(len(report))):
+        raise SystemExit(f"scan: no complete list of chains in {arguments.report}")
+    if any(clock not in CLOCKS for clock, _ in report.values()):
+        raise SystemExit(f"scan: a chain in {arguments.report} runs on an unknown clock")
+
+    instances = read_netlist(arguments.netlist)
+    chains = Chains(instances)
+    if arguments.fault:
+        write_broken(arguments.out, arguments.netlist, chains, arguments.fault)
+        return
+
+    traces = [chains.trace(chain) for chain in range(len(report))]
+    for chain, (order, problem) in enumerate(traces):
+        clock, length = report[chain]
+        if problem or len(order) != length:
+            print(f"scan: chain {chain} on {clock}, {length} flops reported, {len(order)} traced, {problem or 'complete'}")
+    print(f"scan: {len(report)} chains traced, {sum(len(order) for order, _ in traces)} "
+          f"of {len(chains.flops)} scan flops on them")
+    write_include(arguments.out, report, chains, traces)
+
+
+if __name__ == "__main__":
+    main()
