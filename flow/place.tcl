@@ -42,6 +42,85 @@ foreach flop [lsort -unique $flops] {
 }
 puts "place: [llength [lsort -unique $flops]] point output flops held within $width x $height um at [expr {double($group_end) / $dbu}] um"
 
+# sram read captures
+# A capture flop is one whose D is driven straight from a macro output pin.
+# Each is fixed in the first free row outside the halo, as near its pin's x
+# as the rows allow, and its input net is kept from repair, so that nothing
+# but a short wire lies between the read and the register.
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set site_width [[lindex $rows 0] getSpacing]
+set row_x0 [$core xMin]
+set row_y0 [$core yMin]
+set row_orient [dict create]
+foreach row $rows {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
+set capture_rows $::env(CAPTURE_ROWS)
+
+set captures 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set loads [lmap load [$net getITerms] {
+      expr {$load ne $iterm && [$load isInputSignal] ? $load : [continue]}
+    }]
+    if {![llength $loads]} continue
+    if {[llength $loads] != 1 || [[$loads getMTerm] getName] ne "D"} {
+      error "place: [$macro getName]/[[$iterm getMTerm] getName] does not drive exactly one flop D pin"
+    }
+    set pin_box [$iterm getBBox]
+    lappend pins [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMin] [$loads getInst] $net]
+  }
+  if {![llength $pins]} continue
+
+  # rows on the pin side, nearest first
+  set pin_y [lindex $pins 0 1]
+  set row_list {}
+  for {set k 0} {$k < $capture_rows} {incr k} {
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+      set y [expr {$row_y0 + (([$box yMin] - $halo - $row_y0) / $row_height - 1 - $k) * $row_height}]
+    } else {
+      set y [expr {$row_y0 + (([$box yMax] + $halo - $row_y0 + $row_height - 1) / $row_height + $k) * $row_height}]
+    }
+    if {![dict exists $row_orient $y]} {
+      error "place: no row at [expr {double($y) / $dbu}] um beside [$macro getName]"
+    }
+    lappend row_list $y
+  }
+
+  set row_end [lrepeat $capture_rows -1]
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin pin_x pin_y flop net
+    set width [[$flop getMaster] getWidth]
+    set x [expr {$pin_x - $width / 2}]
+    set x [expr {$row_x0 + (($x - $row_x0) / $site_width) * $site_width}]
+    set row -1
+    for {set k 0} {$k < $capture_rows} {incr k} {
+      if {$x >= [lindex $row_end $k]} {
+        set row $k
+        break
+      }
+    }
+    if {$row < 0} {
+      error "place: no room for the capture flop of [$macro getName] at [expr {double($pin_x) / $dbu}] um"
+    }
+    set y [lindex $row_list $row]
+    $flop setOrient [dict get $row_orient $y]
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    $net setDoNotTouch 1
+    lset row_end $row [expr {$x + $width}]
+    incr captures
+  }
+}
+puts "place: $captures sram read capture flops fixed beside their macro pins"
+
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 puts "place: global placement done after [elapsed] s"
