@@ -23,8 +23,18 @@ LAYOUT := laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # simulation
 # $(SIMULATE) FILES.. --top TB compiles and runs a testbench in four states.
+# $(SIMULATE_CELLS) does the same with the kit's cell models, whose timing
+# blocks are left out.
 SIMULATE := poppy sim
+SIMULATE_CELLS := $(SIMULATE) -nospecify
 
 # equivalence
 # $(EQUIVALENCE) JOB.yaml proves the job's two netlists equal; only exit 0 passes.
+# $(call prove_equivalence,OUT,NETLIST,HINTS) writes the reference of the RTL
+# and the job into OUT and proves NETLIST against it.
 EQUIVALENCE := eqcheck --config
+define prove_equivalence
+	@EQUIVALENCE='$(EQUIVALENCE)' $(PYTHON) tools/equivalence.py --out $(1) --netlist $(2) --hints $(3) \
+	  --remove $(EQUIVALENCE_REMOVED) --hold $(EQUIVALENCE_HELD) \
+	  --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET)
+endef
