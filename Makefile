@@ -69,6 +69,34 @@ check_size: $(if $(filter $(SYNTH_DIR)/$(TOP).counts,$(SIZE_COUNTS)),$(SYNTH_NET
 	    printf "size: %d synthesized cells, limit %d\n", $$2, limit; exit !($$2 <= limit) } \
 	   END { if (!found) { print "size: no cell count in $(SIZE_COUNTS)"; exit 1 } }' $(SIZE_COUNTS)
 
+# four-state reset check
+# Every control output must be 0 or 1 from the time the resets have acted,
+# on the RTL and on the synthesis netlist. Both runs use the kit's models of
+# the SRAMs and cells, the clock gate among them.
+XCHECK_DIR := build/xsim
+XCHECK_BENCH := tests/xcheck/reset_x_tb.sv
+XCHECK_RTL ?= $(RTL_FILES)
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# $(call xcheck_run,NAME,DESIGN_FILES) passes on exit 0 with the bench's pass line
+define xcheck_run
+	@mkdir -p $(XCHECK_DIR)/$(1)
+	@echo "xcheck: $(1)"
+	@$(SIMULATE_CELLS) --top reset_x_tb $(XCHECK_BENCH) $(2) $(KIT_MODELS) > $(XCHECK_DIR)/$(1)/sim.log 2>&1 \
+	  && grep -q '^xcheck: PASS' $(XCHECK_DIR)/$(1)/sim.log \
+	  || { tail -n 20 $(XCHECK_DIR)/$(1)/sim.log; echo "xcheck: $(1) failed, see $(XCHECK_DIR)/$(1)/sim.log"; exit 1; }
+	@grep '^xcheck:' $(XCHECK_DIR)/$(1)/sim.log
+endef
+
+.PHONY: xcheck
+xcheck: $(SYNTH_NETLIST)
+	$(call xcheck_run,rtl,$(XCHECK_RTL))
+	$(call xcheck_run,synth,$(SYNTH_NETLIST))
+
 # checks of every landing, as .ci/run runs them
 ci:
 	@bash .ci/run --no-install
