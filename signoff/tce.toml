@@ -1,4 +1,4 @@
-include = "signoff/tce.limits.toml"
+include = ["signoff/tce.limits.toml", "signoff/tce_power.toml"]
 design = "design.json"
 
 [files]
@@ -60,10 +60,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan"
-
-# The grid is fed where the top's horizontal TopMetal2 straps (100 um pitch)
-# cross the block's TopMetal1 straps. Those points need the die size and
-# strap places of the layout, so power.sources is set once the floorplan
-# exists, and signoff/pending holds the row until then.
-[power]
-mode = "func"
