@@ -52,39 +52,47 @@ class Chains:
                 self.flops[name] = (master, pins)
 
     def source(self, net):
-        """Flop, port or other cell that drives net through buffers."""
+        """Flop, port or other cell that drives net through buffers and
+        inverters, and whether an odd number of inverters lies between."""
+        inverted = 0
         for _ in range(64):
             if re.fullmatch(r"scan_in\[\d+\]", net):
-                return ("port", net)
+                return "port", net, inverted
             if net not in self.driver:
-                return ("undriven net", net)
+                return "undriven net", net, inverted
             master, name, pin, pins = self.driver[net]
             if re.fullmatch(r"sg13g2_buf_\d+", master):
                 net = pins["A"]
+            elif re.fullmatch(r"sg13g2_inv_\d+", master):
+                net = pins["A"]
+                inverted ^= 1
             elif name in self.flops and pin == "Q":
-                return ("flop", name)
+                return "flop", name, inverted
             else:
-                return ("cell", f"{master} {name}")
-        return ("buffer tree deeper than 64 at", net)
+                return "cell", f"{master} {name}", inverted
+        return "more than 64 buffers and inverters before", net, inverted
 
     def trace(self, chain):
-        """Flops from scan_in to scan_out, and how the trace ended."""
+        """Flops from scan_in to scan_out, each with the inversion ahead of
+        it, the inversion after the last one, and how the trace ended."""
         order = []
         seen = set()
-        kind, what = self.source(f"scan_out[{chain}]")
+        kind, what, inverted = self.source(f"scan_out[{chain}]")
+        output_inverted = inverted
         while kind == "flop":
             if what in seen:
-                return list(reversed(order)), f"loop at {what}"
+                return order[::-1], output_inverted, f"loop at {what}"
             seen.add(what)
-            order.append(what)
             scan_input = self.flops[what][1].get("SCD")
             if not scan_input:
-                return list(reversed(order)), f"scan input of {what} open"
-            kind, what = self.source(scan_input)
-        order.reverse()
+                order.append((what, 0))
+                return order[::-1], output_inverted, f"scan input of {what} open"
+            flop = what
+            kind, what, inverted = self.source(scan_input)
+            order.append((flop, inverted))
         if kind == "port" and what == f"scan_in[{chain}]":
-            return order, ""
-        return order, f"starts at {kind} {what}"
+            return order[::-1], output_inverted, ""
+        return order[::-1], output_inverted, f"starts at {kind} {what}"
 
 
 def escaped(name):
@@ -98,30 +106,42 @@ def write_include(path, report, chains, traces):
     traced = [len(traces[chain][0]) for chain in range(count)]
     offsets = [sum(traced[:chain]) for chain in range(count)]
 
+    # a flop holds its input bit inverted when an odd number of inverters
+    # lies between it and scan_in
+    states = []
+    output_inverted = []
+    for order, inverted_after, _ in traces:
+        parity = 0
+        for name, inverted in order:
+            parity ^= inverted
+            states.append((chains.flops[name][1]["Q"], parity))
+        output_inverted.append(parity ^ inverted_after)
+
     def array(values):
         return "'{" + ", ".join(str(value) for value in values) + "}"
 
     lines = [
         f"localparam int CHAINS = {count};",
         f"localparam int SCAN_FLOPS = {len(chains.flops)};",
-        f"localparam int CHAINED_FLOPS = {len({name for order, _ in traces for name in order})};",
-        f"localparam int TRACED_TOTAL = {max(sum(traced), 1)};",
+        f"localparam int CHAINED_FLOPS = {len({name for order, _, _ in traces for name, _ in order})};",
+        f"localparam int TRACED_TOTAL = {max(len(states), 1)};",
         f"localparam int REPORTED_LENGTH [CHAINS] = {array(report[chain][1] for chain in range(count))};",
         f"localparam int TRACED_LENGTH [CHAINS] = {array(traced)};",
         f"localparam int TRACED_OFFSET [CHAINS] = {array(offsets)};",
         f"localparam bit ON_PEAK [CHAINS] = {array(int(report[chain][0] == 'clk_peak') for chain in range(count))};",
-        f"localparam bit TRACE_COMPLETE [CHAINS] = {array(int(not traces[chain][1]) for chain in range(count))};",
+        f"localparam bit TRACE_COMPLETE [CHAINS] = {array(int(not traces[chain][2]) for chain in range(count))};",
+        f"localparam bit OUTPUT_INVERTED [CHAINS] = {array(output_inverted)};",
         "",
         "logic chain_state [TRACED_TOTAL];",
+        "bit   state_inverted [TRACED_TOTAL];",
         "",
         "task automatic sample_chains();",
     ]
-    index = 0
-    for order, _ in traces:
-        for name in order:
-            lines.append(f"  chain_state[{index}] = dut.{escaped(chains.flops[name][1]['Q'])};")
-            index += 1
-    lines.append("endtask")
+    for index, (net, _) in enumerate(states):
+        lines.append(f"  chain_state[{index}] = dut.{escaped(net)};")
+    lines += ["endtask", "", "initial begin"]
+    lines += [f"  state_inverted[{index}] = 1'b1;" for index, (_, parity) in enumerate(states) if parity]
+    lines.append("end")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -129,8 +149,8 @@ def write_include(path, report, chains, traces):
 def write_broken(path, source, chains, fault):
     """A copy of the netlist with the scan inputs of chains 3 and 5 swapped at
     position 101, which keeps both lengths, or with one scan input left open."""
-    first = chains.trace(3)[0][100]
-    second = chains.trace(5)[0][100]
+    first = chains.trace(3)[0][100][0]
+    second = chains.trace(5)[0][100][0]
     with open(source) as handle:
         text = handle.read()
 
@@ -174,11 +194,11 @@ def main():
         return
 
     traces = [chains.trace(chain) for chain in range(len(report))]
-    for chain, (order, problem) in enumerate(traces):
+    for chain, (order, _, problem) in enumerate(traces):
         clock, length = report[chain]
         if problem or len(order) != length:
             print(f"scan: chain {chain} on {clock}, {length} flops reported, {len(order)} traced, {problem or 'complete'}")
-    print(f"scan: {len(report)} chains traced, {sum(len(order) for order, _ in traces)} "
+    print(f"scan: {len(report)} chains traced, {sum(len(order) for order, _, _ in traces)} "
           f"of {len(chains.flops)} scan flops on them")
     write_include(arguments.out, report, chains, traces)
 

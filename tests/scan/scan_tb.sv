@@ -117,7 +117,7 @@ module scan_tb;
       length = REPORTED_LENGTH[chain];
       if (cycle - length + 1 < 0)
         continue;
-      want = applied[chain][cycle - length + 1];
+      want = applied[chain][cycle - length + 1] ^ OUTPUT_INVERTED[chain];
       compared[chain]++;
       if (scan_out[chain] !== want) begin
         output_errors[chain]++;
@@ -136,7 +136,7 @@ module scan_tb;
     foreach (TRACED_LENGTH[chain])
       for (int position = 0; position < TRACED_LENGTH[chain]; position++) begin
         index = TRACED_OFFSET[chain] + position;
-        want = applied[chain][cycle - position];
+        want = applied[chain][cycle - position] ^ state_inverted[index];
         if (chain_state[index] !== want) begin
           state_errors[chain]++;
           if (state_errors[chain] <= REPORT_LIMIT)
