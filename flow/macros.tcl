@@ -171,12 +171,16 @@ foreach left [lrange $strip 0 end-1] right [lrange $strip 1 end] {
   lappend gap_boxes [list [[$left getBBox] xMax] $strip_y [[$right getBBox] xMin] [expr {$strip_y + $height}]]
 }
 
+# The grid stands STRIP_STACK_GAP above the delay, because the two macros'
+# upright Metal4 supply pins would otherwise meet at the shared edge, VDD on
+# VSS.
+set stack_gap [dbu $::env(STRIP_STACK_GAP)]
 foreach delay $delays grid [lrange $grids 0 1] {
   set x [on_sites [expr {[[$delay getBBox] xMin] + ($delay_width - $grid_width) / 2}]]
-  place $grid $x [expr {$strip_y + $delay_height}] MX
+  place $grid $x [expr {$strip_y + $delay_height + $stack_gap}] MX
 }
 
-set strip_top [expr {$strip_y + $delay_height + $grid_height}]
+set strip_top [expr {$strip_y + $delay_height + $stack_gap + $grid_height}]
 if {$strip_top + 2 * $halo > $window_bottom} {
   error "macros: the south strip reaches [microns $strip_top] um, into the window at [microns $window_bottom] um"
 }

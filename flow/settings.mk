@@ -51,6 +51,7 @@ export GRID_INSTANCES = u_ingress_a u_ingress_b u_ingress_c
 export STRIP_GAP = 60
 export STRIP_WEST_GAP = 120
 export STRIP_BAND = 150
+export STRIP_STACK_GAP = 2
 export CHANNEL_DENSITY = 50
 export GAP_DENSITY = 40
 export SPINE_DENSITY = 50

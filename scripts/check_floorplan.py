@@ -67,7 +67,7 @@ def read_settings(path):
               "GRID_MACRO", "WINDOW_INSTANCE", "WINDOW_BANK_REGEX", "WINDOW_HIGH_REGEX",
               "WINDOW_LOW_REGEX", "DELAY_INSTANCES", "GRID_INSTANCES", "SYNC_FIRST_STAGE",
               "KIT_DIR", "CHANNEL_DENSITY", "SPINE_DENSITY", "GAP_DENSITY",
-              "ECO_PORT_GROUP", "ECO_FLOP_REGION"]
+              "ECO_PORT_GROUP", "ECO_FLOP_REGION", "STRIP_STACK_GAP"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise Unreadable(f"{path}: no setting {', '.join(missing)}")
@@ -315,10 +315,11 @@ def check_macros(design, macros, settings, core):
     for left, right in zip(boxes, boxes[1:]):
         if not STRIP_GAP - 1e-6 <= right[0] - left[2] <= STRIP_GAP + 1.0:
             fail(f"strip gap of {right[0] - left[2]:.2f} um, {STRIP_GAP} um wanted")
+    stack_gap = float(settings["STRIP_STACK_GAP"])
     for delay, grid in zip(delays, grids[:2]):
         below, above = box_of(placed[delay], macros), box_of(placed[grid], macros)
-        if not close(above[1], below[3], 1e-3) or above[0] < below[0] or above[2] > below[2]:
-            fail(f"grid {grid} does not sit back to back on {delay}")
+        if not close(above[1], below[3] + stack_gap, 0.01) or above[0] < below[0] or above[2] > below[2]:
+            fail(f"grid {grid} does not sit back to back on {delay}, {stack_gap} um above it")
 
     window = [name for name in names if placed[name]["master"] == settings["WINDOW_MACRO"]
               and macro_name_matches(name, settings["WINDOW_INSTANCE"])]
