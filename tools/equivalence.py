@@ -4,6 +4,7 @@ import json
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 import time
@@ -72,21 +73,27 @@ def main():
     inputs.mkdir(parents=True, exist_ok=True)
     for stale in ["report.json", "eqcheck.log"]:
         (out / stale).unlink(missing_ok=True)
-    hints = [str(Path(hint).resolve()) for hint in args.hints]
-    for hint in hints:
+
+    # The hints are copied, so that a synthesis run started meanwhile cannot
+    # change them under the proof.
+    hints = []
+    for index, hint in enumerate(args.hints):
         if not Path(hint).is_dir():
             sys.exit(f"equivalence: hint folder {hint} is missing")
+        copy = inputs / f"hints{index}"
+        shutil.rmtree(copy, ignore_errors=True)
+        shutil.copytree(Path(hint).resolve(), copy)
+        hints.append(f"in/{copy.name}")
 
     # reference
-    reference = ["gatesyn", "ref", "--top", top, "-o", str(inputs / "ref.v"),
-                 "--findings", str(inputs / "findings.txt")]
-    for library in libraries:
-        reference += ["--lib", library]
-    for port in args.remove:
-        reference += ["--remove-port", port]
+    environment = dict(os.environ, REFERENCE_TOP=top, REFERENCE_RTL=" ".join(rtl),
+                       REFERENCE_LIBRARIES=" ".join(libraries), REFERENCE_REMOVED=" ".join(args.remove),
+                       REFERENCE_OUT=str(inputs))
     with open(out / "ref.log", "w") as log:
-        if subprocess.run(reference + rtl, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            sys.exit(f"equivalence: the reference was not written, see {out / 'ref.log'}")
+        written = subprocess.run(["gatesyn", str(TOOLS / "reference.tcl")], env=environment,
+                                 stdout=log, stderr=subprocess.STDOUT).returncode
+    if written != 0 or not (inputs / "ref.v").exists():
+        sys.exit(f"equivalence: the reference was not written, see {out / 'ref.log'}")
 
     copy_without_ports(args.netlist, inputs / "netlist.v", args.remove)
 
