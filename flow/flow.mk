@@ -3,6 +3,7 @@ include flow/settings.mk
 LAYOUT_DIR := build/layout
 FLOORPLAN_DIR := $(LAYOUT_DIR)/floorplan
 PLACE_DIR := $(LAYOUT_DIR)/place
+CTS_DIR := $(LAYOUT_DIR)/cts
 
 # inputs of the layout
 # NETLIST may name another netlist with the same top ports and macros.
@@ -10,14 +11,15 @@ NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC := constraints/tce_func.sdc
 export TOP NETLIST FLOW_SDC MACROS
 
-.PHONY: floorplan place picture check_floorplan
+.PHONY: floorplan place cts picture check_floorplan check_clock_tree
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 place: $(PLACE_DIR)/$(TOP).odb
+cts: $(CTS_DIR)/$(TOP).odb
 picture: $(PLACE_DIR)/$(TOP).png
-all: place picture
+all: cts picture
 
 # settings that each stage reads
-KIT_SETTINGS := KIT_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES RC_FILE DONT_USE_CELLS
+KIT_SETTINGS := KIT_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS
 FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_SITE \
   TRACK_LAYERS TRACK_PITCH_X TRACK_PITCH_Y
 SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS \
@@ -31,6 +33,9 @@ PIN_SETTINGS := IO_PIN_LAYER IO_STREAM_GROUPS IO_EAST_PORTS IO_SLOT_PITCH IO_FRE
 PDN_SETTINGS := PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_SRAM_STRAP_WIDTH \
   PDN_SRAM_STRAP_PITCH PDN_SRAM_STRAP_OFFSET
 PLACE_SETTINGS := PLACE_DENSITY PLACE_SEED ECO_PORT_GROUP ECO_FLOP_REGION CAPTURE_ROWS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS
+
+CTS_SETTINGS := MACRO_HALO CLOCK_GATE_MAX_SINKS CLOCK_GATE_MAX_SPAN CLOCK_ROOT_BUFFER CTS_BUFFERS \
+  CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFERS SRAM_TAP_REACH HOLD_MARGIN
 
 stage_words = $(LAYOUT_VERSION) $(foreach name,$(1),$(name)=$($(name)))
 
@@ -87,6 +92,22 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/$(TOP).sha256
 	@grep -E '^place:|^worst slack|^tns|utilization' $(basename $@).log
 
 $(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/$(TOP).odb
+
+# clock trees
+$(CTS_DIR)/$(TOP).sha256: flow/cts.tcl flow/open.tcl $(PLACE_DIR)/$(TOP).odb $(FLOW_SDC) \
+                          constraints/tce_shared.sdc FORCE
+	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)))
+
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/$(TOP).sha256
+	$(call layout_step,cts,$(PLACE_DIR)/$(TOP).odb,$@)
+	@grep -E '^cts:|^worst slack|^tns' $(basename $@).log
+
+# insertion delay and skew of clk_core at the slow corner
+check_clock_tree: $(CTS_DIR)/$(TOP).odb
+	@LAYOUT_INPUT='$(CLOCK_TREE_INPUT)' $(LAYOUT) scripts/check_clock_tree.tcl > $(CTS_DIR)/check_clock_tree.log 2>&1; \
+	  status=$$?; grep -E '^(info|ok|FAIL|Error)|passed, ' $(CTS_DIR)/check_clock_tree.log; \
+	  test $$status -eq 0 -a -n "$$(grep -E '^2 passed, 0 failed' $(CTS_DIR)/check_clock_tree.log)"
+CLOCK_TREE_INPUT ?= $(CTS_DIR)/$(TOP).odb
 
 # A picture of the placed DEF, drawn by the open tool because the layout tool
 # draws none.

@@ -1,6 +1,15 @@
 read_db $::env(LAYOUT_INPUT)
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 read_sdc $::env(FLOW_SDC)
 source $::env(RC_FILE)

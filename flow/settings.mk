@@ -12,6 +12,8 @@ export SC_LEF = $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
 export MACRO_LEFS = $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef,sg13g2_sram))
 export SLOW_LIB_FILES = $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
   $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
+  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
@@ -80,3 +82,15 @@ export ECO_PORT_GROUP = pt_
 export ECO_FLOP_REGION = 240 60
 export CAPTURE_ROWS = 3
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# clock tree
+export CLOCK_GATE_MAX_SINKS = 8
+export CLOCK_GATE_MAX_SPAN = 80
+export CLOCK_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export SRAM_CLOCK_LEAD = 0.35
+export SRAM_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export SRAM_TAP_REACH = 400
+export HOLD_MARGIN = 0.1
+

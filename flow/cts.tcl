@@ -1,0 +1,271 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] open.tcl]
+set reports $::env(LAYOUT_REPORTS)
+set started [clock seconds]
+
+proc elapsed {} {
+  expr {[clock seconds] - $::started}
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# clock gate copies
+# A gate is balanced as one sink and is early by the delay of its gated
+# branch, which counts in the skew over all clk_core sinks. A gate whose flops
+# number more than CLOCK_GATE_MAX_SINKS, or spread over more than
+# CLOCK_GATE_MAX_SPAN um (width plus height), is copied until each copy drives
+# one compact group, so that every gate stays about one buffer ahead of its
+# flops. The copies share the gate's inputs and so give the same enable.
+proc split_by_place {items limit span} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $limit && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set groups [expr {([llength $items] + $limit - 1) / $limit}]
+  set half [expr {$groups > 1 ? ($groups / 2) * $limit : [llength $items] / 2}]
+  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_place [lrange $sorted $half end] $limit $span]
+}
+
+set limit $::env(CLOCK_GATE_MAX_SINKS)
+set span [expr {int($::env(CLOCK_GATE_MAX_SPAN) * $dbu)}]
+set copied_gates 0
+set copies 0
+foreach gate [$block getInsts] {
+  set gclk [$gate findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+  set flops {}
+  foreach iterm [[$gclk getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] ne "NULL" || ![[$inst getMaster] isSequential]} continue
+    lappend flops [list {*}[centre $inst] $iterm]
+  }
+  if {![llength $flops]} continue
+  set groups [split_by_place $flops $limit $span]
+  if {[llength $groups] == 1} continue
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[[$gclk getNet] getName]_copy$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set xs 0
+    set ys 0
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+      incr xs [lindex $item 0]
+      incr ys [lindex $item 1]
+    }
+    $copy setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  incr copied_gates
+}
+puts "cts: $copied_gates clock gates split by count or spread, $copies copies added"
+
+# sram clock pins
+# The clk_core pins of the SRAMs are taken off the clock before the tree is
+# built and hung back on it afterwards, SRAM_CLOCK_LEAD ahead of their
+# capture flops, so that the read has that much more of the cycle.
+set core_port [$block findBTerm clk_core]
+set core_net [$core_port getNet]
+set sram_pins {}
+foreach iterm [$core_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off clk_core"
+
+# legalization before the tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+puts "cts: gate copies placed after [elapsed] s"
+
+# trees
+# The tree builder buffers the long wire from the clk_core pin in the east
+# quarter to the middle of the die, and that is the trunk. Buffers placed by
+# hand along the same way were moved and chained by the builder and added
+# 0.7 ns of insertion delay.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: trees built after [elapsed] s"
+
+# sram clock taps
+# Each SRAM clock pin gets its own buffer beside the pin. Its input net and
+# size are those that, tried by timing, put the pin nearest to
+# SRAM_CLOCK_LEAD ahead of the mean arrival at its capture flops. Only tree
+# nets ahead of the clock gates and within SRAM_TAP_REACH um are tried.
+proc arrival {iterm} {
+  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set tree_nets {}
+set pending [list $core_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend tree_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$inst findITerm GCLK] ne "NULL"} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend pending [$out getNet]
+      }
+    }
+  }
+}
+
+set tap_master [$db findMaster [lindex $::env(SRAM_CLOCK_BUFFERS) end]]
+set lead $::env(SRAM_CLOCK_LEAD)
+set reach [expr {$::env(SRAM_TAP_REACH) * $dbu}]
+set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
+set tap_index 0
+foreach pin $sram_pins {
+  set macro [$pin getInst]
+  set captures {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        lappend captures [[$load getInst] findITerm CLK]
+      }
+    }
+  }
+  set related [lmap capture $captures { arrival $capture }]
+  if {![llength $related]} {
+    error "cts: no capture flop found for [$macro getName]"
+  }
+  set target [expr {[tcl::mathop::+ {*}$related] / [llength $related] - $lead}]
+
+  set box [$macro getBBox]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+    set tap_y [expr {[$box yMin] - $halo - [$tap_master getHeight]}]
+  } else {
+    set tap_y [expr {[$box yMax] + $halo}]
+  }
+  incr tap_index
+  set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_$tap_index"]
+  $tap setLocation [expr {$pin_x - [$tap_master getWidth] / 2}] $tap_y
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block "sram_clock_tap_$tap_index"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm X] connect $tap_net
+  $pin connect $tap_net
+  set tap_place [list $pin_x $tap_y]
+
+  # A first round of tries on the nearest guesses gives the delay from a
+  # tree net's driver through the tap to the pin, and a second round picks
+  # again with it.
+  set offset 0.15
+  set best ""
+  set tried {}
+  foreach round {1 2} {
+    set candidates {}
+    foreach net $tree_nets {
+      if {$net in $tried} continue
+      set driver [$net getFirstOutput]
+      if {[distance [centre [$driver getInst]] $tap_place] > $reach} continue
+      lappend candidates [list [expr {abs([arrival $driver] + $offset - $target)}] $net]
+    }
+    if {$round == 1 && ![llength $candidates]} {
+      error "cts: no clk_core tree net within $::env(SRAM_TAP_REACH) um of [$macro getName]"
+    }
+    set offsets {}
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+      set net [lindex $candidate 1]
+      lappend tried $net
+      [$tap findITerm A] connect $net
+      foreach size $::env(SRAM_CLOCK_BUFFERS) {
+        $tap swapMaster [$db findMaster $size]
+        estimate_parasitics -placement
+        set at [arrival $pin]
+        if {$size eq [lindex $::env(SRAM_CLOCK_BUFFERS) end]} {
+          lappend offsets [expr {$at - [arrival [$net getFirstOutput]]}]
+        }
+        set miss [expr {abs($at - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $net $size]
+        }
+      }
+      [$tap findITerm A] disconnect
+    }
+    if {[llength $offsets]} {
+      set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    }
+  }
+  $tap swapMaster [$db findMaster [lindex $best 2]]
+  [$tap findITerm A] connect [lindex $best 1]
+  estimate_parasitics -placement
+  puts [format "cts: %s clock at %.3f ns, %.3f ns ahead of its %d capture flops" [$macro getName] \
+    [arrival $pin] [expr {$target + $lead - [arrival $pin]}] [llength $related]]
+}
+detailed_placement
+
+# port budgets on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# repair at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+puts "cts: repair and legalization done after [elapsed] s"
+
+# timing
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $reports/clock_skew.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/timing.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $reports/timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $::env(LAYOUT_OUTPUT)
+puts "cts: written after [elapsed] s"
