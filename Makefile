@@ -97,6 +97,31 @@ xcheck: $(SYNTH_NETLIST)
 	$(call xcheck_run,rtl,$(XCHECK_RTL))
 	$(call xcheck_run,synth,$(SYNTH_NETLIST))
 
+# scan shift simulation
+# The placed netlist shifts two pseudo-random patterns through every chain in
+# shift mode. Each chain must delay its pattern by the length that the stitch
+# step reported, and every flop of the chain must hold its bit.
+SCAN_DIR := build/scan_sim
+SCAN_NETLIST ?= $(SCAN_DIR)/$(TOP)_placed.v
+SCAN_REPORT := $(PLACE_DIR)/$(TOP).log
+
+$(SCAN_REPORT): $(PLACE_DIR)/$(TOP).odb
+
+$(SCAN_DIR)/$(TOP)_placed.v: $(PLACE_DIR)/$(TOP).odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' $(LAYOUT) tests/scan/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(SCAN_DIR)/write_netlist.log; echo "netlist of $< not written"; exit 1; }
+
+.PHONY: scan_sim
+scan_sim: $(SCAN_NETLIST) $(SCAN_REPORT)
+	@mkdir -p $(SCAN_DIR)
+	@$(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	  --out $(SCAN_DIR)/scan_chains.svh
+	@$(SIMULATE_CELLS) --top scan_tb -I $(SCAN_DIR) tests/scan/scan_tb.sv $(SCAN_NETLIST) $(KIT_MODELS) \
+	  > $(SCAN_DIR)/sim.log 2>&1 && grep -q '^scan: PASS' $(SCAN_DIR)/sim.log \
+	  || { grep '^scan:' $(SCAN_DIR)/sim.log | tail -n 40; echo "scan_sim failed, see $(SCAN_DIR)/sim.log"; exit 1; }
+	@grep -E '^scan: (chain clock|[0-9]+ clk|[0-9]+ cycles|PASS)' $(SCAN_DIR)/sim.log
+
 # checks of every landing, as .ci/run runs them
 ci:
 	@bash .ci/run --no-install
