@@ -69,6 +69,28 @@ check_size: $(if $(filter $(SYNTH_DIR)/$(TOP).counts,$(SIZE_COUNTS)),$(SYNTH_NET
 	    printf "size: %d synthesized cells, limit %d\n", $$2, limit; exit !($$2 <= limit) } \
 	   END { if (!found) { print "size: no cell count in $(SIZE_COUNTS)"; exit 1 } }' $(SIZE_COUNTS)
 
+# equivalence
+# The synthesis netlist is proved against the RTL first, then the netlist of
+# the last layout database, which holds the scan flops, the chains and the
+# repair buffers. That database is the routed one once the flow has a routing
+# stage, else the placed one. Scan is held off, and scan_out, which the RTL
+# ties low, is compared on neither side.
+EQUIVALENCE_DIR := build/eqcheck
+LAST_DATABASE ?= $(if $(ROUTE_DIR),$(ROUTE_DIR)/$(TOP).odb,$(PLACE_DIR)/$(TOP).odb)
+LAST_NETLIST := $(EQUIVALENCE_DIR)/$(TOP)_last.v
+EQUIVALENCE_HINTS := $(SYNTH_DIR)/hints
+EQUIVALENCE_REMOVED := scan_out
+EQUIVALENCE_HELD := scan_en=0 test_mode=0
+EQUIVALENCE_BUDGET ?= 1800
+.PHONY: equivalence
+equivalence: $(SYNTH_NETLIST) $(LAST_DATABASE)
+	$(call prove_equivalence,$(EQUIVALENCE_DIR)/synth,$(SYNTH_NETLIST),$(EQUIVALENCE_HINTS))
+	@mkdir -p $(EQUIVALENCE_DIR)
+	@LAYOUT_INPUT='$(LAST_DATABASE)' LAYOUT_OUTPUT='$(LAST_NETLIST)' \
+	  $(LAYOUT) scripts/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(EQUIVALENCE_DIR)/write_netlist.log; echo "netlist of $(LAST_DATABASE) not written"; exit 1; }
+	$(call prove_equivalence,$(EQUIVALENCE_DIR)/last,$(LAST_NETLIST),$(EQUIVALENCE_HINTS))
+
 # four-state reset check
 # Every control output must be 0 or 1 from the time the resets have acted,
 # on the RTL and on the synthesis netlist. Both runs use the kit's models of
