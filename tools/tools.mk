@@ -24,9 +24,10 @@ LAYOUT := laypnr -no_init -no_splash -threads $(THREADS) -exit
 # simulation
 # $(SIMULATE) FILES.. --top TB compiles and runs a testbench in four states.
 # $(SIMULATE_CELLS) does the same with the kit's cell models, whose timing
-# blocks are left out.
+# blocks are left out, on at most THREADS threads. The simulator takes every
+# core unless told.
 SIMULATE := poppy sim
-SIMULATE_CELLS := $(SIMULATE) -nospecify
+SIMULATE_CELLS := $(SIMULATE) -nospecify --threads $(THREADS)
 
 # equivalence
 # $(EQUIVALENCE) JOB.yaml proves the job's two netlists equal; only exit 0 passes.
