@@ -64,17 +64,18 @@ inferred clock gates, 148,708 cells).
 
 The failing copy was made in the build folder from the RTL with the line
 ``pt_tvalid <= 1'b0;`` deleted from the reset branch of ``tce_egress``. It
-reports an unknown pt_tvalid from the first samples until the core leaves
-reset, after which pt_tvalid is loaded by the handshake::
+reports an unknown pt_tvalid from the first sample at 125 ns until the core
+leaves reset, after which the handshake loads pt_tvalid. The bench printed::
 
-   ERROR: tests/xcheck/reset_x_tb.sv:88: unknown control output at 137.500 ns on clk_core: cam_tready 000 pt_tvalid x pt_tlast 0 scan_out 0000000000000000
+   unknown control output at 125.000 ns on clk_core: cam_tready 000 pt_tvalid x pt_tlast 0 scan_out 0000000000000000
    xcheck: 5224 samples, 84 unknown
-   ERROR: tests/xcheck/reset_x_tb.sv:145: xcheck: FAIL
+   xcheck: FAIL
+
+The simulator's own lines of that run are kept in ``tools/logs/xcheck.txt``.
 
 Not checked
 -----------
 
-The placed netlist is not run, because the scan flops and chains do not
-change the functional reset. Outputs are not checked while a stream carries
+The placed netlist was not run. Outputs are not checked while a stream carries
 traffic, and pt_tdata is left out because it is data, qualified by pt_tvalid.
 The check that every tready rises was not itself run on a failing design.
