@@ -71,4 +71,26 @@ dict for {pair count} $swapped {
 }
 puts "scan: [tcl::mathop::+ {*}[dict values $swapped]] flops swapped, enable on $::env(SCAN_ENABLE_PORT)"
 
+# clock gate test enables
+# Synthesis ties the test enable of the gates that it infers low, so in shift
+# those gates would stop the clock by their functional enable. Every gate's
+# test enable goes to the test mode port, which holds them open in shift.
+set test_port [$block findBTerm $::env(TEST_MODE_PORT)]
+if {$test_port eq "NULL" || [$test_port getNet] eq "NULL"} {
+  error "scan: the netlist has no connected port $::env(TEST_MODE_PORT)"
+}
+set test_net [$test_port getNet]
+set rewired 0
+set gates 0
+foreach inst [$block getInsts] {
+  set test_pin [$inst findITerm $::env(CLOCK_GATE_TEST_PIN)]
+  if {$test_pin eq "NULL" || [[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+  incr gates
+  if {[$test_pin getNet] eq $test_net} continue
+  $test_pin disconnect
+  $test_pin connect $test_net
+  incr rewired
+}
+puts "scan: $rewired of $gates clock gates get their test enable from $::env(TEST_MODE_PORT)"
+
 write_db $::env(LAYOUT_OUTPUT)

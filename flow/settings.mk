@@ -35,6 +35,9 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = clk_core 14 clk_peak 2
 export SYNC_FIRST_STAGE = stage1
 export SCAN_OUT_BUFFER = sg13g2_buf_2
+export TEST_MODE_PORT = test_mode
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_TEST_PIN = SCE
 
 # macro placement
 export MACRO_HALO = 10
