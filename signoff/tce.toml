@@ -56,7 +56,7 @@ to = ["u_barrier.last_row"]
 reason = "the barrier loads the last-row setting only as it opens, once the applied count has come through its synchronizer, and the core changes the setting only between profiles"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into chains after the floorplan"
+reason = "scan flops are swapped in and stitched into chains after the floorplan, and the test enables of the clock gates that synthesis infers are connected to test_mode there"
