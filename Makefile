@@ -129,9 +129,9 @@ SCAN_REPORT := $(PLACE_DIR)/$(TOP).log
 
 $(SCAN_REPORT): $(PLACE_DIR)/$(TOP).odb
 
-$(SCAN_DIR)/$(TOP)_placed.v: $(PLACE_DIR)/$(TOP).odb tests/scan/write_netlist.tcl
+$(SCAN_DIR)/$(TOP)_placed.v: $(PLACE_DIR)/$(TOP).odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' $(LAYOUT) tests/scan/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
+	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' $(LAYOUT) scripts/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
 	  || { tail -n 20 $(SCAN_DIR)/write_netlist.log; echo "netlist of $< not written"; exit 1; }
 
 .PHONY: scan_sim

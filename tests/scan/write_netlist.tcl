@@ -1,2 +1,0 @@
-read_db $::env(LAYOUT_INPUT)
-write_verilog $::env(LAYOUT_OUTPUT)
