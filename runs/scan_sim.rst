@@ -69,11 +69,17 @@ take ``test_mode``. In shift those gates pass the clock only when their
 functional enable is high, so the flops behind them do not shift. The enable
 is unknown in simulation and arbitrary on silicon.
 
-The test enable of every inferred gate must be driven by ``test_mode``, in
-synthesis or in the scan step. A copy of the netlist in which the 1,779 test
-enables were moved from the tie cell to ``test_mode`` passed all 16 chains
-(3,735 cycles, 8 s). The placed database itself still fails, and the miss
-stands in ``signoff/pending``.
+A copy of the netlist in which the 1,779 test enables were moved from the
+tie cell to ``test_mode`` passed all 16 chains (3,735 cycles, 8 s). The scan
+step now connects the test enable of every gating cell to ``test_mode``
+(commit 36d39aa) and prints ``scan: 1779 of 1822 clock gates get their test
+enable from test_mode``. The database placed after it passed all 16 chains
+with the same lengths::
+
+   scan: 0 clk_core 1847 1889 0 0
+   scan: 14 clk_peak 1093 2643 0 0
+   scan: 3735 cycles of 40.0 ns, 28047 flops in 16 chains
+   scan: PASS
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +90,10 @@ stands in ``signoff/pending``.
    * - placed, inferred clock gates
      - 43 of 1,822
      - 0 of 16
-   * - the same, test enables moved to ``test_mode``
+   * - the same, test enables moved to ``test_mode`` in a copy
+     - 1,822 of 1,822
+     - 16 of 16
+   * - placed after the scan step's fix
      - 1,822 of 1,822
      - 16 of 16
 
