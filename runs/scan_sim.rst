@@ -100,7 +100,7 @@ with the same lengths::
 Broken copies
 -------------
 
-Copies of the passing netlist were written with
+Copies of the netlist with the test enables moved were written with
 ``tests/scan/scan_chains.py --break`` and simulated with
 ``make scan_sim SCAN_NETLIST=...``. Both failed:
 
