@@ -119,7 +119,13 @@ Not checked
 -----------
 
 The routed netlist was not proved, because the flow had no routing stage
-when this was run. The target takes the routed database once the flow defines
+when this was run. A clock-tree database that the layout work in progress had
+written in ``build/layout/cts`` was tried with the same job and a 900 s
+budget. Its 1,822 clock gates had been copied into 4,668, and the checker
+found no partner for 4,694 registers, most of them gate copies, and ended
+undecided (exit 2) with 1,101 points open. The target will therefore fail once
+the flow's last stage holds the clock tree, until the job handles copied
+gates. This was not pursued further. The target takes the routed database once the flow defines
 ``ROUTE_DIR``. The scan path itself is not compared, since scan_en and
 test_mode are held at 0. The shift simulation covers it. Glitches on clocks
 and resets and the clock-domain crossings are not judged by this check. The
