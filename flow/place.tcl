@@ -121,6 +121,12 @@ foreach macro [$block getInsts] {
 }
 puts "place: $captures sram read capture flops fixed beside their macro pins"
 
+# tie cells
+# Every constant-low load gets a tie cell of its own. Timing-driven global
+# placement otherwise buffered the shared tie net, and the scan outputs, which
+# the RTL ties low, ended up 17 cells behind their tie cell.
+repair_tie_fanout $::env(TIE_LOW_PORT) -separation 1
+
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 puts "place: global placement done after [elapsed] s"
@@ -134,6 +140,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # scan chains
 source [file join [file dirname [info script]] stitch.tcl]
+
+# port buffers
+# Every input and output port meets a buffer, and a port path then times the
+# same whatever logic lies behind the port.
+buffer_ports
 
 # repair and legalization
 estimate_parasitics -placement

@@ -84,6 +84,7 @@ export PLACE_SEED = 1
 export ECO_PORT_GROUP = pt_
 export ECO_FLOP_REGION = 240 60
 export CAPTURE_ROWS = 3
+export TIE_LOW_PORT = sg13g2_tielo/L_LO
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # clock tree
