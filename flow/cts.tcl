@@ -123,7 +123,8 @@ puts "cts: trees built after [elapsed] s"
 # Each SRAM clock pin gets its own buffer beside the pin. Its input net and
 # size are those that, tried by timing, put the pin nearest to
 # SRAM_CLOCK_LEAD ahead of the mean arrival at its capture flops. Only tree
-# nets ahead of the clock gates and within SRAM_TAP_REACH um are tried.
+# nets ahead of the clock gates, within SRAM_TAP_REACH um and with room for
+# one more load under the fanout limit of 8 are tried.
 proc arrival {iterm} {
   get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
@@ -203,6 +204,8 @@ foreach pin $sram_pins {
     set candidates {}
     foreach net $tree_nets {
       if {$net in $tried} continue
+      set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+      if {$loads >= $::env(CTS_CLUSTER_SIZE)} continue
       set driver [$net getFirstOutput]
       if {[distance [centre [$driver getInst]] $tap_place] > $reach} continue
       lappend candidates [list [expr {abs([arrival $driver] + $offset - $target)}] $net]

@@ -95,6 +95,6 @@ export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export SRAM_CLOCK_LEAD = 0.35
 export SRAM_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-export SRAM_TAP_REACH = 400
+export SRAM_TAP_REACH = 600
 export HOLD_MARGIN = 0.1
 
