@@ -4,6 +4,9 @@ LAYOUT_DIR := build/layout
 FLOORPLAN_DIR := $(LAYOUT_DIR)/floorplan
 PLACE_DIR := $(LAYOUT_DIR)/place
 CTS_DIR := $(LAYOUT_DIR)/cts
+ROUTE_DIR := $(LAYOUT_DIR)/route
+
+PYTHON_EXE ?= $(PYTHON)
 
 # inputs of the layout
 # NETLIST may name another netlist with the same top ports and macros.
@@ -11,12 +14,15 @@ NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC := constraints/tce_func.sdc
 export TOP NETLIST FLOW_SDC MACROS
 
-.PHONY: floorplan place cts picture check_floorplan check_clock_tree
+.PHONY: floorplan place cts global_route route gds picture check_floorplan check_clock_tree check_route
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 place: $(PLACE_DIR)/$(TOP).odb
 cts: $(CTS_DIR)/$(TOP).odb
-picture: $(PLACE_DIR)/$(TOP).png
-all: cts picture
+global_route: $(ROUTE_DIR)/1_global.odb
+route: $(ROUTE_DIR)/$(TOP).odb
+gds: $(ROUTE_DIR)/$(TOP).gds
+picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png
+all: gds picture
 
 # settings that each stage reads
 KIT_SETTINGS := KIT_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS
@@ -36,6 +42,7 @@ PLACE_SETTINGS := PLACE_DENSITY PLACE_SEED ECO_PORT_GROUP ECO_FLOP_REGION CAPTUR
 
 CTS_SETTINGS := MACRO_HALO CLOCK_GATE_MAX_SINKS CLOCK_GATE_MAX_SPAN CLOCK_ROOT_BUFFER CTS_BUFFERS \
   CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFERS SRAM_TAP_REACH HOLD_MARGIN
+ROUTE_SETTINGS := HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS ROUTE_HOLD_MARGIN RCX_RULES
 
 stage_words = $(LAYOUT_VERSION) $(foreach name,$(1),$(name)=$($(name)))
 
@@ -109,6 +116,39 @@ check_clock_tree: $(CTS_DIR)/$(TOP).odb
 	  test $$status -eq 0 -a -n "$$(grep -E '^2 passed, 0 failed' $(CTS_DIR)/check_clock_tree.log)"
 CLOCK_TREE_INPUT ?= $(CTS_DIR)/$(TOP).odb
 
+# routing
+$(ROUTE_DIR)/1_global.sha256: flow/global_route.tcl flow/open.tcl $(CTS_DIR)/$(TOP).odb $(FLOW_SDC) \
+                              constraints/tce_shared.sdc FORCE
+	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS)))
+
+$(ROUTE_DIR)/1_global.odb: $(ROUTE_DIR)/1_global.sha256
+	$(call layout_step,global_route,$(CTS_DIR)/$(TOP).odb,$@)
+	@grep -E '^global_route:|^worst slack|^tns' $(basename $@).log
+
+$(ROUTE_DIR)/$(TOP).sha256: flow/route.tcl flow/open.tcl $(ROUTE_DIR)/1_global.odb FORCE
+	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS)))
+
+$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/$(TOP).sha256
+	$(call layout_step,route,$(ROUTE_DIR)/1_global.odb,$@)
+	@grep -E '^route:|^worst slack|^tns' $(basename $@).log
+
+$(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).v: $(ROUTE_DIR)/$(TOP).odb
+
+# A routed design passes with no router DRC violation.
+check_route: $(ROUTE_DIR)/$(TOP).odb
+	@grep -E '^route: [0-9]+ router DRC violations' $(ROUTE_DIR)/$(TOP).log | tee /dev/stderr \
+	  | grep -q '^route: 0 router DRC violations'
+
+# GDS
+# The open layout viewer's Python module merges the routed DEF with the
+# drawn cells and macros.
+$(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def flow/gds.py
+	@echo "gds: $@"
+	@$(PYTHON_EXE) flow/gds.py --def $< --top $(TOP) --map $(LAYER_MAP) --out $@ \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(ROUTE_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(ROUTE_DIR)/gds.log; echo "gds failed: see $(ROUTE_DIR)/gds.log"; exit 1; }
+	@cat $(ROUTE_DIR)/gds.log
+
 # A picture of the placed DEF, drawn by the open tool because the layout tool
 # draws none.
 $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
@@ -116,6 +156,10 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
 	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(PLACE_DIR)/picture.log; echo "picture failed: see $(PLACE_DIR)/picture.log"; exit 1; }
+
+$(ROUTE_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).gds flow/route_picture.py
+	@$(PYTHON_EXE) flow/route_picture.py --gds $< --out $@ > $(ROUTE_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(ROUTE_DIR)/picture.log; echo "picture failed: see $(ROUTE_DIR)/picture.log"; exit 1; }
 
 # floorplan targets on the placed design
 check_floorplan: $(PLACE_DIR)/$(TOP).def

@@ -14,6 +14,9 @@ export SLOW_LIB_FILES = $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g
   $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
   $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export CELL_GDS = $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+export MACRO_GDS = $(foreach macro,$(MACROS),$(call view,gds,$(macro).gds,sg13g2_sram))
+export LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
@@ -98,3 +101,9 @@ export SRAM_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SRAM_TAP_REACH = 600
 export HOLD_MARGIN = 0.1
 
+# routing
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ROUTE_HOLD_MARGIN = 0.05
+export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -1,0 +1,58 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+set reports $::env(LAYOUT_REPORTS)
+set started [clock seconds]
+set_propagated_clock [all_clocks]
+
+# detailed route
+file delete -force $reports/drc.rpt
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+puts "route: routed after [expr {[clock seconds] - $started}] s"
+
+# repair on the extracted routes
+# The estimates before routing misjudge the clock arrivals, which decide the
+# SRAM data inputs' hold of about 1 ns, so setup and then hold are repaired
+# once more on the extracted wires and the changed nets are routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+puts "route: repaired and routed again after [expr {[clock seconds] - $started}] s"
+
+# checks
+check_placement -verbose
+check_antennas
+if {![file exists $reports/drc.rpt]} {
+  error "route: the router wrote no violation report"
+}
+set report [open $reports/drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "route: $violations router DRC violations"
+
+# timing on the extracted routes
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/timing.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $reports/timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+report_clock_skew -digits 3 > $reports/clock_skew.txt
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+set output [file rootname $::env(LAYOUT_OUTPUT)]
+write_db $::env(LAYOUT_OUTPUT)
+write_def $output.def
+write_verilog $output.v
+puts "route: written after [expr {[clock seconds] - $started}] s"
