@@ -11,3 +11,11 @@ place,-0.410,-16.545,-0.700,4151,,4025583,ebb3ed3,2026-12-22
 place,-0.189,-1.555,-0.688,2085,,3828399,600869b,2026-12-22
 place,-0.188,-1.586,-0.687,1720,,3826563,600869b,2026-12-22
 place,0.026,0.000,-0.684,1210,,3825924,600869b,2026-12-22
+place,0.195,0.000,-0.691,1693,,3825792,015a099,2026-12-22
+route,0.264,,-0.392,,60,,015a099,2026-12-22
+route,0.009,0.000,0.069,2654,0,4067633,1113629,2026-12-22
+route,0.196,0.000,0.077,,0,,0510253,2026-12-22
+cts,0.176,0.000,0.100,,,4072520,56c33a3,2026-12-22
+route,-0.237,-4.508,0.058,2805,0,,56c33a3,2026-12-22
+global_route,-0.117,-0.126,0.096,2805,,,29a1784,2026-12-22
+route,0.328,0.000,0.058,2805,0,4085843,29a1784,2026-12-22
