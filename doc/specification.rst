@@ -488,7 +488,8 @@ channel of about 110 um that holds the capture registers, the address and
 write-data registers and their hold delay. The spine holds the arbiter, the
 C row write scheduling and the return multiplexers, and no macro. The south
 strip holds delay A, delay B and grid C with 60 um gaps, pins facing south,
-and grids A and B sit back to back on the delays with pins facing north. The
+and grids A and B sit back to back on the delays with pins facing north,
+2 um above them so that the two macros' Metal4 supply pins do not touch. The
 stream inputs, the write ports of the delays, the read captures, the C FIFO,
 ingress C and egress lie between the strip and the pins. Placement density in
 channels, gaps and the spine is limited by partial blockages so that the
@@ -500,9 +501,16 @@ Clock tree and power
 ``clk_core`` enters in the east quarter, runs in a buffered trunk to the
 middle of the die and is balanced from there over flops and SRAM clock pins,
 with at most 3.0 ns insertion delay and 0.6 ns skew over all ``clk_core``
-sinks. The SRAM clock pins are clocked 0.3 to 0.4 ns early. ``clk_peak``
-serves the south band and the delay write ports. Both trees keep the kit's
-fanout limit of 8.
+sinks. The SRAM clock pins are clocked 0.3 to 0.4 ns early, each through its
+own buffer beside the pin, fed from the tree at the point that gives that
+lead. ``clk_peak`` serves the south band and the delay write ports. Both
+trees keep the kit's fanout limit of 8.
+
+A clock gate's clock pin counts among the sinks and is early by the delay of
+its gated branch. Every gate that clocks more than eight flops, or flops
+spread over more than 80 um, is therefore copied until each copy clocks one
+compact group, which keeps every gate about one buffer ahead of its flops.
+The copies share the gate's inputs.
 
 The power grid is Metal1 followpins, vertical TopMetal1 straps with stacked
 vias to Metal1, and horizontal Metal5 straps over the SRAMs, which reach
