@@ -422,8 +422,28 @@ def boundaries():
          "DISP_MIN": 40 * PX},
         grids, raw=[(0x0030, 0x12345678), (0x0005, 1)]))
     profile()
+
+    # Ten short packets follow profile 3 back to back, so they wait while the
+    # core drains it. The last ones move the tolerance, the disparity window
+    # and the principal column, which every point of profile 4 depends on.
     case.extend("a", config.packet({"LAST_ROW": 5}))
     case.extend("a", config.packet())
+    for registers in ({"TOLERANCE": 16}, {"DISP_MIN": 20 * PX, "DISP_MAX": 900 * PX},
+                      {"GAIN": 0x8000}, {"KX": 0xA000}, {"TOLERANCE": 12},
+                      {"DISP_MIN": 30 * PX}, {"TOLERANCE": 20, "CX": 1500 * PX},
+                      {"CX": 1800 * PX}):
+        case.extend("a", config.packet(registers))
+    profile(4, 0)
+
+    # Seven empty packets and a stray register beat with tlast make eight
+    # one-beat runs, the only way to have eight waiting in the eight-beat
+    # configuration FIFO. The stray beat must wait for the core, which
+    # discards it before profile 5 and sets that profile's discarded flag.
+    for _ in range(7):
+        case.extend("a", config.packet())
+    stray = m.config_beat(m.ADDRESS["TOLERANCE"], 1, 1)
+    config.engine.config_beat(stray[0], stray[2])
+    case.extend("a", [stray])
     profile(4, 0)
     return case
 
