@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tce.v"
-def = "build/route/tce.def"
-gds = "build/route/tce.gds"
+def = "build/layout/route/tce.def"
+gds = "build/layout/route/tce.gds"
 
 [[mode]]
 name = "func"
