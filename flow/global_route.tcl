@@ -12,10 +12,12 @@ global_route -congestion_report_file $reports/congestion.rpt
 puts "global_route: routed after [expr {[clock seconds] - $started}] s"
 
 # repair on the global routes
+# Setup is repaired with a margin here, because the route stage repairs hold
+# alone.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

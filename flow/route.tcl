@@ -11,14 +11,15 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROU
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 puts "route: routed after [expr {[clock seconds] - $started}] s"
 
-# repair on the extracted routes
+# hold on the extracted routes
 # The estimates before routing misjudge the clock arrivals, which decide the
-# SRAM data inputs' hold of about 1 ns, so setup and then hold are repaired
-# once more on the extracted wires and the changed nets are routed again.
+# SRAM data inputs' hold of about 1 ns, so hold is repaired once more on the
+# extracted wires and the changed nets are routed again. Setup is left to the
+# global route stage, because nets that setup repair added here were timed
+# with no wire after routing, and sign-off found them 0.5 ns late.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -26,7 +27,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-puts "route: repaired and routed again after [expr {[clock seconds] - $started}] s"
+puts "route: hold repaired and routed again after [expr {[clock seconds] - $started}] s"
 
 # checks
 check_placement -verbose
