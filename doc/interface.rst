@@ -281,8 +281,9 @@ next profile that enters the core. A header inside an open packet is ignored.
 While the core discards beats up to a ``tlast``, a header is discarded too.
 An empty packet counts as a whole packet and clears ``cfg_incomplete``. A
 reset of ``clk_peak`` closes the core's open packet and ends a discard. At
-most seven packets can wait for the core to apply them. While seven wait,
-camera A's ``tready`` stays low for configuration beats.
+most seven packets can wait for the core to apply them, where a run of beats
+that the core will discard up to its ``tlast`` counts as a packet. While
+seven wait, camera A's ``tready`` stays low for configuration beats.
 
 .. list-table:: Register map
    :header-rows: 1
