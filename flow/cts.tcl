@@ -188,7 +188,7 @@ foreach pin $sram_pins {
   set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_$tap_index"]
   $tap setLocation [expr {$pin_x - [$tap_master getWidth] / 2}] $tap_y
   $tap setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $block "sram_clock_tap_$tap_index"]
+  set tap_net [odb::dbNet_create $block "sram_clock_$tap_index"]
   $tap_net setSigType CLOCK
   [$tap findITerm X] connect $tap_net
   $pin connect $tap_net
