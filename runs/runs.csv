@@ -19,3 +19,5 @@ cts,0.176,0.000,0.100,,,4072520,56c33a3,2026-12-22
 route,-0.237,-4.508,0.058,2805,0,,56c33a3,2026-12-22
 global_route,-0.117,-0.126,0.096,2805,,,29a1784,2026-12-22
 route,0.328,0.000,0.058,2805,0,4085843,29a1784,2026-12-22
+global_route,-0.079,-0.079,0.097,2908,,,2b9c3bd,2026-12-22
+route,-0.212,-0.328,0.057,2908,0,4081915,2b9c3bd,2026-12-22
