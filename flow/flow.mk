@@ -5,6 +5,7 @@ FLOORPLAN_DIR := $(LAYOUT_DIR)/floorplan
 PLACE_DIR := $(LAYOUT_DIR)/place
 CTS_DIR := $(LAYOUT_DIR)/cts
 ROUTE_DIR := $(LAYOUT_DIR)/route
+VIEW_DIR := $(LAYOUT_DIR)/views
 
 PYTHON_EXE ?= $(PYTHON)
 
@@ -21,8 +22,9 @@ cts: $(CTS_DIR)/$(TOP).odb
 global_route: $(ROUTE_DIR)/1_global.odb
 route: $(ROUTE_DIR)/$(TOP).odb
 gds: $(ROUTE_DIR)/$(TOP).gds
+views: $(VIEW_DIR)/$(TOP)_fast.lib
 picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png
-all: gds picture
+all: gds picture views
 
 # settings that each stage reads
 KIT_SETTINGS := KIT_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS
@@ -165,3 +167,22 @@ $(ROUTE_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).gds flow/route_picture.py
 check_floorplan: $(PLACE_DIR)/$(TOP).def
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def \
 	  --settings flow/settings.mk --netlist $(NETLIST)
+
+# hand-off views
+# The slow session writes the SPEF, LEF abstract and netlist, then each corner
+# its own timing model.
+.PHONY: views
+$(VIEW_DIR)/$(TOP).sha256: flow/views.tcl $(ROUTE_DIR)/$(TOP).odb $(FLOW_SDC) FORCE
+	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) RCX_RULES TYP_LIB_FILES FAST_LIB_FILES))
+
+$(VIEW_DIR)/$(TOP)_fast.lib: $(VIEW_DIR)/$(TOP).sha256
+	@rm -f $(VIEW_DIR)/$(TOP).spef
+	@for corner in slow typ fast; do \
+	  echo "views: $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_DIR='$(VIEW_DIR)' LAYOUT_INPUT='$(ROUTE_DIR)/$(TOP).odb' \
+	    $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/$$corner.log; echo "views failed: see $(VIEW_DIR)/$$corner.log"; exit 1; }; \
+	done
+	@cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_shared.sdc $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
+

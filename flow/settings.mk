@@ -14,6 +14,8 @@ export SLOW_LIB_FILES = $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g
   $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
   $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
+  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 export CELL_GDS = $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
 export MACRO_GDS = $(foreach macro,$(MACROS),$(call view,gds,$(macro).gds,sg13g2_sram))
 export LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map

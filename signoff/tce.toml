@@ -1,10 +1,19 @@
 include = ["signoff/tce.limits.toml", "signoff/tce_power.toml"]
 design = "design.json"
 
+# a run may read a copy of the build (signoff run ... -D build=DIR)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/tce.v"
-def = "build/layout/route/tce.def"
-gds = "build/layout/route/tce.gds"
+synth = "$build/synth/tce.v"
+def = "$build/layout/route/tce.def"
+gds = "$build/layout/route/tce.gds"
+
+# The extra rules of the kit's deck take over an hour on this die, as they
+# do for a release run, which leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
