@@ -147,5 +147,16 @@ thirds of it lies in the mouth of channel 2 into the spine (x 1,600 to
 meet the lanes' compare rows. The detailed route closes there without a
 violation. Timing repair at global routing adds about 370 tracks.
 
-Not run here: the sign-off decks (DRC, LVS, antennas), the static drop, and
-equivalence of the routed netlist, which holds 3,071 copies of clock gates.
+On the DEF of the sixth run the clocks group passed as well, with 1.95 ns of
+mean ``clk_core`` arrival, 0.321 ns of register skew and 59 ps of clock slew.
+
+Equivalence of the routed netlist with the RTL (``make equivalence
+LAST_DATABASE=build/layout/route/tce.odb``) did not finish. The synthesis
+netlist was proved in 27 s, but the routed one ended after the 1,800 s budget
+with 870 compare points undecided (the first of them ``_11954_[0]``), where
+the placed netlist had been proved in 43 s. The routed netlist adds the
+3,071 clock gate copies, the clock trees and the hold buffers. Another proof
+was started in the same output folder 24 minutes into this one, so the run
+is to be repeated alone before its cause is judged.
+
+Not run here: the sign-off decks (DRC, LVS, antennas) and the static drop.
