@@ -46,10 +46,13 @@ set_design_rules -same_polarity
 read_rtl -arrays registers -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# instantiated clock gates
+# instantiated clock gates and reset bypass multiplexers
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 set_dont_touch $gates
 puts "clock gates kept: [llength $gates]"
+set bypasses [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" *]
+set_dont_touch $bypasses
+puts "reset bypasses kept: [llength $bypasses]"
 
 # inferred clock gates
 # Register enables of eight bits or more become gating cells instead of a
