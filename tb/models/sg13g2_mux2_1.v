@@ -1,0 +1,12 @@
+// simulation model of the kit's two-input multiplexer, for the project's own
+// simulations; sign-off builds its own from the Liberty
+module sg13g2_mux2_1 (
+  input  wire A0,
+  input  wire A1,
+  input  wire S,
+  output wire X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
