@@ -69,9 +69,10 @@ budget, since the two add. Metal fill is left to the chip.
 Views
 -----
 
-The hand-off views are the GDS, the LEF abstract, Liberty timing models for
-the slow, typical and fast corners, the final netlist, the extracted
-parasitics (SPEF) and the constraints (SDC) of both modes. The flow builds
-them from the routed database, which does not exist yet. The Liberty models are written from constraints without the
+``make views`` writes the hand-off views from the routed database into
+``build/layout/views``: the LEF abstract, Liberty timing models for the slow,
+typical and fast corners, the final netlist, the extracted parasitics (SPEF,
+from the kit's nominal extraction rules) and the constraints (SDC) of both
+modes. The GDS is ``build/layout/route/tce.gds``. The Liberty models are written from constraints without the
 driving-cell lines, one corner at a time, so that each view carries its own
 corner's clock-to-output times.
