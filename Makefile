@@ -149,10 +149,17 @@ ci:
 	@bash .ci/run --no-install
 
 # whole sign-off
-# Every stage is rebuilt from the checkout first, then the sign-off command
-# judges the result.
+# Every stage is rebuilt from the checkout first, then the project's own
+# checks run, and the sign-off command judges the result. A failing own check
+# stops nothing else, so every miss is seen, and the target fails at the end.
+OWN_CHECKS := check_size xcheck scan_sim check_floorplan check_clock_tree check_route equivalence
 signoff: all
-	signoff run signoff/$(TOP).toml
+	@failed=; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every own check and the sign-off command passed"
 
 clean:
 	rm -rf build/synth build/ci
