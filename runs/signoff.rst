@@ -1,0 +1,68 @@
+Whole sign-off runs
+===================
+
+Each run is ``signoff run signoff/tce.toml -j 8 --record`` on a copy of the
+build (``-D build=...``), so that the flow could go on while the run read its
+synthesis netlist, routed DEF and GDS. Both modes (``func``, ``shift``) are
+timed at the slow, typical and fast corners. The kit deck's extra rules are
+left out, as the configuration says.
+
+First run, routed database of commit 1c16e12
+--------------------------------------------
+
+The first run read the build folder itself, and the flow wrote a new routed
+DEF while it ran, so its layout results are not used. It showed one fault
+that does not depend on the timing of the files: the clock tree step named
+each SRAM clock tap and its output net alike (``sram_clock_tap_1``), and the
+netlist reader of the sign-off command refuses a wire and a cell of one
+name::
+
+   ERROR rtl  ... final.v:666755: ERROR: Cannot add cell `\sram_clock_tap_1'
+     because a signal with the same name was already created
+
+Commit 8ca1c3a names the nets apart.
+
+Second run, commit 03fd73c (snapshot of the build at that commit)
+-----------------------------------------------------------------
+
+27 checks passed. Two failed::
+
+   FAIL  crossings    5 of 7 items passed
+         fail reset/rst_core_n: rst_peak_n to u_barrier.barrier_open: stage 1 of 2
+         (u_barrier.barrier_open) must feed one flip-flop of its own clock and nothing else ...
+   FAIL  ir           2 of 3 items passed
+         fail pending/*: nothing fails under the pending row tce:ir: remove the row
+
+The crossing check found the raw ``rst_peak_n`` reaching 1,678 ``clk_peak``
+flops in functional mode. Synthesis had built the test-mode bypass of the
+reset synchronizer (``test_mode ? ~pin : ~stage2``) of gates, and in that
+form the pin entered a NAND with the second stage, so it reached the reset
+logic of the whole domain whatever ``test_mode`` was. Commit e3e9924 makes
+the bypass a multiplexer cell that synthesis keeps, so that with
+``test_mode`` low the pin reaches only the first stage.
+
+The static drop passed (1.38 mV, 0.11% of the supply, with the feed points
+of ``signoff/tce_power.toml``), so only the pending row was stale; it was
+removed.
+
+.. list-table:: Figures of the second run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, slow / typical / fast
+     - +0.069 / +1.902 / +2.502 ns
+   * - hold slack, func, slow / typical / fast
+     - +0.109 / +0.086 / +0.070 ns
+   * - worst hold slack (shift, fast)
+     - +0.022 ns
+   * - clk_core mean latency, register skew
+     - 1.946 ns, 0.321 ns
+   * - placed cells, utilization
+     - 183,565, 76.6%
+   * - router violations, DRC markers
+     - 0, 0
+   * - power at the workload
+     - 168.6 mW (clock 67.8 mW)
+   * - static drop
+     - 1.38 mV (0.11%)
