@@ -100,7 +100,7 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/$(TOP).sha256
 	$(call layout_step,place,$(FLOORPLAN_DIR)/$(TOP).odb,$@)
 	@grep -E '^place:|^worst slack|^tns|utilization' $(basename $@).log
 
-$(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/$(TOP).odb
+$(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/$(TOP).odb ;
 
 # clock trees
 $(CTS_DIR)/$(TOP).sha256: flow/cts.tcl flow/open.tcl $(PLACE_DIR)/$(TOP).odb $(FLOW_SDC) \
@@ -144,6 +144,10 @@ check_route: $(ROUTE_DIR)/$(TOP).odb
 # GDS
 # The open layout viewer's Python module merges the routed DEF with the
 # drawn cells and macros.
+# The route stage writes its DEF beside the database, so make looks at the
+# DEF again once the database has been remade.
+$(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/$(TOP).odb ;
+
 $(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def flow/gds.py
 	@echo "gds: $@"
 	@$(PYTHON_EXE) flow/gds.py --def $< --top $(TOP) --map $(LAYER_MAP) --out $@ \

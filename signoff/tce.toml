@@ -42,12 +42,6 @@ modes = ["func"]
 reason = "each reset pin is asynchronous and enters its domain through a two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_peak_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset pin in step with its shift clock"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["*"]
 to = ["*.stage1"]
