@@ -66,3 +66,24 @@ removed.
      - 168.6 mW (clock 67.8 mW)
    * - static drop
      - 1.38 mV (0.11%)
+
+Third and fourth runs, commits e3e9924 and 5225458
+--------------------------------------------------
+
+The third run was stopped by the machine at 21 minutes, when a second whole
+run had been started by mistake beside it and memory ran out. It had passed
+every check it reached. The fourth run, on the same design, passed the reset
+crossings and failed twice::
+
+   FAIL  crossings    6 of 7 items passed
+         fail other/rst_core_n: rst_peak_n: matches no crossing that an earlier
+         entry has not taken
+   FAIL  lvs          0 of 3 items passed
+         fail gds/wires: 2768012 shapes of the database are missing from the GDS
+
+Sign-off does not search the shift mode for crossings, so the entry for the
+shift mode matched nothing; commit 4e17157 removes it. The GDS beside the
+routed DEF was the one of the route before the reset change, because the
+GDS stage did not see the new DEF; commit 4e17157 makes the DEF count as
+remade with its database. The run was stopped once both causes were known.
+
