@@ -138,8 +138,10 @@ $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).v: $(ROUTE_DIR)/$(TOP).odb
 
 # A routed design passes with no router DRC violation.
 check_route: $(ROUTE_DIR)/$(TOP).odb
-	@grep -E '^route: [0-9]+ router DRC violations' $(ROUTE_DIR)/$(TOP).log | tee /dev/stderr \
-	  | grep -q '^route: 0 router DRC violations'
+	@grep -a -E '^route: [0-9]+ router DRC violations' $(ROUTE_DIR)/$(TOP).log > $(ROUTE_DIR)/drc_count.txt \
+	  || { echo "check_route: no DRC count in $(ROUTE_DIR)/$(TOP).log"; exit 1; }
+	@cat $(ROUTE_DIR)/drc_count.txt
+	@grep -q '^route: 0 router DRC violations' $(ROUTE_DIR)/drc_count.txt
 
 # GDS
 # The open layout viewer's Python module merges the routed DEF with the
