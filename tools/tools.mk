@@ -39,3 +39,13 @@ define prove_equivalence
 	  --remove $(EQUIVALENCE_REMOVED) --hold $(EQUIVALENCE_HELD) \
 	  --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET)
 endef
+
+# installed tools
+# CI's first step: every tool that a step runs must be on this machine.
+REQUIRED_TOOLS := signoff gatesyn laypnr poppy eqcheck openroad klayout
+.PHONY: tools_present
+tools_present:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed on this machine"; exit 1; }; \
+	done
+	@echo "tools: $(REQUIRED_TOOLS) found"
