@@ -75,7 +75,7 @@ check_size: $(if $(filter $(SYNTH_DIR)/$(TOP).counts,$(SIZE_COUNTS)),$(SYNTH_NET
 # repair buffers. That database is the routed one once the flow has a routing
 # stage, else the placed one. Scan is held off, and scan_out, which the RTL
 # ties low, is compared on neither side.
-EQUIVALENCE_DIR := build/eqcheck
+EQUIVALENCE_DIR := build/equivalence
 LAST_DATABASE ?= $(if $(ROUTE_DIR),$(ROUTE_DIR)/$(TOP).odb,$(PLACE_DIR)/$(TOP).odb)
 LAST_NETLIST := $(EQUIVALENCE_DIR)/$(TOP)_last.v
 EQUIVALENCE_HINTS := $(SYNTH_DIR)/hints

@@ -7,7 +7,7 @@ written by the layout tool from the last database of the flow, which is the
 placed one today. It holds the scan flops, the 16 stitched chains and the
 repair buffers. The reference is written from the RTL files that
 ``design.json`` lists. Each proof runs in its own folder under
-``build/eqcheck`` with the synthesis hints, 4 threads and a budget of
+the equivalence build folder with the synthesis hints, 4 threads and a budget of
 1,800 s. Only exit 0 passes. An undecided result fails the target like a
 difference.
 
@@ -44,7 +44,7 @@ Results
 
 Run at commit 445c75b. The synthesis netlist has 148,708 cells, 28,047
 registers and 1,822 clock gates. The placed database was built for this run in
-``build/eqcheck/layout`` by ``make place`` from that netlist, with the layout
+the equivalence folder's ``layout`` by ``make place`` from that netlist, with the layout
 scripts as they stood in the checkout. Its netlist has 167,211 instances and
 28,047 scan flops on 16 chains, with scan_en reaching them through 5,031
 buffers.
