@@ -21,3 +21,4 @@ global_route,-0.117,-0.126,0.096,2805,,,29a1784,2026-12-22
 route,0.328,0.000,0.058,2805,0,4085843,29a1784,2026-12-22
 global_route,-0.079,-0.079,0.097,2908,,,2b9c3bd,2026-12-22
 route,-0.212,-0.328,0.057,2908,0,4081915,2b9c3bd,2026-12-22
+signoff,0.272,0.000,0.019,,0,3343690,4e17157,2026-12-22

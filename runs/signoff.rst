@@ -87,3 +87,47 @@ routed DEF was the one of the route before the reset change, because the
 GDS stage did not see the new DEF; commit 4e17157 makes the DEF count as
 remade with its database. The run was stopped once both causes were known.
 
+Fifth run, commit 4e17157
+-------------------------
+
+The fifth run read a snapshot of the build made at commit 4e17157 (RTL as
+frozen at e3e9924) and wrote ``runs/signoff.csv``::
+
+   PASS  crossings    6 of 6 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS tce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The command passes every check. The block is still not signed off, because
+two of the project's own checks miss: the clock tree check (``clk_core``
+skew 0.606 ns over all sinks, clock gates included, against 0.6 ns) and the
+equivalence proof of the routed netlist (975 points undecided in 1,800 s).
+Both stand in ``signoff/pending``.
+
+.. list-table:: Figures of the fifth run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, slow corner
+     - +0.272 ns
+   * - hold slack, func, slow / fast
+     - +0.161 / +0.070 ns
+   * - worst hold slack (shift, fast)
+     - +0.019 ns
+   * - clk_core mean latency, register skew, port register skew
+     - 1.924 ns, 0.315 ns, 0.100 ns
+   * - synthesized / placed cells, utilization
+     - 149,192 / 184,789, 76.4%
+   * - router violations, DRC markers
+     - 0, 0
+   * - power at the workload
+     - 171.1 mW (clock 70.2 mW)
+   * - static drop
+     - 2.50 mV (0.21%)
+   * - run time at 8 threads
+     - 37 min 49 s
+
