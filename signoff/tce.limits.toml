@@ -78,3 +78,14 @@ max = 1.015
 
 [[goal]]
 figure = "bench_profiles_per_s"
+
+# outline: 62% starting utilization of the frozen RTL's cells and macros (5.557 mm2), 1.6:1, long edge south
+[[goal]]
+figure = "die_area_um2"
+max = 5600000
+
+[[goal]]
+figure = "outline_ratio"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
