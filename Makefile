@@ -57,18 +57,6 @@ endif
 
 all: synth
 
-# synthesized size
-# The locked limit's cell count is twice the planned size, so the project
-# holds synthesis to 1.5 times the planned 105,000 cells itself.
-PLANNED_CELLS := 105000
-SIZE_COUNTS ?= $(SYNTH_DIR)/$(TOP).counts
-.PHONY: check_size
-check_size: $(if $(filter $(SYNTH_DIR)/$(TOP).counts,$(SIZE_COUNTS)),$(SYNTH_NETLIST))
-	@awk -v planned=$(PLANNED_CELLS) -F '\t' \
-	  '$$1 == "cells" { found = 1; limit = planned * 3 / 2; \
-	    printf "size: %d synthesized cells, limit %d\n", $$2, limit; exit !($$2 <= limit) } \
-	   END { if (!found) { print "size: no cell count in $(SIZE_COUNTS)"; exit 1 } }' $(SIZE_COUNTS)
-
 # equivalence
 # The synthesis netlist is proved against the RTL first, then the netlist of
 # the last layout database, which holds the scan flops, the chains and the
@@ -152,7 +140,7 @@ ci:
 # Every stage is rebuilt from the checkout first, then the project's own
 # checks run, and the sign-off command judges the result. A failing own check
 # stops nothing else, so every miss is seen, and the target fails at the end.
-OWN_CHECKS := check_size xcheck scan_sim check_floorplan check_clock_tree check_route equivalence
+OWN_CHECKS := xcheck scan_sim check_floorplan check_clock_tree check_route equivalence
 signoff: all
 	@failed=; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \

@@ -468,6 +468,21 @@ With the plan's ``q - 65`` the row written next always fell in the bank of
 the row being verified, so on traffic whose pairs look up their own row every
 write was forced and every row took 17 cycles (16.75 on the workload run).
 
+Size
+----
+
+The plan estimated about 105,000 placed cells and 1.9 mm2 of cells at four
+lanes, with a lane near 17,000 cells. At two lanes the synthesized netlist
+has 149,205 cells (28,047 registers, 1,822 clock gates) and 2.572 mm2 of
+cells (synthesis of commit e3e9924). The first full synthesis measured a lane
+at about 31,700 cells, because each lane holds eleven products of 24 x 17 to
+24 x 19 bits split over two stages and an exact pipelined reciprocal. The
+rest of the engine is about 119,000 cells, mainly through the three grid
+bands of 1,536 flops each, the three rectified-row buffers and the 32-entry
+output queue. Two lanes is the count nearest the estimate within the range of
+2 to 6. The sign-off size bar is 1.5 times the locked cell count of 210,000,
+which is a ceiling against gross growth and not the planned size.
+
 Floorplan
 ---------
 

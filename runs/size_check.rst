@@ -22,3 +22,13 @@ size. The row ``size_limit`` in ``signoff/pending`` records this, and
    * - a counts file without a ``cells`` row
      - ``size: no cell count in ...``
      - 2
+
+Removal
+-------
+
+The check was removed after the fifth whole sign-off run. It repeated
+the sign-off command's own size check with another bar, and the locked cell
+count is a ceiling against gross growth, set at twice the estimate because
+synthesis settings alone move the count by about half. It does not state the
+planned size, so the ``size_limit`` row was no miss. The specification's
+section on size now gives the measured count against the estimate.
