@@ -111,12 +111,22 @@ $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/$(TOP).sha256
 	$(call layout_step,cts,$(PLACE_DIR)/$(TOP).odb,$@)
 	@grep -E '^cts:|^worst slack|^tns' $(basename $@).log
 
-# insertion delay and skew of clk_core at the slow corner
-check_clock_tree: $(CTS_DIR)/$(TOP).odb
-	@LAYOUT_INPUT='$(CLOCK_TREE_INPUT)' $(LAYOUT) scripts/check_clock_tree.tcl > $(CTS_DIR)/check_clock_tree.log 2>&1; \
-	  status=$$?; grep -E '^(info|ok|FAIL|Error)|passed, ' $(CTS_DIR)/check_clock_tree.log; \
-	  test $$status -eq 0 -a -n "$$(grep -E '^2 passed, 0 failed' $(CTS_DIR)/check_clock_tree.log)"
-CLOCK_TREE_INPUT ?= $(CTS_DIR)/$(TOP).odb
+# insertion delay and skew of clk_core at the slow corner, on the routed and
+# extracted database unless CLOCK_TREE_INPUT names another
+# The kit's extraction rules are nominal, and the slow corner's maximum RC
+# lies about 11% above them.
+CLOCK_TREE_INPUT ?= $(ROUTE_DIR)/$(TOP).odb
+CLOCK_TREE_RC_SCALE := 1.11
+CLOCK_TREE_LOG ?= $(ROUTE_DIR)/check_clock_tree.log
+check_clock_tree: $(CLOCK_TREE_INPUT)
+	@for mode in func shift; do \
+	  log=$(basename $(CLOCK_TREE_LOG))_$$mode.log; \
+	  LAYOUT_INPUT='$(CLOCK_TREE_INPUT)' CLOCK_TREE_MODE=$$mode CLOCK_TREE_SDC=constraints/$(TOP)_$$mode.sdc \
+	    CLOCK_TREE_SPEF=$(basename $(CLOCK_TREE_LOG)).spef CLOCK_TREE_RC_SCALE=$(CLOCK_TREE_RC_SCALE) PYTHON=$(PYTHON) \
+	    $(LAYOUT) scripts/check_clock_tree.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(info|ok|FAIL|Error)|passed, ' $$log; \
+	  test $$status -eq 0 -a -n "$$(grep -E '^[0-9]+ passed, 0 failed' $$log)" || exit 1; \
+	done
 
 # routing
 $(ROUTE_DIR)/1_global.sha256: flow/global_route.tcl flow/open.tcl $(CTS_DIR)/$(TOP).odb $(FLOW_SDC) \
