@@ -16,8 +16,16 @@ puts "route: routed after [expr {[clock seconds] - $started}] s"
 # SRAM data inputs' hold of about 1 ns, so hold is repaired once more on the
 # extracted wires and the changed nets are routed again. Setup is left to the
 # global route stage, because nets that setup repair added here were timed
-# with no wire after routing, and sign-off found them 0.5 ns late.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# with no wire after routing, and sign-off found them 0.5 ns late. The timer
+# reads extracted wires only from a SPEF, so each extraction is written out
+# and read back.
+proc extract_for_timing {name} {
+  set spef [file join $::reports $name.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+extract_for_timing detailed
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
@@ -41,7 +49,7 @@ close $report
 puts "route: $violations router DRC violations"
 
 # timing on the extracted routes
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_timing final
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/timing.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $reports/timing.txt
