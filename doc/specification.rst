@@ -200,6 +200,16 @@ Three rules keep the window consistent:
 The release and write rules cannot wait on each other: writing C row ``q``
 needs A row ``q - 64``, whose release needed only C rows up to ``q - 4``.
 
+The release rule also bounds, at the ports, how far cameras A and B can run
+ahead of camera C. The A and B inputs each hold up to three beats between the
+port and the delay (two in the port buffer and one in the output register),
+and the delay takes the first beat of sensor row ``m`` only after row
+``m - 64`` has left it. Row ``m - 64`` of the same profile leaves after C
+rectified row ``m - 7`` has been written, which needs C sensor row ``m - 4``.
+A beat of camera A or B is therefore accepted only when the beat three
+before it in the same stream belongs to a row ``m`` below 64, or camera C has
+sent sensor row ``m - 4`` of that profile in full, or all of that profile.
+
 Bank allocation and verify
 --------------------------
 

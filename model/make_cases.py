@@ -20,7 +20,8 @@ BEATS_A, BEATS_B, BEATS_C, RECORDS = 0, 1, 2, 3
 RESET_KIND, RESET_POINT, RESUME_A, RESUME_B, RESUME_C = 4, 5, 6, 7, 8
 READY_PATTERN, INPUT_GAPS, MEASURE, MEASURED_LAST_ROW, RESET_LENGTH = 9, 10, 11, 12, 13
 ABORT_FLAGS, SECOND_RESET, THIRD_RESET, STALL_START = 14, 15, 16, 17
-CONTROL_LINES = 18
+PAUSE_POINT, PAUSE_LENGTH = 18, 19
+CONTROL_LINES = 20
 
 NO_RESET, PEAK_RESET, CORE_RESET = 0, 1, 2
 
@@ -415,7 +416,15 @@ def boundaries():
         case.add_scene(scene)
 
     profile()
+    second = case.mark("c")
     profile()
+
+    # Camera C stops at row 150 of profile 2 for 20 us, so that cameras A and
+    # B fill their delays and wait at the bound of the release rule.
+    pause_row = 150
+    case.control[PAUSE_POINT] = second + next(
+        index for index, beat in enumerate(case.beats["c"][second:]) if beat[1] & 0xFFF == pause_row)
+    case.control[PAUSE_LENGTH] = 2000
     grids = {"b": smooth_grid(rng, 60, -8, 7)}
     case.extend("a", config.packet(
         {"TOLERANCE": 8, "GAIN": 0x1A000, "KZ": 0xFFFFFF, "LAST_ROW": 86,

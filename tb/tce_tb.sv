@@ -5,7 +5,7 @@ module tce_tb;
   localparam int BEAT_DEPTH = 1 << 17;
   localparam int RECORD_DEPTH = 1 << 17;
   localparam int CAMERAS = 3;
-  localparam int CONTROL_LINES = 18;
+  localparam int CONTROL_LINES = 20;
   localparam longint IDLE_LIMIT = 20000;
   localparam int QUIET_CYCLES = 4500;
   localparam int STALL_CYCLES = 2000;
@@ -15,6 +15,9 @@ module tce_tb;
   localparam int PEAK_RESET_WINDOW = 32;
   localparam longint GRID_CLEAR_CYCLES = 256;
   localparam real ROW_RATE_LIMIT = 1.015;
+  localparam int DELAY_ROWS = 64;
+  localparam int INPUT_BEATS = 3;
+  localparam int C_LEAD_ROWS = 4;
   localparam logic [31:0] UNLOADED = 32'hDEAD_BEEF;
 
   // clocks
@@ -111,6 +114,8 @@ module tce_tb;
   int unsigned repeat_point [2];
   int unsigned peak_resets;
   int unsigned stall_start;
+  int unsigned pause_point;
+  int unsigned pause_length;
   longint unsigned cycle_budget;
 
   function automatic logic [79:0] beat_at(int camera, int unsigned index);
@@ -192,6 +197,8 @@ module tce_tb;
     repeat_point[0] = control[15];
     repeat_point[1] = control[16];
     stall_start = control[17];
+    pause_point = control[18];
+    pause_length = control[19];
     peak_resets = 0;
     if (reset_kind == 1)
       peak_resets = 1 + (repeat_point[0] != 0) + (repeat_point[1] != 0);
@@ -203,6 +210,8 @@ module tce_tb;
       fail($sformatf("%scontrol.hex: repeated resets need a clk_peak reset and lines 15 and 16 in order", case_dir));
     if (reset_kind != 0 && reset_length == 0)
       fail($sformatf("%scontrol.hex: reset of zero cycles", case_dir));
+    if ((pause_point == 0) != (pause_length == 0))
+      fail($sformatf("%scontrol.hex: a camera C pause needs both its point and its length", case_dir));
 
     $readmemh({case_dir, "cam_a.hex"}, beats_a);
     $readmemh({case_dir, "cam_b.hex"}, beats_b);
@@ -233,6 +242,7 @@ module tce_tb;
     cycle_budget += (ready_pattern == 2 ? 120 : 20) * longint'(record_count);
     if (reset_kind != 0)
       cycle_budget += 20 * longint'(reset_length);
+    cycle_budget += 2 * longint'(pause_length);
     $display("%0d, %0d and %0d beats, %0d records expected, reset kind %0d, budget %0d core cycles",
              beat_count[0], beat_count[1], beat_count[2], record_count, reset_kind, cycle_budget);
   endtask
@@ -294,13 +304,119 @@ module tce_tb;
   logic        reset_mid_profile = 1'b0;
   logic        reset_before_rows = 1'b0;
 
+  // camera C pause
+  int   pause_left = 0;
+  logic pause_started = 1'b0;
+
+  // lead of cameras A and B over camera C
+  logic        row_ended [CAMERAS];
+  logic        profile_closed [CAMERAS];
+  int          open_row [CAMERAS];
+  int unsigned profile_count [CAMERAS];
+  logic        recent_in_order [CAMERAS][INPUT_BEATS];
+  int          recent_row [CAMERAS][INPUT_BEATS];
+  int unsigned recent_profile [CAMERAS][INPUT_BEATS];
+  int unsigned recent_count [CAMERAS];
+  int          c_rows_sent = -1;
+  logic        c_profile_sent = 1'b0;
+  int unsigned lead_checks = 0;
+  int          lead_margin = 1 << 30;
+
   initial
     foreach (position[i]) begin
       position[i] = 0;
       accepted[i] = 0;
       resume_offered[i] = 1'b0;
       resume_wait[i] = 0;
+      row_ended[i] = 1'b1;
+      profile_closed[i] = 1'b1;
+      open_row[i] = -1;
+      profile_count[i] = 0;
+      recent_count[i] = 0;
     end
+
+  // a beat is in order when it continues the open row, starts the next row
+  // of its profile, or opens a profile at row 0 after a closed one
+  task automatic follow_stream(int camera);
+    logic [1:0] kind;
+    int         row;
+    logic       in_order;
+
+    kind = cam_tuser[camera][13:12];
+    row = int'(cam_tuser[camera][11:0]);
+    in_order = 1'b0;
+    if (kind != 2'd3) begin
+      if (!row_ended[camera])
+        in_order = (row == open_row[camera]);
+      else if (kind == 2'd1)
+        in_order = profile_closed[camera] && row == 0;
+      else
+        in_order = !profile_closed[camera] && row == open_row[camera] + 1;
+      if (kind == 2'd1 && row_ended[camera] && profile_closed[camera]) begin
+        profile_count[camera]++;
+        profile_closed[camera] = 1'b0;
+        if (camera == 2) begin
+          c_rows_sent = -1;
+          c_profile_sent = 1'b0;
+        end
+      end
+      if (camera == 2 && row > open_row[camera])
+        c_rows_sent = (row - 1 > c_rows_sent) ? row - 1 : c_rows_sent;
+      open_row[camera] = row;
+      row_ended[camera] = cam_tlast[camera];
+      if (cam_tlast[camera]) begin
+        if (camera == 2 && row > c_rows_sent)
+          c_rows_sent = row;
+        if (kind == 2'd2) begin
+          profile_closed[camera] = 1'b1;
+          if (camera == 2)
+            c_profile_sent = 1'b1;
+        end
+      end
+    end
+
+    for (int i = INPUT_BEATS - 1; i > 0; i--) begin
+      recent_in_order[camera][i] = recent_in_order[camera][i - 1];
+      recent_row[camera][i] = recent_row[camera][i - 1];
+      recent_profile[camera][i] = recent_profile[camera][i - 1];
+    end
+    recent_in_order[camera][0] = in_order;
+    recent_row[camera][0] = row;
+    recent_profile[camera][0] = profile_count[camera];
+    if (recent_count[camera] < INPUT_BEATS)
+      recent_count[camera]++;
+  endtask
+
+  // the beat taken now needs the one INPUT_BEATS before it in the delay, and
+  // that beat's row m needs row m - 64 released, so C row m - 4 sent
+  task automatic check_lead(int camera);
+    int          row;
+    int unsigned profile;
+    int          margin;
+    logic        usable;
+
+    if (recent_count[camera] < INPUT_BEATS)
+      return;
+    usable = 1'b1;
+    for (int i = 0; i < INPUT_BEATS; i++)
+      usable &= recent_in_order[camera][i] && recent_profile[camera][i] == recent_profile[camera][0];
+    row = recent_row[camera][INPUT_BEATS - 1];
+    profile = recent_profile[camera][INPUT_BEATS - 1];
+    if (!usable || row < DELAY_ROWS || profile_count[2] > profile)
+      return;
+    lead_checks++;
+    if (profile_count[2] < profile)
+      fail($sformatf("camera %0d beat %0d of profile %0d taken at %0t before camera C started that profile",
+                     camera, position[camera] - 1, profile, $time));
+    if (c_profile_sent)
+      return;
+    margin = c_rows_sent - (row - C_LEAD_ROWS);
+    if (margin < lead_margin)
+      lead_margin = margin;
+    if (margin < 0)
+      fail($sformatf("camera %0d beat %0d taken at %0t with row %0d of profile %0d in its delay, but camera C has sent rows up to %0d only",
+                     camera, position[camera] - 1, $time, row, profile, c_rows_sent));
+  endtask
 
   task automatic offer(int camera);
     logic [79:0] beat;
@@ -325,6 +441,17 @@ module tce_tb;
           accepted[camera]++;
           last_move_peak = core_cycle;
         end
+      end
+
+      // lead over camera C, checked up to the first case reset
+      if (!case_reset_fallen) begin
+        if (handshake[2])
+          follow_stream(2);
+        for (int camera = 0; camera < 2; camera++)
+          if (handshake[camera]) begin
+            check_lead(camera);
+            follow_stream(camera);
+          end
       end
 
       // profile state of camera A, for the outcome of a clk_peak reset
@@ -410,6 +537,15 @@ module tce_tb;
       if (reset_kind == 2 && case_reset_risen && !restarted)
         restart_now = 1'b1;
 
+      // camera C pause
+      if (pause_left > 0)
+        pause_left--;
+      if (pause_point != 0 && !pause_started && accepted[2] >= pause_point) begin
+        pause_started = 1'b1;
+        pause_left = pause_length;
+        $display("camera C pauses at %0t for %0d clk_peak cycles after %0d beats", $time, pause_length, accepted[2]);
+      end
+
       // sources
       for (int camera = 0; camera < CAMERAS; camera++) begin
         if (restart_now) begin
@@ -424,6 +560,8 @@ module tce_tb;
         end else if (!cam_tvalid[camera] || handshake[camera]) begin
           source_random[camera] = next_random(source_random[camera]);
           if (position[camera] >= beat_count[camera])
+            cam_tvalid[camera] <= 1'b0;
+          else if (camera == 2 && pause_left > 0)
             cam_tvalid[camera] <= 1'b0;
           else if (input_gaps == 1 && source_random[camera][1:0] == 2'b00)
             cam_tvalid[camera] <= 1'b0;
@@ -640,6 +778,11 @@ module tce_tb;
       fail($sformatf("%0d of %0d aborted end records after the clk_peak resets", aborted_records, peak_resets));
     if (reset_kind == 2 && pt_valid_checks < CORE_RESET_QUIET)
       fail("the run ended before pt_tvalid was checked after the clk_core reset");
+    if (pause_point != 0 && !pause_started)
+      fail("the camera C pause was never applied");
+    if (lead_checks > 0)
+      $display("release rule at the ports: %0d beats of cameras A and B checked, smallest margin %0d rows",
+               lead_checks, lead_margin);
     if (reset_kind == 1)
       $display("%0d point records taken from the fall of rst_peak_n to %0d core cycles after its release",
                records_near_reset, PEAK_RESET_WINDOW);
