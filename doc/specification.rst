@@ -323,7 +323,13 @@ After either reset the stream inputs drop row beats until a first-row beat,
 and accept configuration on camera A. After a reset of ``clk_peak`` alone,
 ``cam_x_tready`` rises two to three ``clk_peak`` cycles after the reset pin is
 released. After a reset of ``clk_core`` it rises once the core has left its
-reset and cleared the grids, about 270 ``clk_core`` cycles after the release.
+reset and cleared the grids. That takes two cycles in the core's reset
+synchronizer and 256 cycles of grid clear from the first ``clk_core`` edge at
+which ``rst_core_n`` is high, and then two ``clk_peak`` cycles in the
+synchronizer that returns the core's readiness to ``clk_peak``. The
+``cam_x_tready`` rise therefore comes later than 258 ``clk_core`` cycles and
+two ``clk_peak`` cycles after that edge (about 262 ``clk_core`` cycles), and
+later still when the core reset outlasts the pin.
 A beat offered in the first cycle after the release is held by its source
 until then, and is then taken as the first beat after the reset.
 

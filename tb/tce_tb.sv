@@ -14,6 +14,9 @@ module tce_tb;
   localparam int CORE_RESET_QUIET = 200;
   localparam int PEAK_RESET_WINDOW = 32;
   localparam longint GRID_CLEAR_CYCLES = 256;
+  localparam int CORE_SYNC_CYCLES = 2;
+  localparam int READY_SYNC_CYCLES = 2;
+  localparam real PEAK_PERIOD = 10.0;
   localparam real ROW_RATE_LIMIT = 1.015;
   localparam int DELAY_ROWS = 64;
   localparam int INPUT_BEATS = 3;
@@ -34,7 +37,7 @@ module tce_tb;
   // the peak clock starts at an odd offset so that its edges never meet the core's
   initial begin
     #2.371;
-    forever #5.0 clk_peak = ~clk_peak;
+    forever #(PEAK_PERIOD / 2.0) clk_peak = ~clk_peak;
   end
 
   longint unsigned core_cycle = 0;
@@ -251,6 +254,18 @@ module tce_tb;
   logic started = 1'b0;
   logic comparing = 1'b0;
 
+  // time of the first clk_core edge that sees rst_core_n released, and the
+  // state of the tready rise that has to follow it
+  realtime core_release_edge = 0.0;
+  logic    ready_fall_wait = 1'b0;
+  logic    ready_rise_wait = 1'b0;
+
+  task automatic note_core_release();
+    core_release_edge = $realtime + core_period;
+    ready_fall_wait = 1'b1;
+    ready_rise_wait = 1'b0;
+  endtask
+
   initial begin
     foreach (cam_tvalid[i]) begin
       cam_tvalid[i] = 1'b0;
@@ -262,6 +277,7 @@ module tce_tb;
     load_case();
     repeat (INITIAL_RESET_CYCLES) @(posedge clk_core);
     rst_core_n <= 1'b1;
+    note_core_release();
     @(posedge clk_peak);
     rst_peak_n <= 1'b1;
     @(posedge clk_peak);
@@ -443,6 +459,22 @@ module tce_tb;
         end
       end
 
+      // tready after a clk_core reset: the rise is seen one clk_peak edge
+      // after the edge that made it
+      if (ready_fall_wait && !cam_tready[0] && !cam_tready[1] && !cam_tready[2]) begin
+        ready_fall_wait = 1'b0;
+        ready_rise_wait = 1'b1;
+      end else if (ready_rise_wait && (cam_tready[0] || cam_tready[1] || cam_tready[2])) begin
+        ready_rise_wait = 1'b0;
+        $display("tready rose %0.1f ns after the first clk_core edge with rst_core_n high",
+                 $realtime - PEAK_PERIOD - core_release_edge);
+        if ($realtime - PEAK_PERIOD <= core_release_edge
+                                      + (CORE_SYNC_CYCLES + GRID_CLEAR_CYCLES) * core_period
+                                      + READY_SYNC_CYCLES * PEAK_PERIOD)
+          fail($sformatf("tready rose at %0t, less than %0d clk_core and %0d clk_peak cycles after the clk_core reset",
+                         $time - PEAK_PERIOD, CORE_SYNC_CYCLES + GRID_CLEAR_CYCLES, READY_SYNC_CYCLES));
+      end
+
       // lead over camera C, checked up to the first case reset
       if (!case_reset_fallen) begin
         if (handshake[2])
@@ -594,6 +626,7 @@ module tce_tb;
         core_reset_left--;
         if (core_reset_left == 0) begin
           rst_core_n <= 1'b1;
+          note_core_release();
           core_reset_risen <= 1'b1;
           $display("rst_core_n released at %0t", $time);
         end
