@@ -158,9 +158,14 @@ their ``tlast`` and set the global flag ``discarded``.
 
 Packets are applied in the core only while no profile is open there. While a
 packet is pending, the stream inputs hold every camera at its next first-row
-beat until the core has applied every packet accepted so far and every
-ingress unit has fetched its grid band again. Without a pending packet,
-profiles follow each other without a drain.
+beat until the core has applied every packet accepted so far. Without a
+pending packet, profiles follow each other without a drain.
+
+Each ingress unit holds grid rows ``gy`` and ``gy + 1`` of its camera and
+prefetches row ``gy + 2``. It fetches the band again after a grid write and
+after a profile that reached grid row 1, and it holds the first row of the
+next profile until grid rows 0 and 1 are loaded. A sensor row that crosses
+into the next grid row waits until that row has been prefetched.
 
 Row flow and the C window
 -------------------------
