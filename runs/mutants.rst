@@ -67,59 +67,8 @@ flags. With the mutant the third record repeats the second one's flag::
 Because the output now stalls across the resets of ``reset_peak``, no run
 applies a ``clk_peak`` reset while records are being taken at the output.
 
-Survivors without a test
-------------------------
-
-The remaining six survivors were not caught, and no input was found that
-changes the output.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Change
-     - Why the ports do not show it
-   * - 18
-     - The clock of the candidate issue register is inverted.
-     - The register loads on the falling edge, so the lanes get each group
-       one cycle earlier. The stall still holds issue and lanes together,
-       so order and content are unchanged and the rate stays at 64 / ``LANES``
-       cycles per row. The specification states no latency from input to
-       output, so there is no figure to check.
-   * - 92
-     - Ingress B no longer waits for the next grid row at a crossing.
-     - The next row is fetched within about 20 cycles of the previous
-       crossing, and the next crossing is 256 sensor rows later. In
-       ``boundaries`` every crossing found the row ready.
-   * - 94
-     - Bit 8 of the release counter of delay B is stuck at 0, so after 198
-       rows camera B rows are released without waiting for camera C.
-     - Candidates wait for the matching A row, which delay A still releases
-       by the rule. Only the timing of camera B changes, and camera B can
-       then run further ahead of camera C, which the interface description
-       does not bound.
-   * - 96
-     - Ingress B starts a profile without waiting for its grid band.
-     - A new profile needs C rows up to 57 before its first B row leaves the
-       delay, and the barrier lets those C rows in only after camera B has
-       sent the previous profile. In ``boundaries`` the refetch took 35
-       cycles and the first B row of the second profile arrived 118 cycles
-       after it started (a probe in a scratch copy of the RTL, not
-       committed). The mutant, written by hand into that copy, passed
-       ``boundaries`` at two and at four lanes.
-   * - 102
-     - The end record is completed without camera C's core flags.
-     - Camera C's rectified rows lead, and its last row of a profile must be
-       written before camera A and B release their last row, so its flags
-       are always present first.
-   * - 109
-     - The start pulse of ingress C loses its reset.
-     - The extra pulse is possible only in the first cycle of a reset, and
-       every datapath reset lasts several cycles, during which the egress
-       ignores the pulse.
-
-Result
-------
+Result of the extended cases
+----------------------------
 
 The check was run again with the same command after each step. Before each
 run the testbench passed all twelve runs (``signoff run --only bench``, 16 of
@@ -152,10 +101,146 @@ run the testbench passed all twelve runs (``signoff run --only bench``, 16 of
      - 18, 92, 94, 96, 102, 109
      -
 
-The control draw passes with one mutant to spare. The reasons given for
-mutants 92, 96, 102 and 109 come from reading the RTL and from the runs named
-above, not from a proof. The new checks of the testbench were each seen to
-fail once: the row bound set to 0.99 on the workload, the stream flag check
+The control draw passed with one mutant to spare. The new checks of the
+testbench were each seen to fail once: the row bound set to 0.99 on the workload, the stream flag check
 with its mask widened to every flag bit on ``reset_peak``, and the camera
 flag check on mutant 110. The testbench was not run on the synthesized or
 final netlists (the gate-level check of sign-off) after these changes.
+
+Release rule and core reset at the ports
+----------------------------------------
+
+The check was run again on commit 11762d4 (``LANES`` = 2) with
+``signoff run signoff/tce.toml -j 4 --only mutants``. It passed both bars
+with seven survivors::
+
+   PASS  mutants      2 of 2 items passed, 513 s
+   all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+   control  75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
+
+Since commit 7ce8db4 the numbers above 17 have moved up by one, and a new
+mutant 18 lies in the core reset synchronizer, whose bypass became a library
+multiplexer in commit e3e9924. The issue register mutant is now 19
+(18 before) and the start pulse of ingress C is 110 (109 before).
+
+The testbench observes the ports alone, because the sign-off bench may not
+reach inside the design and runs unchanged on the netlists. Each new check
+therefore states a rule of the specification in terms of the ports. Each was
+run on the RTL, on a copy of the RTL under the build folder with the mutant
+written in by hand, and on the mutants check's own mutated build
+(``+signoff_mutant=N``).
+
+Mutant 94 holds bit 8 of the release counter of delay B at 0, so from
+sequence 198 on camera B rows leave the delay without waiting for camera C.
+The specification now derives the release rule at the ports (Row flow and
+the C window): a beat of camera A or B is accepted only when the beat three
+before it belongs to a row ``m`` below 64, or camera C has sent sensor row
+``m - 4`` of that profile, or all of it. The testbench checks every in-order
+beat of A and B up to the first case reset. No case stopped camera C alone
+for long, so ``boundaries`` now stops camera C for 2,000 ``clk_peak`` cycles at
+row 150 of profile 2 (sequence 422). On the RTL the 776 checked beats of
+``boundaries`` reach the bound exactly (smallest margin 0 rows). With the
+mutant, camera B runs ahead until its own downstream buffers are full::
+
+   camera 1 beat 429 taken at 82887000 with row 154 of profile 2 in its delay, but camera C has sent rows up to 149 only
+
+Mutant 18 holds the select of the core reset bypass at 1, so the core leaves
+its reset with the pin instead of two cycles later. The specification now
+gives the ``cam_x_tready`` rise after a core reset exactly (Resets): later
+than 258 ``clk_core`` cycles and two ``clk_peak`` cycles after the first
+``clk_core`` edge that sees ``rst_core_n`` high. The testbench checks it after
+the initial reset of every run and after the reset of ``reset_core``. The RTL
+rises 1,634.2 ns after that edge against a bound of 1,632.5 ns, and the
+mutant at 1,624.2 ns, in all twelve runs::
+
+   tready rose at 1827000, less than 258 clk_core and 2 clk_peak cycles after the clk_core reset
+
+The other five survivors were run with the new checks (all twelve runs of
+the mutated build) and pass, and no input was found that changes the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the ports do not show it
+   * - 19 (18 before)
+     - The clock of the candidate issue register is inverted.
+     - The register loads on the falling edge, so every group reaches the
+       lanes one cycle earlier, and the runs end up to two ``clk_core``
+       cycles sooner (workload 18,980 cycles against 18,981). Content and order are
+       unchanged. The specification states no latency from input to output
+       that the ports could resolve to one ``clk_core`` cycle behind the
+       ``clk_peak`` crossings, and a figure taken from the RTL would not be
+       a rule of the specification.
+   * - 92
+     - Every issue of ingress B waits for the prefetched next grid row.
+     - Ingress B stalls about 20 cycles after each grid-row crossing and
+       waits for a third grid row after a fetch. Only its timing changes,
+       and ingress B is never the rate limit (the lanes are). ``boundaries``
+       crosses grid rows in profiles 1 and 2, with and without the camera C
+       pause.
+   * - 96
+     - ``band_ready`` of ingress B comes up set after a reset or a refetch,
+       so ingress B may start a profile before its grid band is loaded.
+     - The first B row of a profile leaves delay B only after C rows up to
+       57 of that profile are written, which needs A and B row ``base - 7``
+       verified (write rule). The refetch starts when the last B row of the
+       previous profile leaves the first stage of ingress B, while the
+       rectifier and the candidate buffers still hold row ``base - 7``, so
+       at least one row of verification (32 cycles at two lanes), a C row
+       write, the release and a delay read lie between them. After a reset
+       or a grid write, C must first send 58 rows. In the earlier round a
+       probe in a scratch copy of the RTL found the first B row of profile 2
+       of ``boundaries`` 118 cycles after the profile started, against a
+       35-cycle refetch.
+   * - 102
+     - The end record is completed without camera C's core flags.
+     - Camera C's flag queue never holds fewer entries than A's or B's,
+       because the rectifier of camera C hands over its last row before the
+       window write that releases the last A and B rows. The changed
+       condition therefore equals the original in every reachable state.
+   * - 110 (109 before)
+     - The start pulse of ingress C loses its reset.
+     - The extra pulse can come only in the first cycle of a datapath reset.
+       With ``test_mode`` low a core reset lasts at least eight cycles and a
+       flush at least five ``clk_peak`` cycles, and the egress is held by the
+       same reset or flush in that cycle. Only a one-cycle core reset with
+       ``test_mode`` high reaches the egress, and the specification gives no
+       function in test mode.
+
+The reasons for mutants 96, 102 and 110 come from reading the RTL, and that
+for 96 also from the earlier probe, not from a proof. Reading the ingress for
+mutant 96 showed that the barrier does not wait for the grid band, as the
+specification said, and that each ingress unit holds its first row instead.
+The specification now says so (Configuration). The interface description
+still names the barrier in its table of requests that meet.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Commit 11762d4
+     - Commit 13a2935
+     - Bar
+   * - all modules
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+     - 85%
+   * - control logic
+     - 15 of 20 (75%)
+     - 16 of 20 (80%)
+     - 70%
+   * - survivors
+     - 18, 19, 92, 94, 96, 102, 110
+     - 19, 92, 96, 102, 110
+     -
+
+On commit 13a2935 the testbench passed all twelve runs
+(``signoff run --only bench``, 16 of 16 items, 12 s) and coverage passed
+(3 of 3 items). The new checks were each seen to fail once, on mutants 94 and
+18. Neither was run on the synthesized or final netlists (the gate-level
+check of sign-off).
