@@ -53,6 +53,7 @@ $(error flow/flow.mk is missing, so the layout stages are not defined; only 'mak
 endif
 else
 include flow/flow.mk
+include eco/eco.mk
 endif
 
 all: synth
