@@ -84,7 +84,7 @@ def read_lef(path, macros):
         macros[match.group(1)] = {"size": tuple(map(float, size.groups())), "pins": pins}
 
 
-def read_def(path):
+def read_def(path, routed=False):
     text = read(path)
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -139,6 +139,8 @@ def read_def(path):
 
     nets = {}
     for entry in section("NETS").split(";"):
+        if routed:
+            entry = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", entry)[0]
         match = re.search(r"-\s+(\S+)", entry)
         if not match:
             continue
@@ -265,7 +267,7 @@ def macro_name_matches(name, under):
     return re.search(rf"(^|[./]){re.escape(under)}([./]|$)", name) and re.search(r"[./]u_macro$", name)
 
 
-def check_macros(design, macros, settings, core):
+def check_macros(design, macros, settings, core, eco=False):
     halo = float(settings["MACRO_HALO"])
     start = len(failures)
     placed = {name: component for name, component in design["components"].items()
@@ -390,9 +392,13 @@ def check_macros(design, macros, settings, core):
     for what, box, limit in limited:
         value = density(box)
         figures.append(f"{what} {value:.0f}%")
-        if value > limit + 5.0:
+        if value > limit + 5.0 and not eco:
             fail(f"{what} is {value:.1f}% full, its blockage allowed {limit:.0f}%")
     print(f"info placement density: {', '.join(figures)}")
+    # The blockages bound global placement alone, and the routed base adds the
+    # clock tree and the repair cells, so the ECO's figures are not held to them.
+    if eco:
+        print("info placement density after routing is not held to the placement blockages")
 
     keepouts = []
     for component in placed.values():
@@ -416,7 +422,7 @@ def check_macros(design, macros, settings, core):
     note("keep-outs: no row or cell in a halo, no capped channel mouth", start)
 
 
-def check_pins(design, settings):
+def check_pins(design, settings, eco=False):
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     quarter = die_x0 + 0.75 * (die_x1 - die_x0)
     signal = {name: pin for name, pin in design["pins"].items() if not pin["supply"]}
@@ -444,12 +450,15 @@ def check_pins(design, settings):
     def base(name):
         return re.sub(r"\[\d+\]$", "", name)
 
+    # The ECO moves the point output into the east quarter, ahead of its own pins.
+    moved = settings["ECO_PORT_GROUP"] if eco else None
+    stream_order = [prefix for prefix in STREAM_ORDER if prefix != moved]
     ordered = sorted(signal, key=lambda name: signal[name]["at"][0])
     groups = []
     for name in ordered:
-        prefix = next((prefix for prefix in STREAM_ORDER if name.startswith(prefix)), None)
+        prefix = next((prefix for prefix in stream_order if name.startswith(prefix)), None)
         if signal[name]["at"][0] >= quarter:
-            if base(name) not in EAST_PORTS:
+            if base(name) not in EAST_PORTS and not (moved and name.startswith(moved)):
                 misses["in the east quarter"].append(name)
             continue
         if prefix is None:
@@ -457,13 +466,17 @@ def check_pins(design, settings):
             continue
         if not groups or groups[-1] != prefix:
             groups.append(prefix)
-    if groups != STREAM_ORDER:
-        fail(f"stream pins from the west corner run {groups}, {STREAM_ORDER} wanted")
+    if groups != stream_order:
+        fail(f"stream pins from the west corner run {groups}, {stream_order} wanted")
     for name in signal:
         if base(name) in EAST_PORTS and signal[name]["at"][0] < quarter:
             misses["clock, reset or scan pins outside the east quarter"].append(name)
     for what, names in misses.items():
         fail(f"{len(names)} pins {what}, such as {names[0]}")
+    if moved:
+        note("pins: all on the south edge, camera A, B, C from the west, the point output in the east quarter", start)
+        check_moved_pins(signal, settings, quarter)
+        return
     note("pins: all on the south edge, camera A, B, C, then the point output from the west", start)
 
     start = len(failures)
@@ -475,6 +488,34 @@ def check_pins(design, settings):
     if free < FREE_SLOTS:
         fail(f"the east quarter keeps {free} free slots of {pitch} um together, {FREE_SLOTS} wanted")
     note(f"pins: east quarter holds {len(east)} pins and {free} free slots", start)
+
+
+def check_moved_pins(signal, settings, quarter):
+    """The point output fills the east quarter's slots west of the clock, reset and scan pins."""
+    prefix = settings["ECO_PORT_GROUP"]
+    pitch = float(settings["IO_SLOT_PITCH"])
+    start = len(failures)
+    east = sorted((signal[name]["at"][0], name) for name in signal if signal[name]["at"][0] >= quarter)
+    moved = [name for _, name in east if name.startswith(prefix)]
+    if not moved:
+        fail(f"no pin of {prefix} in the east quarter")
+        return
+    if [name for _, name in east[:len(moved)]] != moved:
+        fail(f"the pins of {prefix} do not stand together at the west end of the east quarter")
+    places = [x for x, name in east if name.startswith(prefix)]
+    gaps = [right - left for left, right in zip(places, places[1:])]
+    if gaps and any(not close(gap, pitch, 0.01) for gap in gaps):
+        fail(f"pins of {prefix} from {min(gaps):.2f} to {max(gaps):.2f} um apart, one slot of {pitch} um wanted")
+    if places[0] - quarter > pitch:
+        fail(f"the pins of {prefix} begin {places[0] - quarter:.2f} um into the east quarter, not in its first slot")
+    if len(east) > len(moved):
+        slots = (east[len(moved)][0] - places[-1]) / pitch
+        if not close(slots, round(slots), 0.01):
+            fail(f"the pins of {prefix} are off the slots of the clock, reset and scan pins")
+    bits = [int(re.search(r"\[(\d+)\]$", name).group(1)) for name in moved if re.search(r"\[\d+\]$", name)]
+    if bits != sorted(bits):
+        fail(f"the bus pins of {prefix} are not in ascending bit order from the west")
+    note(f"pins: {len(moved)} pins of {prefix} in the east quarter's western slots, in bus order, one slot apart", start)
 
 
 def check_chains(design, macros, settings):
@@ -613,8 +654,12 @@ def check_chains(design, macros, settings):
     note("scan_en reaches every scan flop through a buffer tree", start)
 
 
-def check_port_flops(design, macros, settings):
-    """The flops behind the point output pins sit at the east end of their pin group."""
+def check_port_flops(design, macros, settings, eco=False):
+    """The flops behind the point output pins sit at the east end of their pin group.
+
+    After the ECO the pins have moved east of the flops, which must then lie
+    within one flop region's width of the moved group's west end.
+    """
     prefix = settings["ECO_PORT_GROUP"]
     width, height = (float(value) for value in settings["ECO_FLOP_REGION"].split())
     pins = {name: pin for name, pin in design["pins"].items()
@@ -623,6 +668,10 @@ def check_port_flops(design, macros, settings):
         fail(f"no pins of the group {prefix}")
         return
     group_end = max(pin["at"][0] + pin["box"][2] for pin in pins.values())
+    reach = width / 2 + 10.0
+    if eco:
+        group_end = min(pin["at"][0] + pin["box"][0] for pin in pins.values())
+        reach = width + 10.0
     terminals = defaultdict(list)
     for net, ends in design["nets"].items():
         for inst, pin in ends:
@@ -653,13 +702,14 @@ def check_port_flops(design, macros, settings):
             undriven.append(name)
             continue
         x, y = design["components"][flop]["at"]
-        if abs(x - group_end) > width / 2 + 10.0 or y > core_bottom + height + 10.0:
+        if abs(x - group_end) > reach or y > core_bottom + height + 10.0:
             far.append(flop)
     if undriven:
         fail(f"{len(undriven)} output pins of {prefix} are driven by no flop, such as {undriven[0]}")
+    end = "west end of their moved pins" if eco else "east end of their pins"
     if far:
-        fail(f"{len(far)} point output flops lie away from the east end of their pins, such as {far[0]}")
-    note(f"point output flops within {width:.0f} x {height:.0f} um of the east end of their pins", start)
+        fail(f"{len(far)} point output flops lie away from the {end}, such as {far[0]}")
+    note(f"point output flops within {reach - 10.0:.0f} um of the {end} and {height:.0f} um of the south edge", start)
 
 
 def main():
@@ -668,6 +718,8 @@ def main():
     parser.add_argument("--settings", required=True, help="layout settings (make syntax)")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--limits", default="signoff/tce.limits.toml", help="sign-off limits")
+    parser.add_argument("--eco", action="store_true",
+                        help="routed DEF of the pin-move ECO: the point output in the east quarter, fill cells left out")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -678,7 +730,13 @@ def main():
         kit = settings["KIT_DIR"].replace("$(PDK_ROOT)", os.environ.get("PDK_ROOT", "/opt/pdk"))
         macros = {}
         read_lef(f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef", macros)
-        design = read_def(arguments.def_file)
+        design = read_def(arguments.def_file, routed=arguments.eco)
+        if arguments.eco:
+            fill = set(settings.get("FILL_CELLS", "").split())
+            if not fill:
+                raise Unreadable(f"{arguments.settings}: no setting FILL_CELLS")
+            design["components"] = {name: component for name, component in design["components"].items()
+                                    if component["master"] not in fill}
         design["row_height"] = macros["sg13g2_inv_1"]["size"][1]
         for master in {component["master"] for component in design["components"].values()}:
             if master.startswith("RM_"):
@@ -694,9 +752,9 @@ def main():
     check_settings(settings, limits)
     core = check_outline(design, netlist_area, macros)
     if core:
-        check_macros(design, macros, settings, core)
-    check_pins(design, settings)
-    check_port_flops(design, macros, settings)
+        check_macros(design, macros, settings, core, arguments.eco)
+    check_pins(design, settings, arguments.eco)
+    check_port_flops(design, macros, settings, arguments.eco)
     check_chains(design, macros, settings)
     print(f"{0 if failures else 1} passed, {len(failures)} failed: floorplan check")
     return 1 if failures else 0
