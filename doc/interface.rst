@@ -418,8 +418,8 @@ Requests that meet
        requests to it; it never meets a read of the same row (write rule)
    * - configuration write against ingress grid band reads
      - never meet, because packets are applied only while no profile is open
-       in the core, and the barrier holds the next profile until every band
-       has been fetched again
+       in the core, and each ingress unit holds the next profile's first row
+       until its band has been fetched again
    * - configuration beat against a row beat on camera A
      - only one is at the head of the stream; the table of outcomes applies
    * - ``pt_tready`` low for a long time
