@@ -17,74 +17,6 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# clock gate copies
-# A gate is balanced as one sink and is early by the delay of its gated
-# branch, which counts in the skew over all clk_core sinks. A gate whose flops
-# number more than CLOCK_GATE_MAX_SINKS, or spread over more than
-# CLOCK_GATE_MAX_SPAN um (width plus height), is copied until each copy drives
-# one compact group, so that every gate stays about one buffer ahead of its
-# flops. The copies share the gate's inputs and so give the same enable.
-proc split_by_place {items limit span} {
-  set xs [lmap item $items { lindex $item 0 }]
-  set ys [lmap item $items { lindex $item 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] == 1 || ([llength $items] <= $limit && $width + $height <= $span)} {
-    return [list $items]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-  set groups [expr {([llength $items] + $limit - 1) / $limit}]
-  set half [expr {$groups > 1 ? ($groups / 2) * $limit : [llength $items] / 2}]
-  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [split_by_place [lrange $sorted $half end] $limit $span]
-}
-
-set limit $::env(CLOCK_GATE_MAX_SINKS)
-set span [expr {int($::env(CLOCK_GATE_MAX_SPAN) * $dbu)}]
-set copied_gates 0
-set copies 0
-foreach gate [$block getInsts] {
-  set gclk [$gate findITerm GCLK]
-  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
-  set flops {}
-  foreach iterm [[$gclk getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[$inst findITerm GCLK] ne "NULL" || ![[$inst getMaster] isSequential]} continue
-    lappend flops [list {*}[centre $inst] $iterm]
-  }
-  if {![llength $flops]} continue
-  set groups [split_by_place $flops $limit $span]
-  if {[llength $groups] == 1} continue
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    incr index
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-    foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      }
-    }
-    set net [odb::dbNet_create $block "[[$gclk getNet] getName]_copy$index"]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
-    set xs 0
-    set ys 0
-    foreach item $group {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $net
-      incr xs [lindex $item 0]
-      incr ys [lindex $item 1]
-    }
-    $copy setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
-    $copy setPlacementStatus PLACED
-    incr copies
-  }
-  incr copied_gates
-}
-puts "cts: $copied_gates clock gates split by count or spread, $copies copies added"
-
 # sram clock pins
 # The clk_core pins of the SRAMs are taken off the clock before the tree is
 # built and hung back on it afterwards, SRAM_CLOCK_LEAD ahead of their
@@ -106,7 +38,7 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off clk_core"
 estimate_parasitics -placement
 repair_design
 detailed_placement
-puts "cts: gate copies placed after [elapsed] s"
+puts "cts: legalized after [elapsed] s"
 
 # trees
 # The tree builder buffers the long wire from the clk_core pin in the east

@@ -93,12 +93,10 @@ export TIE_LOW_PORT = sg13g2_tielo/L_LO
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # clock tree
-export CLOCK_GATE_MAX_SINKS = 8
-export CLOCK_GATE_MAX_SPAN = 80
 export CLOCK_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
-export SRAM_CLOCK_LEAD = 0.35
+export SRAM_CLOCK_LEAD = 0.25
 export SRAM_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SRAM_TAP_REACH = 600
 export HOLD_MARGIN = 0.1
