@@ -13,8 +13,7 @@ PYTHON_EXE ?= $(PYTHON)
 # NETLIST may name another netlist with the same top ports and macros.
 NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC := constraints/tce_func.sdc
-SHIFT_SDC := constraints/tce_shift.sdc
-export TOP NETLIST FLOW_SDC SHIFT_SDC MACROS
+export TOP NETLIST FLOW_SDC MACROS
 
 .PHONY: floorplan place cts global_route route gds picture check_floorplan check_clock_tree check_route
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
@@ -24,7 +23,8 @@ global_route: $(ROUTE_DIR)/1_global.odb
 route: $(ROUTE_DIR)/$(TOP).odb
 gds: $(ROUTE_DIR)/$(TOP).gds
 views: $(VIEW_DIR)/$(TOP)_fast.lib
-picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png
+picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png runs/layout.png \
+  $(if $(wildcard $(LAYOUT_DIR)/eco/$(TOP).gds),runs/layout_eco.png)
 all: gds picture views
 
 # settings that each stage reads
@@ -43,7 +43,7 @@ PDN_SETTINGS := PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET 
   PDN_SRAM_STRAP_PITCH PDN_SRAM_STRAP_OFFSET
 PLACE_SETTINGS := PLACE_DENSITY PLACE_SEED ECO_PORT_GROUP ECO_FLOP_REGION CAPTURE_ROWS TIE_LOW_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS
 
-CTS_SETTINGS := MACRO_HALO CLOCK_ROOT_BUFFER CTS_BUFFERS \
+CTS_SETTINGS := MACRO_HALO CLOCK_GATE_MAX_SINKS CLOCK_GATE_MAX_SPAN CLOCK_ROOT_BUFFER CTS_BUFFERS \
   CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFERS SRAM_TAP_REACH HOLD_MARGIN
 ROUTE_SETTINGS := HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN RCX_RULES
 
@@ -138,7 +138,7 @@ $(ROUTE_DIR)/1_global.odb: $(ROUTE_DIR)/1_global.sha256
 	$(call layout_step,global_route,$(CTS_DIR)/$(TOP).odb,$@)
 	@grep -E '^global_route:|^worst slack|^tns' $(basename $@).log
 
-$(ROUTE_DIR)/$(TOP).sha256: flow/route.tcl flow/open.tcl $(ROUTE_DIR)/1_global.odb $(SHIFT_SDC) FORCE
+$(ROUTE_DIR)/$(TOP).sha256: flow/route.tcl flow/open.tcl $(ROUTE_DIR)/1_global.odb FORCE
 	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS)))
 
 $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/$(TOP).sha256
@@ -179,6 +179,19 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
 $(ROUTE_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).gds flow/route_picture.py
 	@$(PYTHON_EXE) flow/route_picture.py --gds $< --out $@ > $(ROUTE_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(ROUTE_DIR)/picture.log; echo "picture failed: see $(ROUTE_DIR)/picture.log"; exit 1; }
+
+# floorplan pictures of the routed base and of the ECO, for the documents
+# Macros are labelled by their part of the floorplan, and the pins by group.
+LAYOUT_PICTURE := flow/layout_picture.py --cell-lef $(SC_LEF) --fill $(FILL_CELLS) \
+  --macro window=$(WINDOW_MACRO) delay=$(DELAY_MACRO) grid=$(GRID_MACRO) \
+  --channels-of $(WINDOW_MACRO) --channel $(WINDOW_CHANNEL) \
+  --pin-groups $(IO_STREAM_GROUPS) --other-pins "clock, reset, scan"
+
+runs/layout.png: $(ROUTE_DIR)/$(TOP).gds flow/layout_picture.py
+	@$(PYTHON_EXE) $(LAYOUT_PICTURE) --gds $< --out $@
+
+runs/layout_eco.png: $(LAYOUT_DIR)/eco/$(TOP).gds flow/layout_picture.py
+	@$(PYTHON_EXE) $(LAYOUT_PICTURE) --gds $< --out $@
 
 # floorplan targets on the placed design
 check_floorplan: $(PLACE_DIR)/$(TOP).def
