@@ -441,7 +441,7 @@ Every SRAM read uses the whole cycle for access and capture. The slow-corner
 access time is 5.13 to 5.57 ns over the Liberty tables, about 5.33 ns for the
 two-port macro at 0.19 ns clock slew and 6 fF. With 5% derate, 0.35 ns setup
 and 0.19 ns uncertainty the capture needs 6.14 ns before clock derates, so the
-SRAM clock pins are clocked 0.3 to 0.4 ns ahead of their capture flops, within
+SRAM clock pins are clocked about 0.25 ns ahead of their capture flops, within
 the 0.6 ns skew limit. Input hold at the slow corner is up to 1.05 ns on the
 data and mask pins, so every driven SRAM input needs hold delay, and the early
 SRAM clock reduces it. The kit's SRAM fast views are characterized at -55 C
@@ -539,17 +539,19 @@ Clock tree and power
 
 ``clk_core`` enters in the east quarter, runs in a buffered trunk to the
 middle of the die and is balanced from there over flops and SRAM clock pins,
-with at most 3.0 ns insertion delay and 0.6 ns skew over all ``clk_core``
-sinks. The SRAM clock pins are clocked 0.3 to 0.4 ns early, each through its
-own buffer beside the pin, fed from the tree at the point that gives that
-lead. ``clk_peak`` serves the south band and the delay write ports. Both
-trees keep the kit's fanout limit of 8.
+with at most 3.0 ns insertion delay and 0.6 ns skew. Skew is the spread of
+the clock's arrival at the sinks that launch and capture data, the clock
+pins of flops and SRAMs, at the slow corner on the routed and extracted
+layout. The SRAM clock pins are clocked about 0.25 ns ahead of the mean
+arrival at their capture flops, each through its own buffer beside the pin,
+fed from the tree at the point that gives that lead. ``clk_peak`` serves the
+south band and the delay write ports. Both trees keep the kit's fanout limit
+of 8.
 
-A clock gate's clock pin counts among the sinks and is early by the delay of
-its gated branch. Every gate that clocks more than eight flops, or flops
-spread over more than 80 um, is therefore copied until each copy clocks one
-compact group, which keeps every gate about one buffer ahead of its flops.
-The copies share the gate's inputs.
+A clock gate's clock pin is a branch point of the tree. The gate is not
+copied, and the tree builder buffers its gated branch like any other. Its
+enable is timed against its own clock pin by the setup and hold checks of
+the integrated clock gate, in both modes.
 
 The power grid is Metal1 followpins, vertical TopMetal1 straps with stacked
 vias to Metal1, and horizontal Metal5 straps over the SRAMs, which reach

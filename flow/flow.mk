@@ -13,7 +13,8 @@ PYTHON_EXE ?= $(PYTHON)
 # NETLIST may name another netlist with the same top ports and macros.
 NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC := constraints/tce_func.sdc
-export TOP NETLIST FLOW_SDC MACROS
+SHIFT_SDC := constraints/tce_shift.sdc
+export TOP NETLIST FLOW_SDC SHIFT_SDC MACROS
 
 .PHONY: floorplan place cts global_route route gds picture check_floorplan check_clock_tree check_route
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
@@ -43,7 +44,7 @@ PDN_SETTINGS := PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET 
   PDN_SRAM_STRAP_PITCH PDN_SRAM_STRAP_OFFSET
 PLACE_SETTINGS := PLACE_DENSITY PLACE_SEED ECO_PORT_GROUP ECO_FLOP_REGION CAPTURE_ROWS TIE_LOW_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS
 
-CTS_SETTINGS := MACRO_HALO CLOCK_GATE_MAX_SINKS CLOCK_GATE_MAX_SPAN CLOCK_ROOT_BUFFER CTS_BUFFERS \
+CTS_SETTINGS := MACRO_HALO CLOCK_ROOT_BUFFER CTS_BUFFERS \
   CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFERS SRAM_TAP_REACH HOLD_MARGIN
 ROUTE_SETTINGS := HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN RCX_RULES
 
@@ -138,7 +139,7 @@ $(ROUTE_DIR)/1_global.odb: $(ROUTE_DIR)/1_global.sha256
 	$(call layout_step,global_route,$(CTS_DIR)/$(TOP).odb,$@)
 	@grep -E '^global_route:|^worst slack|^tns' $(basename $@).log
 
-$(ROUTE_DIR)/$(TOP).sha256: flow/route.tcl flow/open.tcl $(ROUTE_DIR)/1_global.odb FORCE
+$(ROUTE_DIR)/$(TOP).sha256: flow/route.tcl flow/open.tcl $(ROUTE_DIR)/1_global.odb $(SHIFT_SDC) FORCE
 	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS)))
 
 $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/$(TOP).sha256

@@ -29,6 +29,19 @@ extract_for_timing detailed
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+
+# The functional SDC gives the scan ports no budget, so hold from scan_in to
+# the first flop of each chain and along the chains is repaired once more
+# under the shift SDC, then the functional one is read again.
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+foreach clock {clk_core clk_peak} {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
