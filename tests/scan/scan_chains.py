@@ -52,8 +52,9 @@ class Chains:
                 self.flops[name] = (master, pins)
 
     def source(self, net):
-        """Flop, port or other cell that drives net through buffers and
-        inverters, and whether an odd number of inverters lies between."""
+        """Flop, port or other cell that drives net through buffers, hold
+        delay cells and inverters, and whether an odd number of inverters
+        lies between."""
         inverted = 0
         for _ in range(64):
             if re.fullmatch(r"scan_in\[\d+\]", net):
@@ -61,7 +62,7 @@ class Chains:
             if net not in self.driver:
                 return "undriven net", net, inverted
             master, name, pin, pins = self.driver[net]
-            if re.fullmatch(r"sg13g2_buf_\d+", master):
+            if re.fullmatch(r"sg13g2_(buf_\d+|dlygate4sd\d_1)", master):
                 net = pins["A"]
             elif re.fullmatch(r"sg13g2_inv_\d+", master):
                 net = pins["A"]
