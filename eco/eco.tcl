@@ -16,6 +16,9 @@ set group $::env(ECO_PORT_GROUP)
 
 # extraction for the timer
 # The layout tool times extracted wires only once they are read back as SPEF.
+# The cut layers get the technology LEF's resistance first, as in the route
+# stage.
+source [file join [file dirname [info script]] .. scripts lef_via_resistance.tcl]
 proc read_extraction {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::reports/$name.spef

@@ -19,6 +19,11 @@ puts "route: routed after [expr {[clock seconds] - $started}] s"
 # with no wire after routing, and sign-off found them 0.5 ns late. The timer
 # reads extracted wires only from a SPEF, so each extraction is written out
 # and read back.
+# The cut layers get the technology LEF's resistance first, as sign-off's
+# extraction has them: the RC settings that the estimates use leave a
+# thousandth of an ohm on each cut, the extraction rules hold none, and the
+# clock then arrives about 0.13 ns early at the leaves.
+source [file join [file dirname [info script]] .. scripts lef_via_resistance.tcl]
 proc extract_for_timing {name} {
   set spef [file join $::reports $name.spef]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -32,7 +37,13 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 
 # The functional SDC gives the scan ports no budget, so hold from scan_in to
 # the first flop of each chain and along the chains is repaired once more
-# under the shift SDC, then the functional one is read again.
+# under the shift SDC, then the functional one is read again. The functional
+# SDC's exceptions on the scan and reset ports are taken back first: reading
+# the shift SDC over them left scan_in untimed for hold, and sign-off found
+# scan_in[13] to its chain's first flop at +0.007 ns (shift, fast corner).
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_peak_n}]
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)

@@ -17,8 +17,8 @@ set_propagated_clock [all_clocks]
 
 # parasitics
 # A routed database is extracted, and the figures of record come from it.
-# The extraction keeps the technology LEF's via resistances, since the flow's
-# RC settings lower them tenfold for estimates. Its nominal values are scaled
+# The cut layers get the technology LEF's resistance back first, since the
+# database holds a tenth of it. The extraction's nominal values are scaled
 # to the slow corner's maximum RC, and the timer reads them from a SPEF.
 # Before routing the wires are estimated from placement.
 set block [ord::get_db_block]
@@ -30,6 +30,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  source [file join [file dirname [info script]] lef_via_resistance.tcl]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set nominal [file rootname $::env(CLOCK_TREE_SPEF)]_nominal.spef
