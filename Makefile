@@ -80,6 +80,22 @@ equivalence: $(SYNTH_NETLIST) $(LAST_DATABASE)
 	  || { tail -n 20 $(EQUIVALENCE_DIR)/write_netlist.log; echo "netlist of $(LAST_DATABASE) not written"; exit 1; }
 	$(call prove_equivalence,$(EQUIVALENCE_DIR)/last,$(LAST_NETLIST),$(EQUIVALENCE_HINTS))
 
+# The proof must fail on a copy of the last netlist with one logic cell
+# changed (an AND made an OR). It is not part of CI: the checker took 833 s
+# to give up on the copy.
+.PHONY: equivalence_changed equivalence_bad
+equivalence_changed:
+	@test -f $(LAST_NETLIST) || { echo "equivalence_changed: $(LAST_NETLIST) is missing, run make equivalence first"; exit 1; }
+	@$(PYTHON) tests/equivalence/change_cell.py --netlist $(LAST_NETLIST) --out $(EQUIVALENCE_DIR)/$(TOP)_changed.v
+	$(call prove_equivalence,$(EQUIVALENCE_DIR)/changed,$(EQUIVALENCE_DIR)/$(TOP)_changed.v,$(EQUIVALENCE_HINTS))
+
+equivalence_bad:
+	@if $(MAKE) --no-print-directory equivalence_changed; then \
+	  echo "equivalence_bad: the proof passed a netlist with a changed cell"; exit 1; \
+	else \
+	  echo "equivalence_bad: the proof fails on the changed cell, as it must"; \
+	fi
+
 # four-state reset check
 # Every control output must be 0 or 1 from the time the resets have acted,
 # on the RTL and on the synthesis netlist. Both runs use the kit's models of
@@ -133,22 +149,35 @@ scan_sim: $(SCAN_NETLIST) $(SCAN_REPORT)
 	  || { grep '^scan:' $(SCAN_DIR)/sim.log | tail -n 40; echo "scan_sim failed, see $(SCAN_DIR)/sim.log"; exit 1; }
 	@grep -E '^scan: (chain clock|[0-9]+ clk|[0-9]+ cycles|PASS)' $(SCAN_DIR)/sim.log
 
+# The same shift through the routed netlist, whose chains carry the route
+# stage's hold delay cells.
+.PHONY: scan_sim_routed
+scan_sim_routed: $(ROUTE_DIR)/$(TOP).v
+	@$(MAKE) --no-print-directory scan_sim SCAN_DIR=build/scan_sim_routed SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v
+
 # checks of every landing, as .ci/run runs them
 ci:
 	@bash .ci/run --no-install
 
 # whole sign-off
-# Every stage is rebuilt from the checkout first, then the project's own
-# checks run, and the sign-off command judges the result. A failing own check
-# stops nothing else, so every miss is seen, and the target fails at the end.
-OWN_CHECKS := xcheck scan_sim check_floorplan check_clock_tree check_route equivalence
+# Both revisions are rebuilt from the checkout first: the base to GDS, the
+# pin-move ECO on its routed database, and the hand-off views of each. The
+# project's own checks then run on both, and the sign-off command judges
+# each revision. A failing own check stops nothing else, so every miss is
+# seen, and the target fails at the end. SIGNOFF_FLAGS passes flags such as
+# --release or --record to both sign-off runs.
+OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_clock_tree check_clock_tree_bad check_route equivalence
+ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco
+SIGNOFF_FLAGS ?=
 signoff: all
-	@failed=; for check in $(OWN_CHECKS); do \
+	@failed=; for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed sign-off"; \
+	for level in $(TOP) $(TOP)_eco; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off:$$level"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every own check and the sign-off command passed"
+	echo "signoff: every own check and the sign-off command passed on $(TOP) and $(TOP)_eco"
 
 clean:
 	rm -rf build/synth build/ci

@@ -11,7 +11,7 @@ ECO_SETTINGS := ECO_PORT_GROUP IO_PIN_LAYER IO_SLOT_PITCH ECO_BUFFER
 .PHONY: eco check_eco_route check_eco_changes equivalence_eco eco_slack check_floorplan_eco
 eco: $(ECO_DIR)/$(TOP).gds
 
-$(ECO_DIR)/$(TOP).sha256: eco/eco.tcl flow/open.tcl $(ROUTE_DIR)/$(TOP).odb $(ECO_SDC) \
+$(ECO_DIR)/$(TOP).sha256: eco/eco.tcl flow/open.tcl scripts/lef_via_resistance.tcl $(ROUTE_DIR)/$(TOP).odb $(ECO_SDC) \
                           constraints/tce_shared.sdc FORCE
 	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)))
 
@@ -53,3 +53,14 @@ eco_slack: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds
 check_floorplan_eco: $(ECO_DIR)/$(TOP).def
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DIR)/$(TOP).def \
 	  --settings flow/settings.mk --netlist $(NETLIST) --eco
+
+# The base's own checks on the ECO: the clock tree on its routed database
+# with the ECO's SDC, and the scan shift through every chain of its netlist,
+# whose chains are the base's.
+.PHONY: check_clock_tree_eco scan_sim_eco
+check_clock_tree_eco: $(ECO_DIR)/$(TOP).odb
+	@$(MAKE) --no-print-directory check_clock_tree CLOCK_TREE_INPUT=$(ECO_DIR)/$(TOP).odb \
+	  CLOCK_TREE_LOG=$(ECO_DIR)/check_clock_tree.log CLOCK_TREE_SDC_STEM=eco/$(TOP)_eco
+
+scan_sim_eco: $(ECO_DIR)/$(TOP).v
+	@$(MAKE) --no-print-directory scan_sim SCAN_DIR=build/scan_sim_eco SCAN_NETLIST=$(ECO_DIR)/$(TOP).v

@@ -5,7 +5,7 @@ FLOORPLAN_DIR := $(LAYOUT_DIR)/floorplan
 PLACE_DIR := $(LAYOUT_DIR)/place
 CTS_DIR := $(LAYOUT_DIR)/cts
 ROUTE_DIR := $(LAYOUT_DIR)/route
-VIEW_DIR := $(LAYOUT_DIR)/views
+VIEWS_DIR := build/views
 
 PYTHON_EXE ?= $(PYTHON)
 
@@ -23,10 +23,8 @@ cts: $(CTS_DIR)/$(TOP).odb
 global_route: $(ROUTE_DIR)/1_global.odb
 route: $(ROUTE_DIR)/$(TOP).odb
 gds: $(ROUTE_DIR)/$(TOP).gds
-views: $(VIEW_DIR)/$(TOP)_fast.lib
-picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png runs/layout.png \
-  $(if $(wildcard $(LAYOUT_DIR)/eco/$(TOP).gds),runs/layout_eco.png)
-all: gds picture views
+picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png runs/layout.png runs/layout_eco.png
+all: gds eco picture views
 
 # settings that each stage reads
 KIT_SETTINGS := KIT_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS
@@ -115,20 +113,44 @@ $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/$(TOP).sha256
 
 # insertion delay and skew of clk_core at the slow corner, on the routed and
 # extracted database unless CLOCK_TREE_INPUT names another
-# The kit's extraction rules are nominal, and the slow corner's maximum RC
-# lies about 11% above them.
+# The kit's extraction rules are nominal. The slow corner takes their
+# capacitance times 1.12 and their resistance as it is, as sign-off's slow
+# corner parasitics do.
 CLOCK_TREE_INPUT ?= $(ROUTE_DIR)/$(TOP).odb
-CLOCK_TREE_RC_SCALE := 1.11
+CLOCK_TREE_C_SCALE := 1.12
+CLOCK_TREE_R_SCALE := 1
 CLOCK_TREE_LOG ?= $(ROUTE_DIR)/check_clock_tree.log
+# each mode's SDC is CLOCK_TREE_SDC_STEM_MODE.sdc
+CLOCK_TREE_SDC_STEM ?= constraints/$(TOP)
 check_clock_tree: $(CLOCK_TREE_INPUT)
 	@for mode in func shift; do \
 	  log=$(basename $(CLOCK_TREE_LOG))_$$mode.log; \
-	  LAYOUT_INPUT='$(CLOCK_TREE_INPUT)' CLOCK_TREE_MODE=$$mode CLOCK_TREE_SDC=constraints/$(TOP)_$$mode.sdc \
-	    CLOCK_TREE_SPEF=$(basename $(CLOCK_TREE_LOG)).spef CLOCK_TREE_RC_SCALE=$(CLOCK_TREE_RC_SCALE) PYTHON=$(PYTHON) \
+	  LAYOUT_INPUT='$(CLOCK_TREE_INPUT)' CLOCK_TREE_MODE=$$mode CLOCK_TREE_SDC=$(CLOCK_TREE_SDC_STEM)_$$mode.sdc \
+	    CLOCK_TREE_SPEF=$(basename $(CLOCK_TREE_LOG)).spef CLOCK_TREE_C_SCALE=$(CLOCK_TREE_C_SCALE) CLOCK_TREE_R_SCALE=$(CLOCK_TREE_R_SCALE) PYTHON=$(PYTHON) \
 	    $(LAYOUT) scripts/check_clock_tree.tcl > $$log 2>&1; \
 	  status=$$?; grep -E '^(info|ok|FAIL|Error)|passed, ' $$log; \
 	  test $$status -eq 0 -a -n "$$(grep -E '^[0-9]+ passed, 0 failed' $$log)" || exit 1; \
 	done
+
+# The check must fail on a copy of the routed database in which one flop
+# hangs on the clock port's net, ahead of every leaf.
+CLOCK_TREE_BAD_DIR := build/layout/clock_tree_bad
+.PHONY: check_clock_tree_bad
+$(CLOCK_TREE_BAD_DIR)/early_flop.odb: $(ROUTE_DIR)/$(TOP).odb tests/clock_tree/early_flop.tcl
+	@mkdir -p $(@D)
+	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' $(LAYOUT) tests/clock_tree/early_flop.tcl > $(@D)/early_flop.log 2>&1 \
+	  || { tail -n 20 $(@D)/early_flop.log; echo "early flop copy not written"; exit 1; }
+	@grep '^early flop:' $(@D)/early_flop.log
+
+check_clock_tree_bad: $(CLOCK_TREE_BAD_DIR)/early_flop.odb
+	@if $(MAKE) --no-print-directory check_clock_tree CLOCK_TREE_INPUT=$< \
+	     CLOCK_TREE_LOG=$(CLOCK_TREE_BAD_DIR)/check_clock_tree.log; then \
+	  echo "check_clock_tree_bad: the check passed a flop clocked from the clock port"; exit 1; \
+	elif grep -q '^FAIL clk_core skew' $(CLOCK_TREE_BAD_DIR)/check_clock_tree_func.log; then \
+	  echo "check_clock_tree_bad: the check fails on the early flop by its skew, as it must"; \
+	else \
+	  echo "check_clock_tree_bad: the check failed, but not by its skew line"; exit 1; \
+	fi
 
 # routing
 $(ROUTE_DIR)/1_global.sha256: flow/global_route.tcl flow/open.tcl $(CTS_DIR)/$(TOP).odb $(FLOW_SDC) \
@@ -139,7 +161,7 @@ $(ROUTE_DIR)/1_global.odb: $(ROUTE_DIR)/1_global.sha256
 	$(call layout_step,global_route,$(CTS_DIR)/$(TOP).odb,$@)
 	@grep -E '^global_route:|^worst slack|^tns' $(basename $@).log
 
-$(ROUTE_DIR)/$(TOP).sha256: flow/route.tcl flow/open.tcl $(ROUTE_DIR)/1_global.odb $(SHIFT_SDC) FORCE
+$(ROUTE_DIR)/$(TOP).sha256: flow/route.tcl flow/open.tcl scripts/lef_via_resistance.tcl $(ROUTE_DIR)/1_global.odb $(SHIFT_SDC) FORCE
 	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS)))
 
 $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/$(TOP).sha256
@@ -200,20 +222,47 @@ check_floorplan: $(PLACE_DIR)/$(TOP).def
 	  --settings flow/settings.mk --netlist $(NETLIST)
 
 # hand-off views
-# The slow session writes the SPEF, LEF abstract and netlist, then each corner
-# its own timing model.
-.PHONY: views
-$(VIEW_DIR)/$(TOP).sha256: flow/views.tcl $(ROUTE_DIR)/$(TOP).odb $(FLOW_SDC) FORCE
-	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) RCX_RULES TYP_LIB_FILES FAST_LIB_FILES))
+# Each revision's views go into a folder of their own. Every corner is timed in
+# a session of its own, the typical one first, which extracts the wires and
+# writes the LEF abstract and the netlist. The SDC files keep their folders,
+# because one sources another by its path.
+VIEW_CORNERS := typ slow fast
+VIEW_SETTINGS := $(KIT_SETTINGS) RCX_RULES TYP_LIB_FILES FAST_LIB_FILES VIEW_CORNERS
 
-$(VIEW_DIR)/$(TOP)_fast.lib: $(VIEW_DIR)/$(TOP).sha256
-	@rm -f $(VIEW_DIR)/$(TOP).spef
-	@for corner in slow typ fast; do \
-	  echo "views: $$corner"; \
-	  VIEW_CORNER=$$corner VIEW_DIR='$(VIEW_DIR)' LAYOUT_INPUT='$(ROUTE_DIR)/$(TOP).odb' \
-	    $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
-	    || { tail -n 20 $(VIEW_DIR)/$$corner.log; echo "views failed: see $(VIEW_DIR)/$$corner.log"; exit 1; }; \
+# $(call write_views,LIBRARY,LAYOUT FOLDER,MODE SDC,SDC FILES) writes the views beside the target
+define write_views
+	@rm -f $(@D)/*.spef $(@D)/*.lib
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: $(1) $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_DIR='$(@D)' VIEW_LIBRARY='$(1)' VIEW_SDC='$(3)' \
+	  LAYOUT_INPUT='$(2)/$(TOP).odb' $(LAYOUT) flow/views.tcl > $(@D)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(@D)/$$corner.log; echo "views failed: see $(@D)/$$corner.log"; exit 1; }; \
 	done
-	@cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_shared.sdc $(VIEW_DIR)/
-	@ls $(VIEW_DIR)
+	@cp $(2)/$(TOP).gds $(@D)/$(TOP).gds
+	@cp --parents $(4) $(@D)/
+	@ls -l $(@D) $(addprefix $(@D)/,$(sort $(dir $(4))))
+endef
 
+.PHONY: views views_base views_eco
+views: views_base views_eco
+views_base: $(VIEWS_DIR)/$(TOP)/$(TOP)_fast.lib
+views_eco: $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib
+
+# base revision
+BASE_VIEW_SDC := constraints/tce_func.sdc constraints/tce_shift.sdc constraints/tce_shared.sdc
+$(VIEWS_DIR)/$(TOP)/views.sha256: flow/views.tcl scripts/lef_via_resistance.tcl $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).gds \
+                                  $(BASE_VIEW_SDC) FORCE
+	$(call content_stamp,$(call stage_words,$(VIEW_SETTINGS)))
+
+$(VIEWS_DIR)/$(TOP)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)/views.sha256
+	$(call write_views,$(TOP),$(ROUTE_DIR),constraints/tce_func.sdc,$(BASE_VIEW_SDC))
+
+# pin-move ECO, on the ECO's routed database
+# Its shift SDC sources the base's, which sources the shared one.
+ECO_VIEW_SDC := eco/tce_eco_func.sdc eco/tce_eco_shift.sdc constraints/tce_shift.sdc constraints/tce_shared.sdc
+$(VIEWS_DIR)/$(TOP)_eco/views.sha256: flow/views.tcl scripts/lef_via_resistance.tcl $(LAYOUT_DIR)/eco/$(TOP).odb $(LAYOUT_DIR)/eco/$(TOP).gds \
+                                      $(ECO_VIEW_SDC) FORCE
+	$(call content_stamp,$(call stage_words,$(VIEW_SETTINGS)))
+
+$(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_eco/views.sha256
+	$(call write_views,$(TOP)_eco,$(LAYOUT_DIR)/eco,eco/tce_eco_func.sdc,$(ECO_VIEW_SDC))

@@ -18,8 +18,9 @@ set_propagated_clock [all_clocks]
 # parasitics
 # A routed database is extracted, and the figures of record come from it.
 # The cut layers get the technology LEF's resistance back first, since the
-# database holds a tenth of it. The extraction's nominal values are scaled
-# to the slow corner's maximum RC, and the timer reads them from a SPEF.
+# database holds a tenth of it. The extraction's nominal capacitance is
+# scaled to the slow corner (1.12, resistance unchanged, as sign-off's slow
+# corner parasitics have it), and the timer reads the result from a SPEF.
 # Before routing the wires are estimated from placement.
 set block [ord::get_db_block]
 set routed 0
@@ -35,10 +36,11 @@ if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set nominal [file rootname $::env(CLOCK_TREE_SPEF)]_nominal.spef
   write_spef $nominal
-  exec $::env(PYTHON) scripts/scale_spef.py $nominal $::env(CLOCK_TREE_SPEF) $::env(CLOCK_TREE_RC_SCALE)
+  exec $::env(PYTHON) scripts/scale_spef.py $nominal $::env(CLOCK_TREE_SPEF) \
+    --capacitance $::env(CLOCK_TREE_C_SCALE) --resistance $::env(CLOCK_TREE_R_SCALE)
   file delete $nominal
   read_spef $::env(CLOCK_TREE_SPEF)
-  puts "info  parasitics extracted from the routed wires, scaled by $::env(CLOCK_TREE_RC_SCALE)"
+  puts "info  parasitics extracted from the routed wires, capacitance times $::env(CLOCK_TREE_C_SCALE), resistance times $::env(CLOCK_TREE_R_SCALE)"
 } else {
   source $::env(RC_FILE)
   estimate_parasitics -placement
