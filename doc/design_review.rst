@@ -152,3 +152,106 @@ or the flow run that covers it.
      - The point output keeps running through a ``clk_peak`` reset. Only a
        core reset forces ``pt_tvalid`` low.
      - ``reset_peak`` (``pt_*`` held stable while waiting)
+
+Implementation review
+---------------------
+
+A reading of the routed base and its records after the fifth whole
+sign-off found the faults I1 to I7 below. I8 to I10 were found by the runs
+that closed them. Each row gives the failing case as found, the fix, and
+the check or run record that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The clock tree check counted the clock pins of clock gates as skew
+       sinks and ran only on the clock tree database with placement
+       estimates: 0.606 ns over all sinks against 0.6 ns, with no figure
+       after routing.
+     - moderate
+     - Skew is measured over flop and SRAM clock pins on the routed,
+       extracted database at the slow corner's maximum RC, in both modes.
+       Gate arrivals are printed as information, and the gates are held by
+       their clock-gating setup and hold checks. The specification gives
+       the definition.
+     - ``make check_clock_tree``, CI step ``clock_check``,
+       ``runs/clock_tree.rst``
+   * - I2
+     - 3,071 copies of 644 clock gates kept gate pins inside the skew band,
+       cost clock power, and left 975 compare points of the routed netlist
+       undecided within 1,800 s.
+     - moderate
+     - The tree stage no longer copies gates. Without copies the
+       clock-gating setup slack grew and the fanout limit holds, and the
+       SRAM lead fell from 0.35 to 0.25 ns to keep the skew band.
+     - ``runs/clock_tree.rst`` (runs A, B, C)
+   * - I3
+     - CI proved the placed netlist, not the routed one that is handed
+       over.
+     - moderate
+     - ``make equivalence`` proves the routed netlist, the job allows no
+       copied gate, and CI runs it after routing; ``make equivalence_bad``
+       shows that a changed cell fails the proof.
+     - CI step ``equivalence``, ``runs/equivalence.rst``
+   * - I4
+     - ``make check_size`` copied a check that the sign-off command makes,
+       and the ``size_limit`` pending row read the locked cell ceiling as
+       the planned size.
+     - minor
+     - The target, its CI step, its case and the row are removed. The
+       specification gives the measured size against the estimate.
+     - ``runs/size_check.rst``
+   * - I5
+     - Six mutants survived with no test: the release rule of delay B, the
+       core reset release, the ingress wait for its grid band, the end
+       record's completion and the fixed issue latency among them.
+     - moderate
+     - Port-level checks of the release rule and of the core reset release
+       were added to the bench from the specification's rules; the
+       remaining survivors are argued one by one.
+     - ``runs/mutants.rst``
+   * - I6
+     - The whole runs leave out the kit deck's extra DRC rules.
+     - minor
+     - The drc check was run once with the extra rules on the routed base.
+     - ``runs/drc_full.rst``
+   * - I7
+     - The README's layout picture showed the top signal layer only.
+     - minor
+     - ``flow/layout_picture.py`` draws macros, channels, spine, pin groups
+       and cell density from each revision's GDS.
+     - ``runs/views.rst``, ``runs/layout.png``, ``runs/layout_eco.png``
+   * - I8
+     - The routed database holds a tenth of the technology LEF's cut
+       resistance, and a session that reads the flow's RC settings a
+       thousandth of an ohm. The route stage, the ECO and the clock tree
+       check extracted with it, so the clock arrived about 0.13 ns early
+       at the leaves.
+     - moderate
+     - Every extraction for timing or for a figure of record first sets
+       the LEF's cut resistance, as sign-off's extraction does
+       (``scripts/lef_via_resistance.tcl``).
+     - ``runs/clock_tree.rst``
+   * - I9
+     - The route stage's second hold repair read the shift SDC over the
+       functional one, whose false paths from ``scan_in`` and to
+       ``scan_out`` stayed, so scan input hold was never repaired; sign-off
+       found +0.007 ns from ``scan_in[13]`` (shift, fast corner).
+     - moderate
+     - The functional SDC's exceptions on the scan and reset ports are
+       taken back before the shift SDC is read.
+     - ``runs/route.rst``
+   * - I10
+     - The scan chain trace stopped at the first hold delay cell, so the
+       shift simulation could not run on a routed netlist.
+     - minor
+     - The trace follows the kit's hold delay cells as it follows buffers;
+       the shift simulation now runs on the ECO's routed netlist.
+     - ``make scan_sim_eco``, ``runs/scan_sim.rst``

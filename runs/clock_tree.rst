@@ -5,12 +5,15 @@ The clock tree stage (``flow/cts.tcl``) builds both trees on the placed
 design, hangs the SRAM clock pins back on the ``clk_core`` tree ahead of
 their capture flops, reads the SDC again with the tree built, and repairs
 setup and hold at the slow and fast corners. ``make check_clock_tree``
-(``scripts/check_clock_tree.tcl``) then measures ``clk_core`` at the slow
-corner over every sink: the flops, the clock gates' clock pins and the SRAM
-clock pins. Its limits are 3.0 ns of insertion delay and 0.6 ns of skew,
-both on late arrivals with the SDC's derates.
+(``scripts/check_clock_tree.tcl``) measures ``clk_core`` against 3.0 ns of
+insertion delay and 0.6 ns of skew, on late arrivals with the SDC's derates.
 
-The runs used the placement of the two-lane netlist with the SRAM read
+The first part of this record is the development of the tree on placement
+estimates, when the check counted the clock gates' clock pins among the
+sinks. The second part, "On the routed database", gives the present
+definition and the figures of record.
+
+The first runs used the placement of the two-lane netlist with the SRAM read
 captures fixed at the macro pins (commit 015a099) and 8 threads. The figures
 below are late arrivals at the slow corner on placement estimates. Each
 trial differed from the one before in the one point named.
@@ -104,15 +107,147 @@ sign-off's fanout check failed. The stage now prints, for example::
 
 and every lead is between 0.335 and 0.389 ns.
 
+On the routed database
+----------------------
+
+Definition. Skew is the spread of ``clk_core``'s arrival over the sinks that
+launch and capture data: the clock pins of flops and of SRAMs. A clock
+gate's clock pin is a branch point of the tree, and the check prints its
+arrival as information only. The gate's own timing is held by the
+clock-gating setup and hold checks on its enable, which the timer derives
+from the ``sg13g2_slgcp_1`` Liberty; the check reports their worst slack in
+each mode and fails on a negative one.
+
+Measurement. The check reads the routed database, sets every cut layer to
+the technology LEF's resistance (the database holds a tenth of it, see
+below), extracts the wires with the kit's rules, scales the capacitance by
+1.12 and keeps the resistance, as sign-off's slow-corner parasitics do, and
+reads the result back as a SPEF. It runs once in each mode with that mode's
+SDC (``func``, ``shift``). CI runs it after routing (step ``clock_check``),
+and ``make signoff`` runs it on both revisions.
+
+Gate copies. Until commit f458e9d the tree stage copied every gate with more
+than eight flops, or flops spread over 80 um, to keep gate pins inside the
+skew band. The runs below decided their removal. All of them read the
+database's reduced via resistance and scaled resistance and capacitance by
+1.11 each, so they compare with one another but not with the figures of
+record further down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (routed base, 8 threads)
+     - Insertion (ns)
+     - Skew, flops and SRAMs (ns)
+     - Clock buffers and inverters, gates
+     - Gating setup / hold, func (ns)
+   * - copies, SRAM lead 0.35 ns (main before f458e9d)
+     - 2.118
+     - 0.581
+     - 9,513 and 4,737 gate pins (644 gates, 2,979 copies)
+     - +0.758 / +0.624
+   * - A: no copies, lead 0.35 ns
+     - 2.603
+     - 0.654 (fails)
+     - not recorded
+     - +1.028 / not recorded
+   * - B: as A, with the tree builder's ``-max_skew 0.15``
+     - 2.915
+     - 0.642 (fails)
+     - not recorded
+     - not recorded
+   * - C: no copies, lead 0.25 ns (commit f458e9d)
+     - 2.592
+     - 0.476
+     - 5,529 and 1,770
+     - +1.116 / +0.763
+
+Without copies the clock-gating setup slack grew (+1.116 ns against
++0.758 ns), so no copy was needed for it, and the tree builder keeps the
+kit's fanout limit of 8 on the gated branches by buffering them, so no copy
+was needed for that either. The skew in A came from the SRAM clock pins,
+clocked 0.35 ns ahead of flops that now arrive later; a lead of 0.25 ns (C)
+brought them inside the band with the SRAM reads still met (sign-off's
+``--only slack,electrical`` on C: setup +0.204 ns at the slow corner).
+With the copies gone the routed netlist is proved equal to the RTL in 38 s
+(``runs/equivalence.rst``). Clock power at the workload was 70.2 of
+171.1 mW with the copies (whole run 5); the figure without them is in
+``runs/signoff.rst``.
+
+Via resistance. The route stage, the ECO and this check first extracted
+with the database's cut resistance: 2.0 ohm on Via1 to Via4, where the
+technology LEF gives 20, and 0.002 ohm once a session sources the flow's
+RC settings. Sign-off's extraction sets the LEF's values first. The check
+and the extractions for timing in the route stage and the ECO now do the
+same through ``scripts/lef_via_resistance.tcl``. With it the clock arrives
+about 0.13 ns later at the leaves (insertion 2.592 to 2.726 ns on the same
+tree, both with the 1.11 scaling). The route stage's hold repair now works on the same arrivals as
+sign-off: a probe on the routed base in the flow's own session, shift SDC
+and fast corner, gave the same worst hold path and slack as sign-off
+(``scan_in[13]`` to ``u_egress.entry[1584]``, +0.0070 ns) once the
+functional SDC's exceptions on the scan ports were taken back, which the
+route stage now does before its shift repair (``runs/route.rst``).
+
+Figures of record, base revision, routed, commit of this record's flow at 8
+threads (``build/layout/route/check_clock_tree_func.log`` and ``_shift.log``):
+
+.. code-block:: text
+
+   info  parasitics extracted from the routed wires, capacitance times 1.12, resistance times 1
+   info  flop   25860 pins, arrival 2.351 to 2.705 ns
+   info  macro     13 pins, arrival 2.208 to 2.338 ns
+   info  gate    1770 pins, arrival 1.224 to 2.262 ns
+   info  clock gating setup worst slack 1.072 ns at clockgate$_748/GATE
+   info  clock gating hold  worst slack 0.787 ns at u_verify.u_window.u_bank[3].u_capture_gate.u_cell/GATE
+   ok   clk_core insertion delay 2.705 ns, limit 3.0 ns
+   ok   clk_core skew 0.498 ns over flop and SRAM clock pins, limit 0.6 ns
+   ok   clock gating func setup slack 1.072 ns
+   ok   clock gating func hold slack 0.787 ns
+   ok   clock gating shift setup slack 18.344 ns
+   ok   clock gating shift hold slack 0.787 ns
+
+The 1,770 gates are the ``sg13g2_slgcp_1`` cells that synthesis inferred;
+the timer times each one's enable against its clock pin in both modes, and
+the worst slacks above come from those checks.
+
+SRAM clock leads on the same extraction, against the mean arrival at each
+macro's capture flops (``info  sram`` lines of the same run):
+
+.. code-block:: text
+
+   u_delay_a.u_sram.u_macro                    clock 2.208 ns, 0.263 ns ahead of its 32 capture flops
+   u_delay_b.u_sram.u_macro                    clock 2.248 ns, 0.286 ns ahead of its 32 capture flops
+   u_ingress_a.u_grid.u_macro                  clock 2.301 ns, 0.206 ns ahead of its 32 capture flops
+   u_ingress_b.u_grid.u_macro                  clock 2.277 ns, 0.243 ns ahead of its 32 capture flops
+   u_ingress_c.u_grid.u_macro                  clock 2.280 ns, 0.250 ns ahead of its 32 capture flops
+   u_verify.u_window.u_bank[0].u_low.u_macro   clock 2.227 ns, 0.256 ns ahead of its 64 capture flops
+   u_verify.u_window.u_bank[0].u_high.u_macro  clock 2.338 ns, 0.143 ns ahead of its 64 capture flops
+   u_verify.u_window.u_bank[1].u_low.u_macro   clock 2.267 ns, 0.250 ns ahead of its 64 capture flops
+   u_verify.u_window.u_bank[1].u_high.u_macro  clock 2.257 ns, 0.260 ns ahead of its 64 capture flops
+   u_verify.u_window.u_bank[2].u_low.u_macro   clock 2.246 ns, 0.236 ns ahead of its 64 capture flops
+   u_verify.u_window.u_bank[2].u_high.u_macro  clock 2.258 ns, 0.221 ns ahead of its 64 capture flops
+   u_verify.u_window.u_bank[3].u_low.u_macro   clock 2.319 ns, 0.250 ns ahead of its 64 capture flops
+   u_verify.u_window.u_bank[3].u_high.u_macro  clock 2.307 ns, 0.257 ns ahead of its 64 capture flops
+
+The tree stage aims each lead at 0.25 ns on placement estimates; on the
+extracted wires they spread from 0.143 to 0.286 ns.
+
+The ECO revision holds the clock tree, and ``make check_clock_tree_eco``
+measures it on the ECO's routed database with the ECO's SDC; its figures
+are in ``runs/eco.rst``.
+
 Check on a bad input
 --------------------
 
-The check was run on the placed database, which has no tree, and on a file
-that does not exist. Both failed, with exit status 2 from make::
+``make check_clock_tree_bad`` copies the routed database with one flop
+(``u_c_fifo.g_write_sync[0].u_sync.q``) taken off its leaf and hung on the
+``clk_core`` port's net, routes both nets again, and runs the check on the
+copy. The target passes only if the check fails by its skew line. On this
+commit's base::
 
-   Error: check_clock_tree.tcl, 63 clock tree: clk_core reaches its sinks through no buffer, so build/layout/place/tce.odb holds no tree
-   Error: check_clock_tree.tcl, 8 clock tree: cannot read build/layout/cts/missing.odb
+   early flop: u_c_fifo.g_write_sync\[0\].u_sync.q$_DFF_P_ now on clk_core, both nets routed again
+   FAIL clk_core insertion delay 3.032 ns, limit 3.0 ns
+   FAIL clk_core skew 2.561 ns over flop and SRAM clock pins, limit 0.6 ns
+   check_clock_tree_bad: the check fails on the early flop by its skew, as it must
 
-Not measured here: the trees after routing, where the extracted clock wires
-are faster than the placement estimate (a leaf flop at 1.12 ns against
-about 2.1 ns), and the SRAM leads on extracted wires.
+CI runs it as step ``clock_check_bad``.
