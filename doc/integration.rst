@@ -2,20 +2,43 @@ Integration notes
 =================
 
 Huetel-TCE is delivered as one flat hard block for the scanner chip's top
-level. This note lists what the top must provide and what it can rely on.
-The ports and their behaviour are in the interface description, and the
+level, in two revisions with the same logic: ``tce``, the base, and
+``tce_eco``, in which the point output's pins sit in the east quarter of the
+south edge and the stream budgets are those of the stream hub's revised
+floorplan. This note lists what the top must provide and what it can rely
+on. The ports and their behaviour are in the interface description, and the
 function in the specification.
+
+Choosing a revision
+-------------------
+
+Both revisions have the same outline, ports, clocks, resets, power and
+function, and the same scan chains; a top takes the one that matches its
+stream hub. ``tce`` fits the hub whose point stream leaves from the south
+edge west of the east quarter; ``tce_eco`` fits the revised hub, which takes
+the point stream from the east quarter and gives both streams the wider
+budgets. The top reads one revision's views only, and its cell and library
+names are ``tce`` in both, so the two cannot be placed in one top.
 
 Placement and pins
 ------------------
 
-The block is a rectangle of 1.6:1 with its long edge to the south. Every pin
-is on the south edge on Metal4. From the west corner they follow the stream
-hub's order: camera A, camera B, camera C and then the point output. The east
-quarter of the edge holds the clocks, resets, ``test_mode``, ``scan_en`` and
-the scan chain pins, and keeps 99 free slots for a later move of the point
-output into that quarter. The top should route the streams straight north
-into the block from the hub, and keep its own wires off the free slots.
+The block is a rectangle of 1.6:1 with its long edge to the south, 2,981.76
+by 1,863.54 um. Every pin is on the south edge on Metal4, 4.32 um apart.
+
+- ``tce``: from the west corner the pins follow the stream hub's order:
+  camera A, camera B, camera C and then the point output. The east quarter
+  of the edge, from x = 2,236.32 um, holds the clocks, resets,
+  ``test_mode``, ``scan_en`` and the scan chain pins, and keeps 99 free
+  slots. The top keeps its own wires off those slots.
+- ``tce_eco``: the cameras, clocks, resets and scan pins are where ``tce``
+  has them. The 99 point output pins (``pt_tdata[95:0]``, ``pt_tlast``,
+  ``pt_tvalid``, ``pt_tready``) take the 99 westmost free slots of the
+  east quarter, from x = 2,238.72 to 2,662.08 um, in the base's bus order,
+  and their old slots are empty.
+
+Each revision's LEF abstract gives the exact pin shapes. The top should
+route the streams straight north into the block from the hub.
 
 Signals of the block use Metal1 to Metal5. TopMetal1 carries the block's
 supply straps, which are also its supply pins. TopMetal2 belongs to the top,
@@ -30,15 +53,20 @@ Clocks and timing
    * - Clock
      - Functional period
      - Shift period
-     - Budget outside the block
+     - Budget outside the block, ``tce``
+     - Budget outside the block, ``tce_eco``
    * - ``clk_peak``
      - 10.0 ns
      - 40 ns
      - 4.0 ns on every ``cam_*`` input and output
+     - 5.0 ns on every ``cam_*`` input and output
    * - ``clk_core``
      - 6.25 ns
      - 40 ns
      - 2.5 ns on every ``pt_*`` input and output
+     - 3.0 ns on every ``pt_*`` input and output
+
+In shift mode every port of both revisions has 40% of the 40 ns period.
 
 The two clocks are asynchronous. Port budgets count from the mean arrival of
 each clock at the block's port registers, so the top balances its clock
@@ -69,10 +97,50 @@ budget, since the two add. Metal fill is left to the chip.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database into
-``build/layout/views``: the LEF abstract, Liberty timing models for the slow,
-typical and fast corners, the final netlist, the extracted parasitics (SPEF,
-from the kit's nominal extraction rules) and the constraints (SDC) of both
-modes. The GDS is ``build/layout/route/tce.gds``. The Liberty models are written from constraints without the
-driving-cell lines, one corner at a time, so that each view carries its own
-corner's clock-to-output times.
+``make views`` writes the hand-off views of each revision from its routed
+database into a folder of its own, ``build/views/tce`` and
+``build/views/tce_eco``; nothing built is committed. Each folder holds:
+
+- ``tce.gds``, the routed layout merged with the kit's cell and SRAM
+  layouts;
+- ``tce.lef``, the abstract;
+- ``tce_slow.lib``, ``tce_typ.lib`` and ``tce_fast.lib``, Liberty timing
+  models (libraries ``tce_<corner>`` and ``tce_eco_<corner>``), each
+  written in a session with only that corner's cell and SRAM views, from
+  the revision's functional SDC without its driving-cell lines, so that the
+  top adds its own driver once;
+- ``tce.v``, the final netlist;
+- ``tce_typ.spef``, ``tce_slow.spef`` and ``tce_fast.spef``;
+- the SDC of both modes at that revision's budgets, in the folders they
+  came from, since one sources another by its path
+  (``constraints/tce_func.sdc`` and ``tce_shift.sdc`` for ``tce``,
+  ``eco/tce_eco_func.sdc`` and ``tce_eco_shift.sdc`` for ``tce_eco``, with
+  ``constraints/tce_shared.sdc``). They source the sign-off helper
+  ``sdc.tcl`` for the port budgets from the mean clock arrival; a top whose
+  tools lack it replaces those lines by ``-clock`` delays.
+
+Extraction. The SPEFs come from the layout tool's own extraction of the
+routed database with the kit's nominal OpenRCX rules, after every cut layer
+is set to the technology LEF's resistance. The typical SPEF is that
+extraction; the slow and fast ones carry the same values with the
+capacitance unit scaled by 1.12 and 0.88 and the resistance unchanged.
+Sign-off extracts afresh with OpenROAD's OpenRCX from the same rules and the
+same cut resistances, and scales its slow and fast parasitics in the same
+way. The two extractors differ: on the routed base of commit cf0231f the
+views' typical SPEF gives each net a median of 8% more total capacitance
+than sign-off's (10th to 90th percentile: 1% to 26% more, over all 178,919
+nets), so the timing models are somewhat slower than the block that
+sign-off timed. The Liberty models were not compared with sign-off's
+timing arc by arc.
+
+What the top provides
+---------------------
+
+- ``clk_core`` at 6.25 ns and ``clk_peak`` at 10.0 ns on their east-quarter
+  pins, balanced against the block's insertion delay (``clk_core`` at most
+  3.0 ns; 2.705 ns measured on the routed base, ``runs/clock_tree.rst``).
+- Stream drivers and loads within the revision's budgets, a ``sg13g2_buf_4``
+  driver and 15 fF load as the block assumes.
+- Supply on TopMetal2 straps over the block's TopMetal1 straps.
+- ``test_mode`` and ``scan_en`` at 0 in functional use, and the scan
+  tester's 40 ns clocks in test.

@@ -559,3 +559,42 @@ their Metal4 supply pins. The block's supply pins are its TopMetal1 straps.
 The top's TopMetal2 straps, horizontal on a 100 um pitch, cross them and feed
 the block at the crossings. Static drop is at most 3% per rail. Metal fill is
 left to the chip.
+
+Pin-move revision
+-----------------
+
+The stream hub's revised floorplan moves the point output into the east
+quarter of the south edge and tightens both stream budgets. The change is
+made as an engineering change order (ECO) on the routed base and delivered
+as a second revision, ``tce_eco``; the base revision ships without it.
+
+- Pins: the 99 pins of the point output (``pt_tdata[95:0]``, ``pt_tlast``,
+  ``pt_tvalid``, ``pt_tready``) move into the 99 westmost free slots of the
+  east quarter, 4.32 um apart, in the base's bus order and with the base's
+  Metal4 shape. Every other pin keeps its shape and place.
+- Budgets in functional mode: 5.0 ns on the peak streams (``cam_*`` inputs
+  and ``tready`` outputs, against ``clk_peak``) and 3.0 ns on the point
+  stream (``pt_*``, both directions, against ``clk_core``). Scan shift keeps
+  its 40% tester timing. The ECO's SDC is ``eco/tce_eco_func.sdc``, with
+  ``eco/tce_eco_shift.sdc`` for shift.
+- Frozen: the clock buffers, the clock gates and their placement, and
+  every flop on its clock leaf. No flop is added or removed. At most 3% of
+  the base's placed cells may be added or moved, the two counted together.
+  Sizes may change.
+- Buffering: each moved pin keeps its port buffer, which moves with it,
+  and each moved net gets one ``sg13g2_buf_4``: beside the output flop,
+  which keeps its scan and enable loads on a short net, or beside the input
+  port buffer toward the loads of ``pt_tready``. Setup and hold are then
+  repaired in functional mode at the slow and fast corners on the extracted
+  wires, with every clock net and clock cell held, and the changed nets are
+  routed again.
+
+The RTL, the constraints and the scripts of the base are unchanged, so make
+rebuilds the base first and applies ``eco/eco.tcl`` to its routed database.
+Measured on the routed base of commit cf0231f (``make eco``, 8 threads):
+117 cells added, 100 moved, 2 resized and none removed, 0.122% of the
+base's 178,005 placed cells; 0 router DRC violations. At the ECO budgets
+the worst setup slack to the point outputs is +1.559 ns and from
+``pt_tready`` +0.233 ns at the slow corner, against +1.329 ns and
++0.205 ns with the pins in the base's place (layout tool, extracted wires);
+sign-off's figures are in the README.

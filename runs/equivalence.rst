@@ -115,18 +115,60 @@ differing inputs of 32 registers in that path but found no trace to a port
 and ended with exit 2, so the target fails. A real fault can therefore
 appear as an undecided result rather than as exit 1.
 
+Routed netlist
+--------------
+
+The tree stage once copied clock gates (3,071 copies of 644 gates), and with
+those copies the proof of the routed netlist left 975 compare points
+undecided when its 1,800 s budget ran out, even with the job's allowance for
+copied gates. The copies were removed at their cause (``runs/clock_tree.rst``),
+and ``make equivalence`` now proves the netlist written from the routed
+database, which holds the scan flops, the chains, the clock tree, the repair
+and hold buffers, the antenna diodes and the fill cells. The job no longer
+allows copied gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist (4 threads)
+     - Exit
+     - Verdict
+     - Time
+   * - synthesis
+     - 0
+     - equivalent
+     - 29 s
+   * - routed base
+     - 0
+     - equivalent
+     - 34 s
+   * - routed ECO (``make equivalence_eco``)
+     - 0
+     - equivalent
+     - 28 s
+   * - routed base, one AND2 changed to an OR2 (``make equivalence_bad``)
+     - 2
+     - undecided, no relation between the registers found
+     - 833 s
+
+The checker drops the 139,649 fill cells of the routed netlist (``fill_1``
+to ``fill_8``) and lets off the five antenna diodes, which only load a net;
+it says so in its verdict line. The bad input was instance ``_122327_``,
+changed from ``sg13g2_and2_1`` to ``sg13g2_or2_1`` by
+``tests/equivalence/change_cell.py`` in the routed netlist of commit eef24de.
+The proof fails on it, as it must, though as an undecided result (exit 2)
+after 833 s, not with a counterexample; only exit 0 passes. It is not part
+of CI because of that time.
+
+CI runs the proof of the routed netlist after routing (step
+``equivalence``) and the proof of the ECO's netlist (step
+``eco_equivalence``).
+
 Not checked
 -----------
 
-The routed netlist was not proved, because the flow had no routing stage
-when this was run. A clock-tree database that the layout work in progress had
-written in ``build/layout/cts`` was tried with the same job and a 900 s
-budget. Its 1,822 clock gates had been copied into 4,668, and the checker
-found no partner for 4,694 registers, most of them gate copies, and ended
-undecided (exit 2) with 1,101 points open. The target will therefore fail once
-the flow's last stage holds the clock tree, until the job handles copied
-gates. This was not pursued further. The target takes the routed database once the flow defines
-``ROUTE_DIR``. The scan path itself is not compared, since scan_en and
-test_mode are held at 0. The shift simulation covers it. Glitches on clocks
-and resets and the clock-domain crossings are not judged by this check. The
-run in CI was not timed here, because the CI script was not run in full.
+The scan path is not compared, since scan_en and test_mode are held at 0;
+the shift simulations cover it (``make scan_sim``, ``scan_sim_routed`` and
+``scan_sim_eco``). Glitches on clocks and resets and the clock-domain
+crossings are not judged by this check; sign-off's crossings check judges
+the crossings.

@@ -54,6 +54,20 @@ the worst over the corners and both modes.
      - -0.212 / sign-off +0.069
      - +0.057 / sign-off +0.022
      - 0
+   * - 7: clock gates not copied, SRAM lead 0.25 ns, a second hold repair
+       under the shift SDC (commit eef24de)
+     - +0.216 / sign-off +0.204
+     - +0.089 / sign-off +0.007
+     - 0
+   * - 8: extraction with the technology LEF's cut resistance
+     - +0.215 / sign-off +0.204
+     - +0.100 / sign-off +0.007
+     - 0
+   * - 9: the functional SDC's scan port exceptions taken back before the
+       shift repair (commit cf0231f)
+     - +0.215 / sign-off +0.204
+     - +0.100 / sign-off +0.080
+     - 0
 
 Shorts between the stacked macros
 ---------------------------------
@@ -160,3 +174,24 @@ was started in the same output folder 24 minutes into this one, so the run
 is to be repeated alone before its cause is judged.
 
 Not run here: the sign-off decks (DRC, LVS, antennas) and the static drop.
+
+Hold of the scan inputs
+-----------------------
+
+In runs 7 and 8 sign-off's worst hold was +0.007 ns in shift mode at the
+fast corner, from ``scan_in[13]`` through its port buffer to
+``u_egress.entry[1584]``, the first flop of chain 13. The route stage's
+second hold repair reads the shift SDC over the functional one, and the
+functional SDC's ``set_false_path -hold -from [get_ports scan_in*]`` stayed
+in force, so the repair never saw the path. A probe in the flow's own
+session (routed base of run 8, slow and fast corners, LEF cut resistance,
+shift SDC) reported no timed path to that pin; with the functional
+exceptions on ``scan_in``, ``scan_out`` and the reset pins taken back
+(``unset_path_exceptions``) it reported the same path and slack as
+sign-off, +0.0070 ns. The route stage now takes them back before its shift
+repair, which inserted 217 hold buffers against 207, and sign-off's worst
+hold became +0.080 ns (``u_config.grid_wdata[12]`` to the grid SRAM of ingress
+A, func and shift, fast
+corner). The figures of runs 7 to 9 are from ``signoff run signoff/tce.toml
+--only slack,electrical`` at 4 cores, 30 of 30 slack and 19 of 19 electrical
+items passing in each.

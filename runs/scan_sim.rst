@@ -133,3 +133,19 @@ The simulation has no delays, so shift timing (hold between neighbours of a
 chain across clock gates and domains) is left to the sign-off timing of the
 shift mode. Capture cycles (``scan_en`` low) and the reset pins under tester
 control are not simulated.
+
+Routed netlists
+---------------
+
+The routed netlists carry the route stage's hold delay cells
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``) on the chains. The first run on the
+ECO's routed netlist (``make scan_sim_eco``) traced only part of chains 2 to
+13 (22 to 1,007 flops of about 1,847) because the trace stopped at the first
+delay cell, and the simulation failed with 6,329 errors against the traced
+order. The trace now follows the delay cells as it follows buffers. On the
+routed base of commit cf0231f both ``make scan_sim_routed`` and ``make
+scan_sim_eco`` then passed, each with 28,047 flops in 16 chains shifted
+over 3,735 cycles of 40 ns (``build/scan_sim_eco/sim.log``)::
+
+   scan: 3735 cycles of 40.0 ns, 28047 flops in 16 chains
+   scan: PASS
