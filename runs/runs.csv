@@ -22,3 +22,13 @@ route,0.328,0.000,0.058,2805,0,4085843,29a1784,2026-12-22
 global_route,-0.079,-0.079,0.097,2908,,,2b9c3bd,2026-12-22
 route,-0.212,-0.328,0.057,2908,0,4081915,2b9c3bd,2026-12-22
 signoff,0.272,0.000,0.019,,0,3343690,4e17157,2026-12-22
+route,0.216,0.000,0.089,,0,,eef24de,2026-12-22
+signoff_slack,0.204,0.000,0.007,,,,eef24de,2026-12-22
+route,0.215,0.000,0.100,,0,,cf0231f,2026-12-22
+signoff_slack,0.204,0.000,0.080,,,,cf0231f,2026-12-22
+eco,0.215,0.000,0.098,,0,,2cb0d7e,2026-12-22
+signoff_slack_eco,0.162,0.000,0.080,,,,2cb0d7e,2026-12-22
+signoff_record,0.204,0.000,0.080,,0,3235048,2cb0d7e,2026-12-22
+signoff_record_eco,0.162,0.000,0.080,,0,3236620,2cb0d7e,2026-12-22
+signoff_release,0.204,0.000,0.080,,0,3235048,827a330,2026-12-22
+signoff_release_eco,0.162,0.000,0.080,,0,3236620,827a330,2026-12-22

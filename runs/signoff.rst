@@ -1,9 +1,10 @@
 Whole sign-off runs
 ===================
 
-Each run is ``signoff run signoff/tce.toml -j 8 --record`` on a copy of the
-build (``-D build=...``), so that the flow could go on while the run read its
-synthesis netlist, routed DEF and GDS. Both modes (``func``, ``shift``) are
+The first five runs are ``signoff run signoff/tce.toml -j 8 --record`` on a
+copy of the build (``-D build=...``), so that the flow could go on while the
+run read its synthesis netlist, routed DEF and GDS. The release runs of both
+revisions are the last section. Both modes (``func``, ``shift``) are
 timed at the slow, typical and fast corners. The kit deck's extra rules are
 left out, as the configuration says.
 
@@ -131,3 +132,79 @@ Both stand in ``signoff/pending``.
    * - run time at 8 threads
      - 37 min 49 s
 
+
+Record and release runs of both revisions
+-----------------------------------------
+
+The sign-off command compares a release run's main figures with
+``runs/signoff.csv`` and refuses to write that file in a release run, so the
+record and the release were two runs.
+
+Record. ``make signoff THREADS=8`` on a clean clone of commit 2cb0d7e, with
+build/ linked to an empty folder, rebuilt both revisions and passed every own
+check. Its sign-off runs had been given ``--release --record`` together and
+stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with
+the record; write it in a run of your own``. On that build, ``signoff run
+signoff/tce.toml`` and ``signoff/tce_eco.toml`` with ``-j 6 --only
+bench,size,placement,routing,power,slack,exceptions,constrained,frozen,goals
+--record`` passed every check they ran and wrote the figures of both levels
+(commit 827a330).
+
+Release. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone
+of commit 827a330 (the code of 2cb0d7e and the record), with build/ linked to
+an empty folder, started at 15:55 UTC. It rebuilt synthesis, both layouts,
+the views and the pictures, passed every own check (scan shift on the placed
+and routed netlists and on the ECO's, four-state reset check, floorplan
+checks of both revisions, clock tree check of both and its bad copy, router
+DRC counts, changed cells, equivalence of the routed base in 33 s and of the
+ECO in 28 s), and then ran both release runs::
+
+   SIGNOFF PASS tce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tce_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table:: Figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - ``tce``
+     - ``tce_eco``
+   * - setup slack, worst (slow corner)
+     - +0.204 ns (delay A read capture)
+     - +0.162 ns (``pt_tready`` at its 3.0 ns budget)
+   * - hold slack, worst (fast corner, both modes)
+     - +0.080 ns
+     - +0.080 ns
+   * - clk_core mean latency, register skew, port register skew
+     - 2.336 ns, 0.339 ns, 0.138 ns
+     - 2.337 ns, 0.339 ns, 0.138 ns
+   * - line and branch coverage
+     - 97.5%, 96.3%
+     - 97.5%, 96.3%
+   * - mutants, all and control
+     - 29 of 30, 16 of 20
+     - 29 of 30, 16 of 20
+   * - DRC (main rules, 590 KLayout rules), LVS
+     - 0 markers, LVS passes (317,667 instances, 179,001 nets)
+     - 0 markers, LVS passes (317,708 instances, 179,118 nets)
+   * - static drop VDD, VSS
+     - 0.12% (1.40 mV), 0.21% (2.57 mV)
+     - 0.10% (1.24 mV), 0.21% (2.57 mV)
+   * - power at the workload (clock)
+     - 149.0 mW (48.3 mW; 70.2 mW with the gate copies)
+     - 149.0 mW (48.3 mW)
+   * - placed cells, utilization
+     - 178,005, 74.4%
+     - 178,122, 74.4%
+   * - run time at 8 threads
+     - 35 min
+     - 32 min
+
+``tce_eco`` also passed ``frozen`` (logic, clock tree, outline and pins
+unchanged against the routed base, the 99 point output pins excepted) and
+the goal on the changed share, 0.121% of at most 3%. The whole ``make
+signoff`` ended at 17:12 UTC with ``signoff: every own check and the
+sign-off command passed on tce and tce_eco`` and exit 0.
+
+The surviving mutants are 19 (all) and 92, 96, 102 and 110 (control), as in
+``runs/mutants.rst``. The release leaves out the kit deck's extra DRC rules
+above 10,000 cells; ``runs/drc_full.rst`` records the run with them.
