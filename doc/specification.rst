@@ -514,7 +514,8 @@ two-port 256x32 delays (702.8 x 137.0 um) and eight 64x64 window macros
 (784.5 x 64.4 um). At two lanes the synthesized cells take 2.572 mm2, so the
 core is (2.572 + 0.745) / 0.62 = 5.35 mm2, 2,941.4 x 1,818.2 um, and the die
 2,981.8 x 1,863.5 um (floorplan stage of commit e3e9924). Scan, repair and
-the clock trees bring the routed utilization to about 77%.
+the clock trees bring the routed utilization to 74.4% (release run of
+commit 827a330).
 
 Every pin is on the south edge. From the west corner they are in the stream
 hub's order: camera A, camera B, camera C, then the point output. The east
