@@ -32,3 +32,4 @@ signoff_record,0.204,0.000,0.080,,0,3235048,2cb0d7e,2026-12-22
 signoff_record_eco,0.162,0.000,0.080,,0,3236620,2cb0d7e,2026-12-22
 signoff_release,0.204,0.000,0.080,,0,3235048,827a330,2026-12-22
 signoff_release_eco,0.162,0.000,0.080,,0,3236620,827a330,2026-12-22
+drc_full,,,,,0,,cf0231f,2026-12-22

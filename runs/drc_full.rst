@@ -1,0 +1,110 @@
+DRC with the kit deck's extra rules
+===================================
+
+Whole and release runs leave out the extra rules of the kit's DRC deck, as
+the sign-off command does for a release of over 10,000 cells. The extra
+rules were run once with a configuration of the project's own, a copy of
+``signoff/tce.toml`` with ``[decks] extra_rules = true`` kept in the build
+folder, and ``signoff run ... --only drc`` on a snapshot of the routed base
+(``-D build=...``): the synthesis netlist, the routed DEF and the GDS.
+
+The extra rules run on one core in one KLayout process that holds about
+9 GB; the main rules run in tiles beside it.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Base
+     - Cores
+     - Outcome
+   * - 1
+     - routed base before the gate copies were removed (previous session)
+     - 4
+     - extra rules killed by the kernel's out-of-memory handler after
+       3,460 s, beside a whole sign-off run
+   * - 2
+     - commit eef24de's base, then the base with the via resistance fix
+       alone
+     - 2
+     - stopped by hand twice (after about 30 and 15 minutes), each time
+       because the base was rebuilt
+   * - 3
+     - commit cf0231f's base (the released base: its DEF is byte for byte
+       the release run's)
+     - 2
+     - extra rules killed by the out-of-memory handler after 2,366 s,
+       beside CI's dry run and the release clone's rebuild; the run item
+       errored, and no rule count came out
+   * - 4
+     - the same
+     - 1
+     - extra rules killed by the out-of-memory handler after 46 minutes,
+       beside the release run of ``tce``, which the handler was pointed
+       away from; the rest of the run was stopped by hand
+   * - 5
+     - the same
+     - 4
+     - passed in 5,558 s, run alone from 17:14 UTC; see below
+
+In every attempt that got that far, the ``gds/wires`` and ``gds/cells``
+items passed (the GDS is the database's). The main rules, 590 KLayout
+rules, give 0 markers on the same layout in the release run
+(``runs/signoff.rst``).
+
+Fifth attempt
+-------------
+
+With nothing else heavy on the machine, the run split the extra rules into
+six KLayout scripts (``extra0`` to ``extra5``) beside the main rules'
+scripts (``front``, ``back``, ``wells``). Counts per report, read from the
+KLayout report databases that the run wrote (categories are the rules that
+the script reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Rules reported
+     - Markers
+   * - front (main rules)
+     - 41
+     - 0
+   * - back (main rules)
+     - 540
+     - 0
+   * - wells (main rules)
+     - 9
+     - 260, all ``NW.b1``
+   * - extra1, extra2, extra3
+     - 1 each
+     - 0
+   * - extra4
+     - 2
+     - 0
+   * - extra5
+     - 88
+     - 0
+   * - extra0 (181 outputs in its script)
+     - 179
+     - 0
+
+The 260 ``NW.b1`` markers all lie inside the two grid SRAMs of ingress A and
+B (``u_ingress_a.u_grid.u_macro`` and ``u_ingress_b.u_grid.u_macro``, 130
+each, every one 1.66 um wide), which are the kit's macros and which
+sign-off takes as black boxes; none lies in the block's own cells or
+wiring. The release runs report the same 260 markers in their ``wells``
+report and pass their drc check (0 counted markers of 590 rules). The grid
+SRAM of ingress C, the same part placed facing the other way, has none.
+Whether the markers come from the macro's own drawing in that orientation
+was not examined further, and nothing was changed for them.
+
+Result: ``PASS  drc  3 of 3 items passed, 5558 s``, with the item ``deck``
+reading "ran 862 KLayout rules" and no counted marker. The extra rules add
+272 rules to the 590 of a release run, and none of them marks the routed
+base. The ECO revision was not run with the extra rules; it changes 0.12% of
+the cells and 338 nets of the same base, and its release run passed the 590
+main rules.
