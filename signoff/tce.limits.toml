@@ -89,3 +89,8 @@ figure = "outline_ratio"
 value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
+
+# power at the workload, typical corner: 10% below release 1.0 (149.0 mW)
+[[goal]]
+figure = "power_mw"
+max = 134
