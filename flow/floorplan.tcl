@@ -41,29 +41,21 @@ set pitch_x $::env(TRACK_PITCH_X)
 set pitch_y $::env(TRACK_PITCH_Y)
 
 # outline
-# The margin is rounded up to whole sites and rows, because rows start on the
-# row grid from the die corner. Both are whole tracks too.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set ratio $::env(DIE_ASPECT_RATIO)
+# The core is a fixed number of rows and sites, those of release 1.0, so
+# that later netlists keep the outline, rows, macro places and pins that the
+# top's floorplan holds. Rows start on the row grid from the die corner, so
+# the margin is rounded up to whole sites and rows.
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width - 1e-9) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-9) * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# (ratio * H - 2 mx) (H - 2 my) = core area, solved for the die height H
-set b [expr {2.0 * $ratio * $margin_y + 2.0 * $margin_x}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
-
-set rows [expr {int(round(($die_height - 2.0 * $margin_y) / $row_height))}]
+set rows $::env(CORE_ROWS)
+set sites $::env(CORE_SITES)
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-set sites [expr {int(round(($ratio * $die_height - 2.0 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set core_area [expr {$core_width * $core_height}]
 
 puts "floorplan: cells [format %.0f $cell_area] um2, $macro_count macros [format %.0f $macro_area] um2"
-puts "floorplan: core target ([format %.0f $cell_area] + [format %.0f $macro_area]) / $utilization = [format %.0f $core_target] um2"
 puts "floorplan: margins [format %.2f $margin_x] x [format %.2f $margin_y] um, $rows rows of [format %.2f $row_height], $sites sites of [format %.2f $site_width]"
 puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, [format %.0f $core_area] um2"
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, ratio [format %.4f [expr {$die_width / $die_height}]]"

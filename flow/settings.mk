@@ -23,8 +23,10 @@ export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
 # floorplan
-export CORE_UTILIZATION = 62
-export DIE_ASPECT_RATIO = 1.6
+# 1.0's core, sized from its netlist at 62% starting utilization and a
+# width of 1.6 times the height
+export CORE_ROWS = 481
+export CORE_SITES = 6128
 export CORE_MARGIN = 20
 export PLACE_SITE = CoreSite
 export TRACK_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5

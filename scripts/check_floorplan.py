@@ -13,7 +13,10 @@ import tomllib
 from collections import defaultdict
 
 # specification targets
-UTILIZATION = 62.0
+RELEASE_DIE = (2981.76, 1863.54)
+CORE_ROWS = 481
+CORE_SITES = 6128
+UTILIZATION_MAX = 62.6
 ASPECT_RATIO = 1.6
 MARGIN = 20.0
 STREAM_ORDER = ["cam_a_", "cam_b_", "cam_c_", "pt_"]
@@ -60,7 +63,7 @@ def read_settings(path):
         match = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).replace("$$", "$")
-    needed = ["CORE_UTILIZATION", "DIE_ASPECT_RATIO", "CORE_MARGIN", "MIN_ROUTING_LAYER",
+    needed = ["CORE_ROWS", "CORE_SITES", "CORE_MARGIN", "MIN_ROUTING_LAYER",
               "MAX_ROUTING_LAYER", "MACRO_HALO", "IO_PIN_LAYER", "IO_SLOT_PITCH",
               "IO_FREE_SLOTS", "IO_STREAM_GROUPS", "IO_EAST_PORTS", "SCAN_CHAINS",
               "WINDOW_SPINE", "WINDOW_CHANNEL", "STRIP_GAP", "WINDOW_MACRO", "DELAY_MACRO",
@@ -193,8 +196,8 @@ def close(a, b, tolerance):
 
 
 def check_settings(settings, limits):
-    for name, value, target in [("CORE_UTILIZATION", float(settings["CORE_UTILIZATION"]), UTILIZATION),
-                                ("DIE_ASPECT_RATIO", float(settings["DIE_ASPECT_RATIO"]), ASPECT_RATIO),
+    for name, value, target in [("CORE_ROWS", int(settings["CORE_ROWS"]), CORE_ROWS),
+                                ("CORE_SITES", int(settings["CORE_SITES"]), CORE_SITES),
                                 ("CORE_MARGIN", float(settings["CORE_MARGIN"]), MARGIN),
                                 ("WINDOW_SPINE", float(settings["WINDOW_SPINE"]), WINDOW_SPINE),
                                 ("STRIP_GAP", float(settings["STRIP_GAP"]), STRIP_GAP)]:
@@ -241,6 +244,8 @@ def check_outline(design, netlist_area, macros):
     start = len(failures)
     if not close(ratio, ASPECT_RATIO, 0.005 * ASPECT_RATIO):
         fail(f"die {width:.2f} x {height:.2f} um has ratio {ratio:.4f}, {ASPECT_RATIO} wanted")
+    elif not (close(width, RELEASE_DIE[0], 1e-3) and close(height, RELEASE_DIE[1], 1e-3)):
+        fail(f"die {width:.2f} x {height:.2f} um, release 1.0's {RELEASE_DIE[0]} x {RELEASE_DIE[1]} um wanted")
     elif width <= height:
         fail("the long edge of the die is not south")
     note(f"die {width:.2f} x {height:.2f} um, ratio {ratio:.4f}, long edge south", start)
@@ -253,8 +258,8 @@ def check_outline(design, netlist_area, macros):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells, blocks = netlist_area
     utilization = 100.0 * (cells + blocks) / core_area
-    if not close(utilization, UTILIZATION, 0.5):
-        fail(f"starting utilization {utilization:.2f}%, {UTILIZATION}% wanted")
+    if utilization > UTILIZATION_MAX:
+        fail(f"starting utilization {utilization:.2f}%, at most {UTILIZATION_MAX}% wanted")
     note(f"starting utilization {utilization:.2f}% (netlist cells {cells:.0f} um2, macros {blocks:.0f} um2)", start)
     placed = sum(macros[component["master"]]["size"][0] * macros[component["master"]]["size"][1]
                  for component in design["components"].values()
