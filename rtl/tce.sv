@@ -196,16 +196,17 @@ module tce
   );
 
   tce_cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(2)) u_status_fifo (
-    .wclk    (clk_peak),
-    .wrst    (peak_reset),
-    .w_valid (status_w_valid),
-    .w_ready (status_w_ready),
-    .w_data  (status_w_data),
-    .rclk    (clk_core),
-    .rrst    (core_datapath_reset),
-    .r_valid (status_r_valid),
-    .r_ready (status_r_ready),
-    .r_data  (status_r_data)
+    .test_mode (test_mode),
+    .wclk      (clk_peak),
+    .wrst      (peak_reset),
+    .w_valid   (status_w_valid),
+    .w_ready   (status_w_ready),
+    .w_data    (status_w_data),
+    .rclk      (clk_core),
+    .rrst      (core_datapath_reset),
+    .r_valid   (status_r_valid),
+    .r_ready   (status_r_ready),
+    .r_data    (status_r_data)
   );
 
   // configuration crossing
@@ -216,16 +217,17 @@ module tce
   logic [48:0] cfg_out_data;
 
   tce_cdc_fifo #(.WIDTH(49), .DEPTH_LOG2(3)) u_config_fifo (
-    .wclk    (clk_peak),
-    .wrst    (peak_reset),
-    .w_valid (cfg_in_valid & ~config_full),
-    .w_ready (cfg_fifo_ready),
-    .w_data  ({cfg_in_last, cfg_in_addr, cfg_in_data}),
-    .rclk    (clk_core),
-    .rrst    (core_datapath_reset),
-    .r_valid (cfg_out_valid),
-    .r_ready (cfg_out_ready),
-    .r_data  (cfg_out_data)
+    .test_mode (test_mode),
+    .wclk      (clk_peak),
+    .wrst      (peak_reset),
+    .w_valid   (cfg_in_valid & ~config_full),
+    .w_ready   (cfg_fifo_ready),
+    .w_data    ({cfg_in_last, cfg_in_addr, cfg_in_data}),
+    .rclk      (clk_core),
+    .rrst      (core_datapath_reset),
+    .r_valid   (cfg_out_valid),
+    .r_ready   (cfg_out_ready),
+    .r_data    (cfg_out_data)
   );
 
   // delays and camera c crossing
@@ -277,16 +279,17 @@ module tce
   );
 
   tce_cdc_fifo #(.WIDTH(65), .DEPTH_LOG2(3)) u_c_fifo (
-    .wclk    (clk_peak),
-    .wrst    (peak_reset),
-    .w_valid (c_beat_valid),
-    .w_ready (c_beat_ready),
-    .w_data  ({c_beat_row_end, c_beat}),
-    .rclk    (clk_core),
-    .rrst    (core_datapath_reset),
-    .r_valid (c_raw_valid),
-    .r_ready (c_raw_ready),
-    .r_data  (c_raw_data)
+    .test_mode (test_mode),
+    .wclk      (clk_peak),
+    .wrst      (peak_reset),
+    .w_valid   (c_beat_valid),
+    .w_ready   (c_beat_ready),
+    .w_data    ({c_beat_row_end, c_beat}),
+    .rclk      (clk_core),
+    .rrst      (core_datapath_reset),
+    .r_valid   (c_raw_valid),
+    .r_ready   (c_raw_ready),
+    .r_data    (c_raw_data)
   );
 
   // configuration
@@ -300,6 +303,7 @@ module tce
   tce_config u_config (
     .clk            (clk_core),
     .rst            (core_reset),
+    .test_mode      (test_mode),
     .flush          (core_flush),
     .in_valid       (cfg_out_valid),
     .in_ready       (cfg_out_ready),

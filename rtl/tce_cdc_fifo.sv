@@ -2,6 +2,8 @@ module tce_cdc_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_LOG2 = 3
 ) (
+  input  logic             test_mode,
+
   input  logic             wclk,
   input  logic             wrst,
   input  logic             w_valid,
@@ -17,8 +19,6 @@ module tce_cdc_fifo #(
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int POINTER_BITS = DEPTH_LOG2 + 1;
-
-  logic [WIDTH-1:0] storage [DEPTH];
 
   // write side reset trail
   // the write pointer returns to zero three cycles into wrst, and writes stay
@@ -71,10 +71,25 @@ module tce_cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wclk) begin
-    if (write) begin
-      storage[write_count[DEPTH_LOG2-1:0]] <= w_data;
+  // storage, each word clocked only by its own write
+  logic [DEPTH-1:0][WIDTH-1:0] words;
+
+  for (genvar index = 0; index < DEPTH; index++) begin : storage
+    logic             word_clk;
+    logic [WIDTH-1:0] word;
+
+    tce_clock_gate u_gate (
+      .clk         (wclk),
+      .enable      (write & (write_count[DEPTH_LOG2-1:0] == DEPTH_LOG2'(index))),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= w_data;
     end
+
+    assign words[index] = word;
   end
 
   // read pointer
@@ -109,10 +124,17 @@ module tce_cdc_fifo #(
     end
   end
 
-  always_ff @(posedge rclk) begin
-    if (load) begin
-      r_data <= storage[read_count[DEPTH_LOG2-1:0]];
-    end
+  logic read_clk;
+
+  tce_clock_gate u_read_gate (
+    .clk         (rclk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    r_data <= words[read_count[DEPTH_LOG2-1:0]];
   end
 
 endmodule

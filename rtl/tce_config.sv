@@ -3,6 +3,7 @@ module tce_config
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        flush,
 
   input  logic        in_valid,
@@ -159,7 +160,19 @@ module tce_config
   end
 
   // register writes
-  always_ff @(posedge clk) begin
+  // The registers are clocked only in reset and on beats that apply. Several
+  // of them reach clk_peak registers, so synthesis leaves their enables as
+  // multiplexers, and this gate stands in for them.
+  logic cfg_clk;
+
+  tce_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (rst | apply_beat),
+    .test_enable (test_mode),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     if (rst) begin
       cfg.last_row <= 12'd2047;
       cfg.disp_min <= 17'sd16;

@@ -97,6 +97,8 @@ module tce_lane
   };
 
   // front stages, held by the registered group stall
+  // The gate below clocks only the valid flags. Data registers of a stage
+  // load only with a valid item, so an idle lane holds its operands.
   logic front_clk;
 
   tce_clock_gate u_front_gate (
@@ -124,14 +126,16 @@ module tce_lane
     end
   end
 
-  always_ff @(posedge front_clk) begin
-    ok_product <= in_pair;
-    slot_product <= slot_in;
-    z_u_low <= hz0 * $signed({1'b0, in_xa[7:0]});
-    z_u_high <= hz0 * $signed({1'b0, in_xa[15:8]});
-    z_row <= hz1 * $signed({1'b0, in_row});
-    z_d_low <= hz2 * $signed({1'b0, in_d[8:0]});
-    z_d_high <= hz2 * $signed(in_d[16:9]);
+  always_ff @(posedge clk) begin
+    if (~stall & in_valid) begin
+      ok_product <= in_pair;
+      slot_product <= slot_in;
+      z_u_low <= hz0 * $signed({1'b0, in_xa[7:0]});
+      z_u_high <= hz0 * $signed({1'b0, in_xa[15:8]});
+      z_row <= hz1 * $signed({1'b0, in_row});
+      z_d_low <= hz2 * $signed({1'b0, in_d[8:0]});
+      z_d_high <= hz2 * $signed(in_d[16:9]);
+    end
   end
 
   // denominator sum
@@ -152,10 +156,12 @@ module tce_lane
     end
   end
 
-  always_ff @(posedge front_clk) begin
-    ok_sum <= ok_product;
-    slot_sum <= slot_product;
-    den <= den_next;
+  always_ff @(posedge clk) begin
+    if (~stall & valid_product) begin
+      ok_sum <= ok_product;
+      slot_sum <= slot_product;
+      den <= den_next;
+    end
   end
 
   // range check and the first three quotient bits
@@ -183,12 +189,14 @@ module tce_lane
     end
   end
 
-  always_ff @(posedge front_clk) begin
-    ok_range <= ok_sum & (den[33:17] == '0) & (den[16:15] != 2'b00);
-    slot_range <= slot_sum;
-    range_divisor <= den[16:0];
-    remainder_range <= step_16[16:0];
-    quotient_range <= {step_18[17], step_17[17], step_16[17]};
+  always_ff @(posedge clk) begin
+    if (~stall & valid_sum) begin
+      ok_range <= ok_sum & (den[33:17] == '0) & (den[16:15] != 2'b00);
+      slot_range <= slot_sum;
+      range_divisor <= den[16:0];
+      remainder_range <= step_16[16:0];
+      quotient_range <= {step_18[17], step_17[17], step_16[17]};
+    end
   end
 
   // reciprocal, two quotient bits per stage
@@ -233,10 +241,12 @@ module tce_lane
       end
     end
 
-    always_ff @(posedge front_clk) begin
-      ok <= ok_previous;
-      slot <= slot_previous;
-      quotient <= {quotient_previous, step_high[17], low_bit};
+    always_ff @(posedge clk) begin
+      if (~stall & valid_previous) begin
+        ok <= ok_previous;
+        slot <= slot_previous;
+        quotient <= {quotient_previous, step_high[17], low_bit};
+      end
     end
 
     if (stage < 7) begin : state
@@ -247,9 +257,11 @@ module tce_lane
       assign step_low = divide_step(step_high[16:0], divisor_previous);
       assign low_bit = step_low[17];
 
-      always_ff @(posedge front_clk) begin
-        divisor <= divisor_previous;
-        remainder <= step_low[16:0];
+      always_ff @(posedge clk) begin
+        if (~stall & valid_previous) begin
+          divisor <= divisor_previous;
+          remainder <= step_low[16:0];
+        end
       end
     end else begin : last_bit
       assign low_bit = {step_high[16:0], 1'b0} >= {1'b0, divisor_previous};
@@ -272,17 +284,19 @@ module tce_lane
   logic signed [27:0] nx_next;
   logic signed [27:0] ny_next;
 
-  always_ff @(posedge front_clk) begin
-    x_u_low <= hx0 * $signed({1'b0, divide[5].slot.xa[7:0]});
-    x_u_high <= hx0 * $signed({1'b0, divide[5].slot.xa[15:8]});
-    x_row <= hx1 * $signed({1'b0, divide[5].slot.row});
-    x_d_low <= hx2 * $signed({1'b0, divide[5].slot.d[8:0]});
-    x_d_high <= hx2 * $signed(divide[5].slot.d[16:9]);
-    y_u_low <= hy0 * $signed({1'b0, divide[5].slot.xa[7:0]});
-    y_u_high <= hy0 * $signed({1'b0, divide[5].slot.xa[15:8]});
-    y_row <= hy1 * $signed({1'b0, divide[5].slot.row});
-    y_d_low <= hy2 * $signed({1'b0, divide[5].slot.d[8:0]});
-    y_d_high <= hy2 * $signed(divide[5].slot.d[16:9]);
+  always_ff @(posedge clk) begin
+    if (~stall & divide[5].valid) begin
+      x_u_low <= hx0 * $signed({1'b0, divide[5].slot.xa[7:0]});
+      x_u_high <= hx0 * $signed({1'b0, divide[5].slot.xa[15:8]});
+      x_row <= hx1 * $signed({1'b0, divide[5].slot.row});
+      x_d_low <= hx2 * $signed({1'b0, divide[5].slot.d[8:0]});
+      x_d_high <= hx2 * $signed(divide[5].slot.d[16:9]);
+      y_u_low <= hy0 * $signed({1'b0, divide[5].slot.xa[7:0]});
+      y_u_high <= hy0 * $signed({1'b0, divide[5].slot.xa[15:8]});
+      y_row <= hy1 * $signed({1'b0, divide[5].slot.row});
+      y_d_low <= hy2 * $signed({1'b0, divide[5].slot.d[8:0]});
+      y_d_high <= hy2 * $signed(divide[5].slot.d[16:9]);
+    end
   end
 
   assign nx_next = 28'(((42'(x_u_high) <<< 8) + 42'(x_u_low) + (42'(x_row) <<< 4) + 42'(x_d_low)
@@ -290,9 +304,11 @@ module tce_lane
   assign ny_next = 28'(((42'(y_u_high) <<< 8) + 42'(y_u_low) + (42'(y_row) <<< 4) + 42'(y_d_low)
                       + (42'(y_d_high) <<< 9) + (42'(hy3) <<< 4)) >>> 14);
 
-  always_ff @(posedge front_clk) begin
-    nx <= nx_next;
-    ny <= ny_next;
+  always_ff @(posedge clk) begin
+    if (~stall & divide[6].valid) begin
+      nx <= nx_next;
+      ny <= ny_next;
+    end
   end
 
   // projection products
@@ -315,13 +331,15 @@ module tce_lane
     end
   end
 
-  always_ff @(posedge front_clk) begin
-    ok_project <= divide[7].ok & (nx[27:23] == {5{nx[23]}}) & (ny[27:23] == {5{ny[23]}});
-    slot_project <= divide[7].slot;
-    x_rec_low <= $signed(nx[23:0]) * $signed({1'b0, rec[9:0]});
-    x_rec_high <= $signed(nx[23:0]) * $signed({1'b0, rec[18:10]});
-    y_rec_low <= $signed(ny[23:0]) * $signed({1'b0, rec[9:0]});
-    y_rec_high <= $signed(ny[23:0]) * $signed({1'b0, rec[18:10]});
+  always_ff @(posedge clk) begin
+    if (~stall & divide[7].valid) begin
+      ok_project <= divide[7].ok & (nx[27:23] == {5{nx[23]}}) & (ny[27:23] == {5{ny[23]}});
+      slot_project <= divide[7].slot;
+      x_rec_low <= $signed(nx[23:0]) * $signed({1'b0, rec[9:0]});
+      x_rec_high <= $signed(nx[23:0]) * $signed({1'b0, rec[18:10]});
+      y_rec_low <= $signed(ny[23:0]) * $signed({1'b0, rec[9:0]});
+      y_rec_high <= $signed(ny[23:0]) * $signed({1'b0, rec[18:10]});
+    end
   end
 
   // predicted column and row
@@ -344,11 +362,13 @@ module tce_lane
     end
   end
 
-  always_ff @(posedge front_clk) begin
-    ok_predict <= ok_project;
-    slot_predict <= slot_project;
-    xc <= xc_next;
-    rc <= 16'((21'(yc_next) + 21'sd8) >>> 4);
+  always_ff @(posedge clk) begin
+    if (~stall & valid_project) begin
+      ok_predict <= ok_project;
+      slot_predict <= slot_project;
+      xc <= xc_next;
+      rc <= 16'((21'(yc_next) + 21'sd8) >>> 4);
+    end
   end
 
   // window check and camera c sequence number
@@ -371,18 +391,20 @@ module tce_lane
     end
   end
 
-  always_ff @(posedge front_clk) begin
-    front <= '{
-      request:     ok_predict & window_ok,
-      cseq:        slot_predict.base + rc,
-      xc:          xc,
-      closes:      slot_predict.closes,
-      row_end:     slot_predict.row_end,
-      profile_end: slot_predict.profile_end,
-      row:         slot_predict.row,
-      xa:          slot_predict.xa,
-      d:           slot_predict.d
-    };
+  always_ff @(posedge clk) begin
+    if (~stall & valid_predict) begin
+      front <= '{
+        request:     ok_predict & window_ok,
+        cseq:        slot_predict.base + rc,
+        xc:          xc,
+        closes:      slot_predict.closes,
+        row_end:     slot_predict.row_end,
+        profile_end: slot_predict.profile_end,
+        row:         slot_predict.row,
+        xa:          slot_predict.xa,
+        d:           slot_predict.d
+      };
+    end
   end
 
   // skid entry
@@ -438,8 +460,10 @@ module tce_lane
     end
   end
 
-  always_ff @(posedge issue_clk) begin
-    issue <= skid_valid ? skid : front;
+  always_ff @(posedge clk) begin
+    if (~hold & (skid_valid | push)) begin
+      issue <= skid_valid ? skid : front;
+    end
   end
 
   assign issue_request = issue_valid & issue.request;
@@ -464,15 +488,22 @@ module tce_lane
   end
 
   always_ff @(posedge clk) begin
-    flight_xc[0] <= issue.xc;
-    flight_row[0] <= issue.row;
-    flight_xa[0] <= issue.xa;
-    flight_d[0] <= issue.d;
-    for (int stage = 1; stage < 3; stage++) begin
-      flight_xc[stage] <= flight_xc[stage - 1];
-      flight_row[stage] <= flight_row[stage - 1];
-      flight_xa[stage] <= flight_xa[stage - 1];
-      flight_d[stage] <= flight_d[stage - 1];
+    if (serve) begin
+      flight_xc[0] <= issue.xc;
+      flight_row[0] <= issue.row;
+      flight_xa[0] <= issue.xa;
+      flight_d[0] <= issue.d;
+    end
+  end
+
+  for (genvar stage = 1; stage < 3; stage++) begin : flight
+    always_ff @(posedge clk) begin
+      if (flight_valid[stage - 1]) begin
+        flight_xc[stage] <= flight_xc[stage - 1];
+        flight_row[stage] <= flight_row[stage - 1];
+        flight_xa[stage] <= flight_xa[stage - 1];
+        flight_d[stage] <= flight_d[stage - 1];
+      end
     end
   end
 
@@ -493,11 +524,13 @@ module tce_lane
   end
 
   always_ff @(posedge clk) begin
-    compare_row <= return_row;
-    compare_xc <= flight_xc[2];
-    compare_slot_row <= flight_row[2];
-    compare_xa <= flight_xa[2];
-    compare_d <= flight_d[2];
+    if (flight_valid[2]) begin
+      compare_row <= return_row;
+      compare_xc <= flight_xc[2];
+      compare_slot_row <= flight_row[2];
+      compare_xa <= flight_xa[2];
+      compare_d <= flight_d[2];
+    end
   end
 
   // compare against the eight c slots
@@ -536,15 +569,17 @@ module tce_lane
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      choose_distance[k] <= distance[k][15:0];
+    if (compare_valid) begin
+      for (int k = 0; k < 8; k++) begin
+        choose_distance[k] <= distance[k][15:0];
+      end
+      choose_near <= near;
+      choose_row <= compare_row;
+      choose_xc <= compare_xc;
+      choose_slot_row <= compare_slot_row;
+      choose_xa <= compare_xa;
+      choose_d <= compare_d;
     end
-    choose_near <= near;
-    choose_row <= compare_row;
-    choose_xc <= compare_xc;
-    choose_slot_row <= compare_slot_row;
-    choose_xa <= compare_xa;
-    choose_d <= compare_d;
   end
 
   // smallest distance wins, and the lowest slot among equals

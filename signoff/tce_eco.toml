@@ -50,7 +50,7 @@ reason = "two-flop synchronizers carry Gray-coded pointers and single-bit levels
 
 [[crossing]]
 scheme = "qualified"
-from = ["*.storage"]
+from = ["*.storage*"]
 reason = "a dual-clock FIFO word is read only after the write pointer, Gray-coded through its synchronizer, shows it written"
 
 [[crossing]]
