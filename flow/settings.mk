@@ -95,7 +95,7 @@ export TIE_LOW_PORT = sg13g2_tielo/L_LO
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # clock tree
-export CLOCK_ROOT_BUFFER = sg13g2_buf_16
+export CLOCK_ROOT_BUFFER = sg13g2_buf_4
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export SRAM_CLOCK_LEAD = 0.25

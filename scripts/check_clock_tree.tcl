@@ -60,6 +60,7 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
 set pending [list [$port getNet]]
 set sinks [dict create flop {} macro {} gate {}]
 set buffers 0
+set diodes 0
 while {[llength $pending]} {
   set pending [lassign $pending net]
   foreach iterm [$net getITerms] {
@@ -85,6 +86,8 @@ while {[llength $pending]} {
       if {[[lindex $outputs 0] getNet] ne "NULL"} {
         lappend pending [[lindex $outputs 0] getNet]
       }
+    } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
+      incr diodes
     } else {
       error "clock tree: $clock passes [$inst getName] ([$master getName]), which is neither a buffer nor a clock gate"
     }
@@ -93,7 +96,7 @@ while {[llength $pending]} {
 if {!$buffers} {
   error "clock tree: $clock reaches its sinks through no buffer, so $input holds no tree"
 }
-puts "info  $buffers buffers and inverters, [llength [dict get $sinks gate]] clock gates in the $clock tree"
+puts "info  $buffers buffers and inverters, [llength [dict get $sinks gate]] clock gates and $diodes antenna diodes in the $clock tree"
 
 # arrivals at the slow corner
 # Late arrivals of the rising edge, with the SDC's derates. Clock gates are
