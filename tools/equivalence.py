@@ -13,6 +13,7 @@ from string import Template
 
 TOOLS = Path(__file__).resolve().parent
 CORNER = "slow_1p08V_125C"
+OUTCOMES = {0: "equal", 1: "different", 2: "undecided"}
 
 
 def quoted_list(items):
@@ -71,7 +72,7 @@ def main():
     out = Path(args.out).resolve()
     inputs = out / "in"
     inputs.mkdir(parents=True, exist_ok=True)
-    for stale in ["report.json", "eqcheck.log"]:
+    for stale in ["report.json", "eqcheck.log", "result.txt", "trace.vcd"]:
         (out / stale).unlink(missing_ok=True)
 
     # The hints are copied, so that a synthesis run started meanwhile cannot
@@ -116,7 +117,24 @@ def main():
         if "Verdict:" in line:
             verdict = line.split("Verdict:", 1)[1].strip()
     print(f"equivalence of {args.netlist}: exit {code} after {seconds:.0f} s, {verdict}")
-    (out / "result.txt").write_text(f"netlist\t{args.netlist}\nexit\t{code}\nseconds\t{seconds:.0f}\nverdict\t{verdict}\n")
+
+    # The outcome is put in the checker's own terms here, so that make can
+    # tell a refutation from an undecided or refused run. A difference counts
+    # as refuted only with a failing point in the report and the waves of its
+    # trace.
+    outcome = OUTCOMES.get(code, "refused")
+    counterexample = ""
+    if code == 1:
+        report_path = out / "report.json"
+        report = json.loads(report_path.read_text()) if report_path.exists() else {}
+        failing = report.get("end") == "fail" and report.get("diagnosis", {}).get("failing")
+        trace = out / "trace.vcd"
+        if failing and trace.exists() and trace.stat().st_size > 0:
+            outcome = "refuted"
+            counterexample = f"{report.get('why', '')}; waves in {trace}"
+    (out / "result.txt").write_text(f"netlist\t{args.netlist}\nexit\t{code}\nseconds\t{seconds:.0f}\nverdict\t{verdict}\n"
+                                    f"outcome\t{outcome}\ncounterexample\t{counterexample}\n")
+    print(f"equivalence: outcome {outcome}" + (f", {counterexample}" if counterexample else ""))
     if code != 0:
         print(f"equivalence: FAIL, see {out / 'run.log'} and {out / 'report.json'}")
     return 0 if code == 0 else 1
