@@ -80,20 +80,25 @@ equivalence: $(SYNTH_NETLIST) $(LAST_DATABASE)
 	  || { tail -n 20 $(EQUIVALENCE_DIR)/write_netlist.log; echo "netlist of $(LAST_DATABASE) not written"; exit 1; }
 	$(call prove_equivalence,$(EQUIVALENCE_DIR)/last,$(LAST_NETLIST),$(EQUIVALENCE_HINTS))
 
-# The proof must fail on a copy of the last netlist with one logic cell
-# changed (an AND made an OR). It is not part of CI: the checker took 833 s
-# to give up on the copy.
+# The proof must refute a copy of the last netlist in which the flop behind
+# pt_tdata[0] loads the complement of its D input. The target passes only on
+# a refutation with a counterexample, never on an undecided or refused run.
+EQUIVALENCE_BAD_PORT := pt_tdata[0]
 .PHONY: equivalence_changed equivalence_bad
 equivalence_changed:
 	@test -f $(LAST_NETLIST) || { echo "equivalence_changed: $(LAST_NETLIST) is missing, run make equivalence first"; exit 1; }
-	@$(PYTHON) tests/equivalence/change_cell.py --netlist $(LAST_NETLIST) --out $(EQUIVALENCE_DIR)/$(TOP)_changed.v
+	@$(PYTHON) tests/equivalence/invert_flop.py --netlist $(LAST_NETLIST) --port '$(EQUIVALENCE_BAD_PORT)' \
+	  --out $(EQUIVALENCE_DIR)/$(TOP)_changed.v
 	$(call prove_equivalence,$(EQUIVALENCE_DIR)/changed,$(EQUIVALENCE_DIR)/$(TOP)_changed.v,$(EQUIVALENCE_HINTS))
 
 equivalence_bad:
 	@if $(MAKE) --no-print-directory equivalence_changed; then \
-	  echo "equivalence_bad: the proof passed a netlist with a changed cell"; exit 1; \
+	  echo "equivalence_bad: the proof passed a netlist with an inverted flop input"; exit 1; \
+	elif grep -q '^outcome	refuted$$' $(EQUIVALENCE_DIR)/changed/result.txt 2> /dev/null; then \
+	  echo "equivalence_bad: the proof refutes the inverted flop input with a counterexample, as it must"; \
 	else \
-	  echo "equivalence_bad: the proof fails on the changed cell, as it must"; \
+	  echo "equivalence_bad: the proof failed without a counterexample"; \
+	  grep -E '^(exit|outcome)' $(EQUIVALENCE_DIR)/changed/result.txt 2> /dev/null; exit 1; \
 	fi
 
 # four-state reset check
