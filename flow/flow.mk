@@ -222,16 +222,21 @@ check_floorplan: $(PLACE_DIR)/$(TOP).def
 	  --settings flow/settings.mk --netlist $(NETLIST)
 
 # hand-off views
-# Each revision's views go into a folder of their own. Every corner is timed in
-# a session of its own, the typical one first, which extracts the wires and
-# writes the LEF abstract and the netlist. The SDC files keep their folders,
-# because one sources another by its path.
+# Each revision's views go into a folder of their own. The open tool extracts
+# the routed DEF first, as sign-off does. Every corner is then timed in a
+# session of its own, the typical one first, which also writes the LEF
+# abstract and the netlist. The SDC files keep their folders, because one
+# sources another by its path.
 VIEW_CORNERS := typ slow fast
 VIEW_SETTINGS := $(KIT_SETTINGS) RCX_RULES TYP_LIB_FILES FAST_LIB_FILES VIEW_CORNERS
 
 # $(call write_views,LIBRARY,LAYOUT FOLDER,MODE SDC,SDC FILES) writes the views beside the target
 define write_views
 	@rm -f $(@D)/*.spef $(@D)/*.lib
+	@echo "views: $(1) extraction"
+	@LAYOUT_INPUT='$(2)/$(TOP).def' LAYOUT_OUTPUT='$(@D)/$(TOP)_typ.spef' \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views_extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -n 20 $(@D)/extract.log; echo "extraction failed: see $(@D)/extract.log"; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "views: $(1) $$corner"; \
 	  VIEW_CORNER=$$corner VIEW_DIR='$(@D)' VIEW_LIBRARY='$(1)' VIEW_SDC='$(3)' \
@@ -250,7 +255,8 @@ views_eco: $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib
 
 # base revision
 BASE_VIEW_SDC := constraints/tce_func.sdc constraints/tce_shift.sdc constraints/tce_shared.sdc
-$(VIEWS_DIR)/$(TOP)/views.sha256: flow/views.tcl scripts/lef_via_resistance.tcl $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).gds \
+$(VIEWS_DIR)/$(TOP)/views.sha256: flow/views.tcl flow/views_extract.tcl scripts/lef_via_resistance.tcl \
+                                  $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).gds \
                                   $(BASE_VIEW_SDC) FORCE
 	$(call content_stamp,$(call stage_words,$(VIEW_SETTINGS)))
 
@@ -260,9 +266,30 @@ $(VIEWS_DIR)/$(TOP)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)/views.sha256
 # pin-move ECO, on the ECO's routed database
 # Its shift SDC sources the base's, which sources the shared one.
 ECO_VIEW_SDC := eco/tce_eco_func.sdc eco/tce_eco_shift.sdc constraints/tce_shift.sdc constraints/tce_shared.sdc
-$(VIEWS_DIR)/$(TOP)_eco/views.sha256: flow/views.tcl scripts/lef_via_resistance.tcl $(LAYOUT_DIR)/eco/$(TOP).odb $(LAYOUT_DIR)/eco/$(TOP).gds \
+$(VIEWS_DIR)/$(TOP)_eco/views.sha256: flow/views.tcl flow/views_extract.tcl scripts/lef_via_resistance.tcl \
+                                      $(LAYOUT_DIR)/eco/$(TOP).odb $(LAYOUT_DIR)/eco/$(TOP).def $(LAYOUT_DIR)/eco/$(TOP).gds \
                                       $(ECO_VIEW_SDC) FORCE
 	$(call content_stamp,$(call stage_words,$(VIEW_SETTINGS)))
 
 $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_eco/views.sha256
 	$(call write_views,$(TOP)_eco,$(LAYOUT_DIR)/eco,eco/tce_eco_func.sdc,$(ECO_VIEW_SDC))
+
+# views' parasitics against sign-off's
+# Sign-off writes its SPEFs in a run that includes its parasitics check. At
+# each corner the median ratio of a net's total capacitance, and of its
+# resistance, must lie within 1% of 1.
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+SPEF_VIEWS ?= $(VIEWS_DIR)/$(TOP)
+SPEF_CORNERS := typ:typ_1p20V_25C slow:slow_1p08V_125C fast:fast_1p32V_m40C
+.PHONY: compare_spef compare_spef_eco
+compare_spef:
+	@for pair in $(SPEF_CORNERS); do \
+	  views=$(SPEF_VIEWS)/$(TOP)_$${pair%%:*}.spef; signoff=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef; \
+	  test -f $$views -a -f $$signoff || { echo "compare_spef: $$views or $$signoff is missing"; exit 1; }; \
+	  echo "compare_spef: $${pair%%:*} corner"; \
+	  $(PYTHON) scripts/compare_spef.py $$views $$signoff || exit 1; \
+	done
+
+compare_spef_eco:
+	@$(MAKE) --no-print-directory compare_spef SPEF_VIEWS=$(VIEWS_DIR)/$(TOP)_eco \
+	  SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco/parasitics

@@ -1,5 +1,5 @@
 # one session for each corner, so that each timing model carries only its
-# own corner's delays; the typical session runs first and extracts
+# own corner's delays
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
 set top $::env(TOP)
@@ -10,19 +10,16 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 
-# via resistance
-# The cut layers get the technology LEF's resistance back before extracting.
-source [file join [file dirname [info script]] .. scripts lef_via_resistance.tcl]
-
 # parasitics
-# The rules are nominal. The slow and fast SPEFs carry the same extraction
-# with its capacitance scaled to the maximum and minimum RC corners, 1.12 and
-# 0.88, and resistance unchanged, as sign-off's own extraction has them.
+# The typical SPEF comes from the open tool's extraction of the routed DEF
+# (flow/views_extract.tcl), as sign-off's does, because the layout tool's
+# extractor also counts the router's patches and gave nets a median of 8% more
+# capacitance. The slow and fast SPEFs scale its capacitance by 1.12 and 0.88
+# and keep its resistance, as sign-off's corners do.
 set capacitance_scale [dict create typ 1 slow 1.12 fast 0.88]
 set nominal $out/${top}_typ.spef
-if {$corner eq "typ"} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $nominal
+if {![file exists $nominal]} {
+  error "views: $nominal has not been extracted"
 }
 set spef $out/${top}_$corner.spef
 if {$spef ne $nominal} {
