@@ -146,23 +146,66 @@ allows copied gates.
      - 0
      - equivalent
      - 28 s
-   * - routed base, one AND2 changed to an OR2 (``make equivalence_bad``)
+   * - routed base, one AND2 changed to an OR2 (old bad input)
      - 2
      - undecided, no relation between the registers found
      - 833 s
+   * - routed base, ``pt_tdata[0]`` flop loading the complement of its D
+       input (``make equivalence_bad``)
+     - 1
+     - not equal, counterexample at ``pt_tdata[0]`` in frame 11
+     - 114 s
+   * - the same with a 30 s budget
+     - 2
+     - undecided, budget spent
+     - 30 s
 
 The checker drops the 139,649 fill cells of the routed netlist (``fill_1``
 to ``fill_8``) and lets off the five antenna diodes, which only load a net;
-it says so in its verdict line. The bad input was instance ``_122327_``,
-changed from ``sg13g2_and2_1`` to ``sg13g2_or2_1`` by
-``tests/equivalence/change_cell.py`` in the routed netlist of commit eef24de.
-The proof fails on it, as it must, though as an undecided result (exit 2)
-after 833 s, not with a counterexample; only exit 0 passes. It is not part
-of CI because of that time.
+it says so in its verdict line.
+
+Bad input
+---------
+
+The first bad input was instance ``_122327_``, changed from
+``sg13g2_and2_1`` to ``sg13g2_or2_1`` in the routed netlist of commit
+eef24de. The checker named differing inputs of 50 registers in its cone
+but found no run from power-up that carried the difference to a port, and
+ended undecided (exit 2) after 833 s. The target passed on that, because it
+passed on any failure of the proof, so it could not tell a proof that finds
+faults from one that gives up.
+
+The bad input is now made by ``tests/equivalence/invert_flop.py``. It
+follows ``pt_tdata[0]`` back through its output buffer to the egress output
+flop (``u_egress.pt_tdata[0]$_DFFE_PP_``, a scan flop whose D input is the
+load multiplexer) and puts an ``sg13g2_inv_1`` between the D net and the
+flop. The port is then wrong one cycle after any load and after any hold,
+so a short run shows it at a port. The equivalence script writes an outcome
+to ``result.txt``, and ``make equivalence_bad`` passes only on ``refuted``:
+exit 1 with a failing point in the checker's report and the trace of the
+run. An undecided, refused or equal result fails the target. Run on the
+routed netlist of the build of commit 469a590 (``make equivalence_bad
+THREADS=4``, commit 4c9ab22, 2026-12-22):
+
+.. code-block:: text
+
+   invert_flop: \u_egress.pt_tdata[0]$_DFFE_PP_ (sg13g2_sdfrbpq_1) behind pt_tdata[0], through 1 buffers, now loads the complement of _093794_ in build/equivalence/tce_changed.v
+   equivalence_bad: the proof refutes the inverted flop input with a counterexample, as it must
+
+The checker ended with exit 1 after 114 s and reported that the netlists
+differ at ``pt_tdata[0]`` in frame 11 of its trace, whose waves it wrote to
+``trace.vcd``. Its own lines are in ``tools/logs/equivalence.txt``.
+It named the inserted inverter and the cell that drives its input as the
+suspects. The whole target took 1 min 57 s, in about 2.6 GB. With
+``EQUIVALENCE_BUDGET=30`` the same proof ran out of time (exit 2), and the
+target failed with ``equivalence_bad: the proof failed without a
+counterexample``, as it must.
 
 CI runs the proof of the routed netlist after routing (step
-``equivalence``) and the proof of the ECO's netlist (step
-``eco_equivalence``).
+``equivalence``), then this bad input (step ``equivalence_bad``), and the
+proof of the ECO's netlist (step ``eco_equivalence``). The bad input was not
+run in a whole CI run here; its 2 minutes come on top of the 1,450 s of
+steps of the last dry run.
 
 Not checked
 -----------
