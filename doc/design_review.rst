@@ -198,7 +198,8 @@ the check or run record that shows it.
      - moderate
      - ``make equivalence`` proves the routed netlist, the job allows no
        copied gate, and CI runs it after routing; ``make equivalence_bad``
-       shows that a changed cell fails the proof.
+       shows that the proof refutes an inverted flop input with a
+       counterexample.
      - CI step ``equivalence``, ``runs/equivalence.rst``
    * - I4
      - ``make check_size`` copied a check that the sign-off command makes,

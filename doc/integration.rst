@@ -119,19 +119,24 @@ database into a folder of its own, ``build/views/tce`` and
   ``sdc.tcl`` for the port budgets from the mean clock arrival; a top whose
   tools lack it replaces those lines by ``-clock`` delays.
 
-Extraction. The SPEFs come from the layout tool's own extraction of the
-routed database with the kit's nominal OpenRCX rules, after every cut layer
-is set to the technology LEF's resistance. The typical SPEF is that
-extraction; the slow and fast ones carry the same values with the
-capacitance unit scaled by 1.12 and 0.88 and the resistance unchanged.
-Sign-off extracts afresh with OpenROAD's OpenRCX from the same rules and the
-same cut resistances, and scales its slow and fast parasitics in the same
-way. The two extractors differ: on the routed base of commit cf0231f the
-views' typical SPEF gives each net a median of 8% more total capacitance
-than sign-off's (10th to 90th percentile: 1% to 26% more, over all 178,919
-nets), so the timing models are somewhat slower than the block that
-sign-off timed. The Liberty models were not compared with sign-off's
-timing arc by arc.
+Extraction. The typical SPEF is OpenROAD's OpenRCX extraction of the
+routed DEF with the kit's nominal rules, after every cut layer is set to the
+technology LEF's resistance, as sign-off extracts it. The slow and fast
+SPEFs carry the same values with the capacitance unit scaled by 1.12 and
+0.88 and the resistance unchanged, as sign-off's corners do. On both
+revisions every net of the views' SPEFs has the capacitance and resistance
+of sign-off's (``make compare_spef``, ``runs/views.rst``). That extractor
+leaves out the router's small patches of metal, so short nets carry
+slightly less capacitance than drawn.
+
+Timing models. Each model's setup and hold arcs contain the block's paths
+at the SDC's 5% derates, while its clock-to-output arcs are nominal and
+take the top's own derates. A top that times the block at 5% OCV gets the
+block's port figures within 5 ps at the slow corner. A top that times
+without derates gets the slow model's latest clock-to-output up to 0.19 ns
+short and its earliest up to 0.19 ns long, both in the top's favour
+(``make compare_port_arcs``, ``runs/views.rst``). The typical and fast
+models were not compared.
 
 What the top provides
 ---------------------
