@@ -28,7 +28,10 @@ repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas
 
 # fill
-# Fill cells only, because the kit's decap cells break rule M1.b.
+# The fill list is taken widest first, so decap cells fill every gap of four
+# sites or more and plain fill cells the rest. Fill goes in ahead of detailed
+# routing, here and in every later round, so that the router sees the decap
+# cells' Metal1.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

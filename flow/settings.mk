@@ -104,7 +104,7 @@ export HOLD_MARGIN = 0.1
 # routing
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export ROUTE_SETUP_MARGIN = 0.1
 export ROUTE_HOLD_MARGIN = 0.05
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
