@@ -144,11 +144,14 @@ proc finish_round {start moved_nets name} {
   puts "eco: $name: $rerouted nets routed again"
 
   global_route -end_incremental -congestion_report_file $::reports/${name}_congestion.rpt
+
+  # Fill goes in ahead of the detailed route, as in the route stage, so that
+  # the router keeps its wires clear of the decap cells' Metal1.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   file delete -force $::reports/drc.rpt
   detailed_route -output_drc $::reports/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
   puts "eco: $name routed after [elapsed] s"
 }
 

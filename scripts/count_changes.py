@@ -2,8 +2,8 @@
 """Count the cells that an ECO added, moved, resized and removed against its start DEF.
 
 The share of added and moved cells, over the start's placed cells, must stay
-within the limit. Fill cells and macros are not counted. Exits 1 above the
-limit and 2 on an input that cannot be read.
+within the limit. Fill and decap cells and macros are not counted. Exits 1
+above the limit and 2 on an input that cannot be read.
 """
 
 import argparse
@@ -46,7 +46,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF of the base that the ECO started from")
     parser.add_argument("--final", required=True, help="DEF of the ECO")
-    parser.add_argument("--skip", nargs="*", default=[], help="fill cells and macros, by master")
+    parser.add_argument("--skip", nargs="*", default=[], help="fill and decap cells and macros, by master")
     parser.add_argument("--limit", type=float, required=True, help="largest share of added and moved cells, percent")
     parser.add_argument("--out", help="file for the figures, one per line")
     arguments = parser.parse_args()
