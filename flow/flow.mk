@@ -177,6 +177,22 @@ check_route: $(ROUTE_DIR)/$(TOP).odb
 	@cat $(ROUTE_DIR)/drc_count.txt
 	@grep -q '^route: 0 router DRC violations' $(ROUTE_DIR)/drc_count.txt
 
+# decap cells at the typical corner
+# Capacitance and leakage of each decap master come from the kit's transistor
+# netlist and models, since its Liberty gives leakage alone and its LEF
+# neither. The simulator wants the kit's start-up file in its working folder.
+DECAP_DIR := build/decap
+DECAP_DECK ?= scripts/decap_capacitance.spice
+.PHONY: decap_capacitance
+decap_capacitance: $(DECAP_DECK)
+	@mkdir -p $(DECAP_DIR)
+	@cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(DECAP_DIR)/
+	@cd $(DECAP_DIR) && PDK=ihp-sg13g2 ngspice -b $(abspath $<) > ngspice.log 2>&1 \
+	  || { tail -n 20 ngspice.log; echo "decap_capacitance failed: see $(DECAP_DIR)/ngspice.log"; exit 1; }
+	@grep '^decap:' $(DECAP_DIR)/ngspice.log
+	@test $$(grep -c -E '^decap: sg13g2_decap_[48] [0-9.]+E-1[45] F at 1 MHz' $(DECAP_DIR)/ngspice.log) -eq 2 \
+	  || { echo "decap_capacitance: no capacitance for both decap cells, see $(DECAP_DIR)/ngspice.log"; exit 1; }
+
 # GDS
 # The open layout viewer's Python module merges the routed DEF with the
 # drawn cells and macros.
