@@ -41,6 +41,8 @@ PIN_SETTINGS := IO_PIN_LAYER IO_STREAM_GROUPS IO_EAST_PORTS IO_SLOT_PITCH IO_FRE
 PDN_SETTINGS := PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_SRAM_STRAP_WIDTH \
   PDN_SRAM_STRAP_PITCH PDN_SRAM_STRAP_OFFSET
 PLACE_SETTINGS := PLACE_DENSITY PLACE_SEED ECO_PORT_GROUP ECO_FLOP_REGION CAPTURE_ROWS TIE_LOW_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS
+SPARE_SETTINGS := SPARE_PREFIX SPARE_CELLS SPARE_TIES SPARE_HIGH_PINS SPARE_TIE_FANOUT SPARE_PITCH \
+  SPARE_ROW_WIDTH SPARE_WINDOW SPARE_DENSITY SPARE_MACRO_SPACE SPARE_PASSAGE SPARE_MOUTH
 
 CTS_SETTINGS := MACRO_HALO CLOCK_ROOT_BUFFER CTS_BUFFERS \
   CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFERS SRAM_TAP_REACH HOLD_MARGIN
@@ -92,13 +94,13 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/$(TOP).sha256
 	$(call layout_step,pdn,$(FLOORPLAN_DIR)/4_pins.odb,$@)
 
 # placement
-$(PLACE_DIR)/$(TOP).sha256: flow/place.tcl flow/stitch.tcl flow/open.tcl \
+$(PLACE_DIR)/$(TOP).sha256: flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/open.tcl \
                             $(FLOORPLAN_DIR)/$(TOP).odb $(FLOW_SDC) constraints/tce_shared.sdc FORCE
-	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)))
+	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(SPARE_SETTINGS)))
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/$(TOP).sha256
 	$(call layout_step,place,$(FLOORPLAN_DIR)/$(TOP).odb,$@)
-	@grep -E '^place:|^worst slack|^tns|utilization' $(basename $@).log
+	@grep -E '^place:|^spares:|^worst slack|^tns|utilization' $(basename $@).log
 
 $(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/$(TOP).odb ;
 

@@ -133,13 +133,21 @@ puts "place: global placement done after [elapsed] s"
 
 # The legalizer treats a partial blockage as a hard one and would empty the
 # channels and the spine, so the blockages are removed once global placement
-# has spread the cells by them.
+# has spread the cells by them. Their boxes and caps are kept for the spare
+# cells.
+set partial_blockages {}
 foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  lappend partial_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
   odb::dbBlockage_destroy $blockage
 }
 
 # scan chains
 source [file join [file dirname [info script]] stitch.tcl]
+
+# spare cells
+# They come after stitching, so that no chain takes them.
+source [file join [file dirname [info script]] spares.tcl]
 
 # port buffers
 # Every input and output port meets a buffer, and a port path then times the

@@ -92,6 +92,21 @@ export CAPTURE_ROWS = 3
 export TIE_LOW_PORT = sg13g2_tielo/L_LO
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
+# spare cells
+export SPARE_PREFIX = spare_
+export SPARE_CELLS = sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_mux2_1 1 \
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_dfrbpq_1 2
+export SPARE_TIES = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
+export SPARE_HIGH_PINS = RESET_B
+export SPARE_TIE_FANOUT = 8
+export SPARE_PITCH = 210 180
+export SPARE_ROW_WIDTH = 18
+export SPARE_WINDOW = 40
+export SPARE_DENSITY = 0.8
+export SPARE_MACRO_SPACE = 20
+export SPARE_PASSAGE = 130
+export SPARE_MOUTH = 230
+
 # clock tree
 export CLOCK_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
