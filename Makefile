@@ -143,7 +143,7 @@ $(SCAN_DIR)/$(TOP)_placed.v: $(PLACE_DIR)/$(TOP).odb scripts/write_netlist.tcl
 scan_sim: $(SCAN_NETLIST) $(SCAN_REPORT)
 	@mkdir -p $(SCAN_DIR)
 	@$(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
-	  --out $(SCAN_DIR)/scan_chains.svh
+	  --spare-prefix $(SPARE_PREFIX) --out $(SCAN_DIR)/scan_chains.svh
 	@$(SIMULATE_CELLS) --top scan_tb -I $(SCAN_DIR) tests/scan/scan_tb.sv $(SCAN_NETLIST) $(KIT_MODELS) \
 	  > $(SCAN_DIR)/sim.log 2>&1 && grep -q '^scan: PASS' $(SCAN_DIR)/sim.log \
 	  || { grep '^scan:' $(SCAN_DIR)/sim.log | tail -n 40; echo "scan_sim failed, see $(SCAN_DIR)/sim.log"; exit 1; }
@@ -154,6 +154,39 @@ scan_sim: $(SCAN_NETLIST) $(SCAN_REPORT)
 .PHONY: scan_sim_routed
 scan_sim_routed: $(ROUTE_DIR)/$(TOP).v
 	@$(MAKE) --no-print-directory scan_sim SCAN_DIR=build/scan_sim_routed SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v
+
+# A copy of the placed design in which one flop of a chain is the plain flop
+# that scan insertion would have left, and the chain closes round it. Both
+# the floorplan check and the scan shift simulation must fail on that flop,
+# while they pass the spare flops, which are plain too.
+PLAIN_FLOP_DIR := build/scan_bad
+.PHONY: check_floorplan_bad scan_sim_bad
+$(PLAIN_FLOP_DIR)/$(TOP).def: $(SCAN_DIR)/$(TOP)_placed.v $(PLACE_DIR)/$(TOP).def $(SCAN_REPORT) \
+                              tests/scan/plain_flop.py tests/scan/scan_chains.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/scan/plain_flop.py --netlist $< --report $(SCAN_REPORT) --def $(PLACE_DIR)/$(TOP).def --out $(@D)
+
+check_floorplan_bad: $(PLAIN_FLOP_DIR)/$(TOP).def
+	@if $(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.mk --netlist $(NETLIST) \
+	     > $(PLAIN_FLOP_DIR)/check_floorplan.log; then \
+	  echo "check_floorplan_bad: the check passed a plain flop off the chains"; exit 1; \
+	elif [ "$$(grep -c '^FAIL' $(PLAIN_FLOP_DIR)/check_floorplan.log)" = 1 ] \
+	     && grep '^FAIL 1 flops are no scan flops' $(PLAIN_FLOP_DIR)/check_floorplan.log; then \
+	  echo "check_floorplan_bad: the check fails on the plain flop alone, as it must"; \
+	else \
+	  grep '^FAIL' $(PLAIN_FLOP_DIR)/check_floorplan.log; \
+	  echo "check_floorplan_bad: the check failed, but not on the plain flop alone"; exit 1; \
+	fi
+
+scan_sim_bad: $(PLAIN_FLOP_DIR)/$(TOP).def
+	@if $(MAKE) --no-print-directory scan_sim SCAN_DIR=$(PLAIN_FLOP_DIR)/sim SCAN_NETLIST=$(PLAIN_FLOP_DIR)/$(TOP).v \
+	     SCAN_REPORT=$(PLAIN_FLOP_DIR)/$(TOP).log; then \
+	  echo "scan_sim_bad: the simulation passed a plain flop off the chains"; exit 1; \
+	elif grep 'besides the spares' $(PLAIN_FLOP_DIR)/sim/sim.log; then \
+	  echo "scan_sim_bad: the simulation fails on the plain flop, as it must"; \
+	else \
+	  echo "scan_sim_bad: the simulation failed, but not on the plain flop"; exit 1; \
+	fi
 
 # checks of every landing, as .ci/run runs them
 ci:

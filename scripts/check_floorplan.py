@@ -67,7 +67,7 @@ def read_settings(path):
               "GRID_MACRO", "WINDOW_INSTANCE", "WINDOW_BANK_REGEX", "WINDOW_HIGH_REGEX",
               "WINDOW_LOW_REGEX", "DELAY_INSTANCES", "GRID_INSTANCES", "SYNC_FIRST_STAGE",
               "KIT_DIR", "CHANNEL_DENSITY", "SPINE_DENSITY", "GAP_DENSITY",
-              "ECO_PORT_GROUP", "ECO_FLOP_REGION", "STRIP_STACK_GAP"]
+              "ECO_PORT_GROUP", "ECO_FLOP_REGION", "STRIP_STACK_GAP", "SPARE_PREFIX"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise Unreadable(f"{path}: no setting {', '.join(missing)}")
@@ -592,6 +592,21 @@ def check_chains(design, macros, settings):
 
     scan_flops = {name for name, component in components.items()
                   if component["master"] in macros and "SCD" in macros[component["master"]]["pins"]}
+
+    # Every other flop must be a spare, which takes no clock. A flop that scan
+    # insertion missed would otherwise pass unseen, since no chain is traced
+    # to it.
+    spare = settings["SPARE_PREFIX"]
+    plain = sorted(name for name, component in components.items()
+                   if component["master"] in macros and name not in scan_flops
+                   and "CLK" in macros[component["master"]]["pins"]
+                   and "GCLK" not in macros[component["master"]]["pins"])
+    unchained = [name for name in plain if not name.startswith(spare)]
+    start = len(failures)
+    if unchained:
+        fail(f"{len(unchained)} flops are no scan flops and stand on no chain, such as {unchained[0]}")
+    note(f"flops: {len(scan_flops)} scan flops, {len(plain) - len(unchained)} spare flops ({spare}*) off the chains, "
+         "no other flop", start)
     chained = set()
     lengths = defaultdict(list)
     first = settings["SYNC_FIRST_STAGE"]

@@ -44,12 +44,15 @@ class Chains:
     def __init__(self, instances):
         self.driver = {}
         self.flops = {}
+        self.plain = {}
         for master, name, pins in instances:
             for pin, net in pins.items():
                 if pin in OUTPUT_PINS:
                     self.driver[net] = (master, name, pin, pins)
             if "SCD" in pins:
                 self.flops[name] = (master, pins)
+            elif "CLK" in pins and "GCLK" not in pins:
+                self.plain[name] = (master, pins)
 
     def source(self, net):
         """Flop, port or other cell that drives net through buffers, hold
@@ -102,7 +105,7 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name) else f"\\{name} "
 
 
-def write_include(path, report, chains, traces):
+def write_include(path, report, chains, traces, unchained):
     count = len(report)
     traced = [len(traces[chain][0]) for chain in range(count)]
     offsets = [sum(traced[:chain]) for chain in range(count)]
@@ -123,7 +126,7 @@ def write_include(path, report, chains, traces):
 
     lines = [
         f"localparam int CHAINS = {count};",
-        f"localparam int SCAN_FLOPS = {len(chains.flops)};",
+        f"localparam int SCAN_FLOPS = {len(chains.flops) + len(unchained)};",
         f"localparam int CHAINED_FLOPS = {len({name for order, _, _ in traces for name, _ in order})};",
         f"localparam int TRACED_TOTAL = {max(len(states), 1)};",
         f"localparam int REPORTED_LENGTH [CHAINS] = {array(report[chain][1] for chain in range(count))};",
@@ -178,6 +181,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--report", required=True, help="log of the stitch step")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare-prefix", required=True,
+                        help="name prefix of the spare cells, whose flops stand on no chain")
     parser.add_argument("--break", dest="fault", choices=("swap", "cut"),
                         help="write a broken copy of the netlist to --out instead")
     arguments = parser.parse_args()
@@ -194,6 +199,13 @@ def main():
         write_broken(arguments.out, arguments.netlist, chains, arguments.fault)
         return
 
+    # Every flop that is no spare counts as one that a chain must hold, so a
+    # plain flop that scan insertion missed fails the run.
+    unchained = sorted(name for name in chains.plain if not name.lstrip("\\").startswith(arguments.spare_prefix))
+    if unchained:
+        print(f"scan: {len(unchained)} flops are no scan flops and stand on no chain, such as {unchained[0]}")
+    print(f"scan: {len(chains.plain) - len(unchained)} spare flops ({arguments.spare_prefix}*) left off the chains")
+
     traces = [chains.trace(chain) for chain in range(len(report))]
     for chain, (order, _, problem) in enumerate(traces):
         clock, length = report[chain]
@@ -201,7 +213,7 @@ def main():
             print(f"scan: chain {chain} on {clock}, {length} flops reported, {len(order)} traced, {problem or 'complete'}")
     print(f"scan: {len(report)} chains traced, {sum(len(order) for order, _, _ in traces)} "
           f"of {len(chains.flops)} scan flops on them")
-    write_include(arguments.out, report, chains, traces)
+    write_include(arguments.out, report, chains, traces, unchained)
 
 
 if __name__ == "__main__":

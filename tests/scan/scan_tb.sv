@@ -92,7 +92,7 @@ module scan_tb;
   // structure
   task automatic check_structure();
     if (SCAN_FLOPS != CHAINED_FLOPS) begin
-      $display("scan: %0d scan flops in the netlist, %0d of them on a chain", SCAN_FLOPS, CHAINED_FLOPS);
+      $display("scan: %0d flops in the netlist besides the spares, %0d of them on a chain", SCAN_FLOPS, CHAINED_FLOPS);
       errors++;
     end
     foreach (REPORTED_LENGTH[chain]) begin
