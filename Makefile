@@ -199,8 +199,10 @@ ci:
 # each revision. A failing own check stops nothing else, so every miss is
 # seen, and the target fails at the end. SIGNOFF_FLAGS passes flags such as
 # --release or --record to both sign-off runs.
-OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_clock_tree check_clock_tree_bad check_route equivalence
-ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco
+OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_clock_tree check_clock_tree_bad check_route equivalence \
+  check_spares check_spares_bad check_floorplan_bad scan_sim_bad
+ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco \
+  check_spares_eco
 SIGNOFF_FLAGS ?=
 signoff: all
 	@failed=; for check in $(OWN_CHECKS) $(ECO_CHECKS); do \

@@ -64,3 +64,16 @@ check_clock_tree_eco: $(ECO_DIR)/$(TOP).odb
 
 scan_sim_eco: $(ECO_DIR)/$(TOP).v
 	@$(MAKE) --no-print-directory scan_sim SCAN_DIR=build/scan_sim_eco SCAN_NETLIST=$(ECO_DIR)/$(TOP).v
+
+# The spare check on the ECO, whose spares must also be the base's: the same
+# cells in the same places on the same ties.
+.PHONY: check_spares_eco
+check_spares_eco: $(ECO_DIR)/$(TOP).odb
+	@test -f $(ROUTE_DIR)/check_spares.csv || { echo "check_spares_eco: no list of the base's spares, run make check_spares first"; exit 1; }
+	@$(MAKE) --no-print-directory check_spares SPARE_CHECK_INPUT=$(ECO_DIR)/$(TOP).odb SPARE_CHECK_LOG=$(ECO_DIR)/check_spares.log
+	@if cmp -s $(ROUTE_DIR)/check_spares.csv $(ECO_DIR)/check_spares.csv; then \
+	  echo "ok    the ECO's spares are the base's, on the same places and ties"; \
+	else \
+	  diff $(ROUTE_DIR)/check_spares.csv $(ECO_DIR)/check_spares.csv | head -n 10; \
+	  echo "FAIL  the ECO's spares differ from the base's"; exit 1; \
+	fi

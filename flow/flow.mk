@@ -179,6 +179,41 @@ check_route: $(ROUTE_DIR)/$(TOP).odb
 	@cat $(ROUTE_DIR)/drc_count.txt
 	@grep -q '^route: 0 router DRC violations' $(ROUTE_DIR)/drc_count.txt
 
+# spare cells on the routed database
+# The check holds every cluster to SPARE_CELLS with its ties, every input to
+# a spare tie cell and every output open, and lists the spares beside its
+# log. It then runs the repair steps and a buffer removal on the database in
+# memory, which must leave every spare as it was.
+SPARE_CHECK_INPUT ?= $(ROUTE_DIR)/$(TOP).odb
+SPARE_CHECK_LOG ?= $(ROUTE_DIR)/check_spares.log
+SPARE_REPAIR ?= 1
+.PHONY: check_spares check_spares_bad
+check_spares: $(SPARE_CHECK_INPUT)
+	@LAYOUT_INPUT='$(SPARE_CHECK_INPUT)' SPARE_REPAIR=$(SPARE_REPAIR) SPARE_LIST='$(basename $(SPARE_CHECK_LOG)).csv' \
+	  $(LAYOUT) scripts/check_spares.tcl > $(SPARE_CHECK_LOG) 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|info)|passed, |Error' $(SPARE_CHECK_LOG); \
+	  test $$status -eq 0 -a -n "$$(grep -E '^[0-9]+ passed, 0 failed' $(SPARE_CHECK_LOG))"
+
+# The check must fail on a copy of the routed database with one spare input
+# cut from its tie cell and one spare resized.
+SPARE_BAD_DIR := build/layout/spares_bad
+$(SPARE_BAD_DIR)/broken.odb: $(ROUTE_DIR)/$(TOP).odb tests/spares/broken_spare.tcl
+	@mkdir -p $(@D)
+	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' $(LAYOUT) tests/spares/broken_spare.tcl > $(@D)/broken_spare.log 2>&1 \
+	  || { tail -n 20 $(@D)/broken_spare.log; echo "broken spare copy not written"; exit 1; }
+	@grep '^broken spare:' $(@D)/broken_spare.log
+
+check_spares_bad: $(SPARE_BAD_DIR)/broken.odb
+	@if $(MAKE) --no-print-directory check_spares SPARE_CHECK_INPUT=$< SPARE_REPAIR=0 \
+	     SPARE_CHECK_LOG=$(SPARE_BAD_DIR)/check_spares.log; then \
+	  echo "check_spares_bad: the check passed the spoiled spares"; exit 1; \
+	elif grep -q '^FAIL .*clusters of' $(SPARE_BAD_DIR)/check_spares.log \
+	     && grep -q '^FAIL .*spare input tied' $(SPARE_BAD_DIR)/check_spares.log; then \
+	  echo "check_spares_bad: the check fails on the resized spare and the cut input, as it must"; \
+	else \
+	  echo "check_spares_bad: the check failed, but not on both spoiled spares"; exit 1; \
+	fi
+
 # GDS
 # The open layout viewer's Python module merges the routed DEF with the
 # drawn cells and macros.
@@ -247,8 +282,24 @@ endef
 
 .PHONY: views views_base views_eco
 views: views_base views_eco
-views_base: $(VIEWS_DIR)/$(TOP)/$(TOP)_fast.lib
-views_eco: $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib
+views_base: $(VIEWS_DIR)/$(TOP)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv
+views_eco: $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_spares.csv
+
+# list of the spare cells, written by the spare check without its repair runs
+# $(call write_spares,LAYOUT FOLDER) writes the target and its log
+define write_spares
+	@mkdir -p $(@D)
+	@LAYOUT_INPUT='$(1)/$(TOP).odb' SPARE_REPAIR=0 SPARE_LIST='$@' \
+	  $(LAYOUT) scripts/check_spares.tcl > $(@D)/spares.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(@D)/spares.log; rm -f $@; echo "spare list failed: see $(@D)/spares.log"; exit 1; }
+	@grep '^info' $(@D)/spares.log
+endef
+
+$(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv: $(ROUTE_DIR)/$(TOP).odb scripts/check_spares.tcl
+	$(call write_spares,$(ROUTE_DIR))
+
+$(VIEWS_DIR)/$(TOP)_eco/$(TOP)_spares.csv: $(LAYOUT_DIR)/eco/$(TOP).odb scripts/check_spares.tcl
+	$(call write_spares,$(LAYOUT_DIR)/eco)
 
 # base revision
 BASE_VIEW_SDC := constraints/tce_func.sdc constraints/tce_shift.sdc constraints/tce_shared.sdc
