@@ -23,7 +23,7 @@ cts: $(CTS_DIR)/$(TOP).odb
 global_route: $(ROUTE_DIR)/1_global.odb
 route: $(ROUTE_DIR)/$(TOP).odb
 gds: $(ROUTE_DIR)/$(TOP).gds
-picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png runs/layout.png runs/layout_eco.png
+picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png runs/layout.png runs/layout_eco.png runs/spare_cells.png
 all: gds eco picture views
 
 # settings that each stage reads
@@ -252,6 +252,10 @@ runs/layout.png: $(ROUTE_DIR)/$(TOP).gds flow/layout_picture.py
 
 runs/layout_eco.png: $(LAYOUT_DIR)/eco/$(TOP).gds flow/layout_picture.py
 	@$(PYTHON_EXE) $(LAYOUT_PICTURE) --gds $< --out $@
+
+# the routed base with its spare clusters marked, for their run record
+runs/spare_cells.png: $(ROUTE_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv flow/layout_picture.py
+	@$(PYTHON_EXE) $(LAYOUT_PICTURE) --gds $< --spares $(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv --out $@
 
 # floorplan targets on the placed design
 check_floorplan: $(PLACE_DIR)/$(TOP).def

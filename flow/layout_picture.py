@@ -1,6 +1,7 @@
 """Draw the floorplan of a routed GDS: macros, pin groups, cell density and power straps."""
 
 import argparse
+import csv
 import re
 import sys
 
@@ -21,6 +22,8 @@ PIN_DEPTH = 45.0
 PIN_LABEL = 32.0
 LEGEND_WIDTH = 260.0
 LEGEND_HEIGHT = 40.0
+SPARE_COLOR = 0xe8291c
+SPARE_MARK = 14.0
 
 
 def lef_areas(path):
@@ -52,6 +55,8 @@ def main():
     parser.add_argument("--channels-of", metavar="MASTER",
                         help="macro master whose channels and spine are outlined")
     parser.add_argument("--channel", type=float, default=100.0, help="planned channel height, um")
+    parser.add_argument("--spares", help="list of the spare cells (CSV with cluster, x_um and y_um); "
+                        "each cluster is drawn as a mark")
     parser.add_argument("--width", type=int, default=800)
     args = parser.parse_args()
 
@@ -85,6 +90,7 @@ def main():
     gap_layer = layer(0xffffff, 0x202020, 1, pattern=1, line_style=2)
     group_layers = [layer(PIN_COLORS[number % len(PIN_COLORS)]) for number in range(len(groups))]
     other_layer = layer(OTHER_PIN_COLOR)
+    spare_layer = layer(SPARE_COLOR, 0x000000, 1)
     text_layer = layer(TEXT_COLOR)
     die_layer.insert(die)
 
@@ -164,6 +170,21 @@ def main():
             gap_layer.insert(spine)
             text(text_layer, "spine", spine.center().x, spine.center().y, 36)
 
+    # spare clusters, each a mark over the box of its cells
+    clusters = {}
+    if args.spares:
+        with open(args.spares) as handle:
+            for entry in csv.DictReader(handle):
+                x, y = float(entry["x_um"]), float(entry["y_um"])
+                box = clusters.get(entry["cluster"], kdb.DBox(x, y, x, y))
+                clusters[entry["cluster"]] = box + kdb.DPoint(x, y)
+        if not clusters:
+            sys.exit(f"picture: {args.spares} lists no spare cell")
+        for box in clusters.values():
+            center = box.center()
+            spare_layer.insert(kdb.DBox(center.x - SPARE_MARK, center.y - SPARE_MARK,
+                                        center.x + SPARE_MARK, center.y + SPARE_MARK))
+
     # pins of the south edge, grouped by name
     placed = {number: [] for number in range(len(groups) + 1)}
     for index in layout.layer_indexes():
@@ -199,6 +220,12 @@ def main():
         right -= LEGEND_WIDTH
     text(text_layer, "cell density", right - 0.35 * LEGEND_HEIGHT * 12, die.top + 15 + LEGEND_HEIGHT / 2,
          LEGEND_HEIGHT * 0.7)
+    if clusters:
+        swatch = kdb.DBox(die.left, die.top + 15, die.left + LEGEND_HEIGHT, die.top + 15 + LEGEND_HEIGHT)
+        spare_layer.insert(swatch)
+        label = f"{len(clusters)} spare clusters"
+        text(text_layer, label, swatch.right + 10 + 0.35 * LEGEND_HEIGHT * len(label), swatch.center().y,
+             LEGEND_HEIGHT * 0.7)
 
     # drawing
     view = klay.LayoutView()
