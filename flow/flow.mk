@@ -23,7 +23,7 @@ cts: $(CTS_DIR)/$(TOP).odb
 global_route: $(ROUTE_DIR)/1_global.odb
 route: $(ROUTE_DIR)/$(TOP).odb
 gds: $(ROUTE_DIR)/$(TOP).gds
-picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png runs/layout.png runs/layout_eco.png
+picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png runs/layout.png runs/layout_eco.png runs/spare_cells.png
 all: gds eco picture views
 
 # settings that each stage reads
@@ -41,6 +41,8 @@ PIN_SETTINGS := IO_PIN_LAYER IO_STREAM_GROUPS IO_EAST_PORTS IO_SLOT_PITCH IO_FRE
 PDN_SETTINGS := PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_SRAM_STRAP_WIDTH \
   PDN_SRAM_STRAP_PITCH PDN_SRAM_STRAP_OFFSET
 PLACE_SETTINGS := PLACE_DENSITY PLACE_SEED ECO_PORT_GROUP ECO_FLOP_REGION CAPTURE_ROWS TIE_LOW_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS
+SPARE_SETTINGS := SPARE_PREFIX SPARE_CELLS SPARE_TIES SPARE_HIGH_PINS SPARE_TIE_FANOUT SPARE_PITCH \
+  SPARE_ROW_WIDTH SPARE_WINDOW SPARE_DENSITY SPARE_MACRO_SPACE SPARE_PASSAGE SPARE_MOUTH
 
 CTS_SETTINGS := MACRO_HALO CLOCK_ROOT_BUFFER CTS_BUFFERS \
   CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFERS SRAM_TAP_REACH HOLD_MARGIN
@@ -92,13 +94,13 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/$(TOP).sha256
 	$(call layout_step,pdn,$(FLOORPLAN_DIR)/4_pins.odb,$@)
 
 # placement
-$(PLACE_DIR)/$(TOP).sha256: flow/place.tcl flow/stitch.tcl flow/open.tcl \
+$(PLACE_DIR)/$(TOP).sha256: flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/open.tcl \
                             $(FLOORPLAN_DIR)/$(TOP).odb $(FLOW_SDC) constraints/tce_shared.sdc FORCE
-	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)))
+	$(call content_stamp,$(call stage_words,$(KIT_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(SPARE_SETTINGS)))
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/$(TOP).sha256
 	$(call layout_step,place,$(FLOORPLAN_DIR)/$(TOP).odb,$@)
-	@grep -E '^place:|^worst slack|^tns|utilization' $(basename $@).log
+	@grep -E '^place:|^spares:|^worst slack|^tns|utilization' $(basename $@).log
 
 $(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/$(TOP).odb ;
 
@@ -193,6 +195,41 @@ decap_capacitance: $(DECAP_DECK)
 	@test $$(grep -c -E '^decap: sg13g2_decap_[48] [0-9.]+E-1[45] F at 1 MHz' $(DECAP_DIR)/ngspice.log) -eq 2 \
 	  || { echo "decap_capacitance: no capacitance for both decap cells, see $(DECAP_DIR)/ngspice.log"; exit 1; }
 
+# spare cells on the routed database
+# The check holds every cluster to SPARE_CELLS with its ties, every input to
+# a spare tie cell and every output open, and lists the spares beside its
+# log. It then runs the repair steps and a buffer removal on the database in
+# memory, which must leave every spare as it was.
+SPARE_CHECK_INPUT ?= $(ROUTE_DIR)/$(TOP).odb
+SPARE_CHECK_LOG ?= $(ROUTE_DIR)/check_spares.log
+SPARE_REPAIR ?= 1
+.PHONY: check_spares check_spares_bad
+check_spares: $(SPARE_CHECK_INPUT)
+	@LAYOUT_INPUT='$(SPARE_CHECK_INPUT)' SPARE_REPAIR=$(SPARE_REPAIR) SPARE_LIST='$(basename $(SPARE_CHECK_LOG)).csv' \
+	  $(LAYOUT) scripts/check_spares.tcl > $(SPARE_CHECK_LOG) 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|info)|passed, |Error' $(SPARE_CHECK_LOG); \
+	  test $$status -eq 0 -a -n "$$(grep -E '^[0-9]+ passed, 0 failed' $(SPARE_CHECK_LOG))"
+
+# The check must fail on a copy of the routed database with one spare input
+# cut from its tie cell and one spare resized.
+SPARE_BAD_DIR := build/layout/spares_bad
+$(SPARE_BAD_DIR)/broken.odb: $(ROUTE_DIR)/$(TOP).odb tests/spares/broken_spare.tcl
+	@mkdir -p $(@D)
+	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' $(LAYOUT) tests/spares/broken_spare.tcl > $(@D)/broken_spare.log 2>&1 \
+	  || { tail -n 20 $(@D)/broken_spare.log; echo "broken spare copy not written"; exit 1; }
+	@grep '^broken spare:' $(@D)/broken_spare.log
+
+check_spares_bad: $(SPARE_BAD_DIR)/broken.odb
+	@if $(MAKE) --no-print-directory check_spares SPARE_CHECK_INPUT=$< SPARE_REPAIR=0 \
+	     SPARE_CHECK_LOG=$(SPARE_BAD_DIR)/check_spares.log; then \
+	  echo "check_spares_bad: the check passed the spoiled spares"; exit 1; \
+	elif grep -q '^FAIL .*clusters of' $(SPARE_BAD_DIR)/check_spares.log \
+	     && grep -q '^FAIL .*spare input tied' $(SPARE_BAD_DIR)/check_spares.log; then \
+	  echo "check_spares_bad: the check fails on the resized spare and the cut input, as it must"; \
+	else \
+	  echo "check_spares_bad: the check failed, but not on both spoiled spares"; exit 1; \
+	fi
+
 # GDS
 # The open layout viewer's Python module merges the routed DEF with the
 # drawn cells and macros.
@@ -232,6 +269,10 @@ runs/layout.png: $(ROUTE_DIR)/$(TOP).gds flow/layout_picture.py
 runs/layout_eco.png: $(LAYOUT_DIR)/eco/$(TOP).gds flow/layout_picture.py
 	@$(PYTHON_EXE) $(LAYOUT_PICTURE) --gds $< --out $@
 
+# the routed base with its spare clusters marked, for their run record
+runs/spare_cells.png: $(ROUTE_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv flow/layout_picture.py
+	@$(PYTHON_EXE) $(LAYOUT_PICTURE) --gds $< --spares $(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv --out $@
+
 # floorplan targets on the placed design
 check_floorplan: $(PLACE_DIR)/$(TOP).def
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def \
@@ -266,8 +307,24 @@ endef
 
 .PHONY: views views_base views_eco
 views: views_base views_eco
-views_base: $(VIEWS_DIR)/$(TOP)/$(TOP)_fast.lib
-views_eco: $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib
+views_base: $(VIEWS_DIR)/$(TOP)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv
+views_eco: $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_spares.csv
+
+# list of the spare cells, written by the spare check without its repair runs
+# $(call write_spares,LAYOUT FOLDER) writes the target and its log
+define write_spares
+	@mkdir -p $(@D)
+	@LAYOUT_INPUT='$(1)/$(TOP).odb' SPARE_REPAIR=0 SPARE_LIST='$@' \
+	  $(LAYOUT) scripts/check_spares.tcl > $(@D)/spares.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(@D)/spares.log; rm -f $@; echo "spare list failed: see $(@D)/spares.log"; exit 1; }
+	@grep '^info' $(@D)/spares.log
+endef
+
+$(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv: $(ROUTE_DIR)/$(TOP).odb scripts/check_spares.tcl
+	$(call write_spares,$(ROUTE_DIR))
+
+$(VIEWS_DIR)/$(TOP)_eco/$(TOP)_spares.csv: $(LAYOUT_DIR)/eco/$(TOP).odb scripts/check_spares.tcl
+	$(call write_spares,$(LAYOUT_DIR)/eco)
 
 # base revision
 BASE_VIEW_SDC := constraints/tce_func.sdc constraints/tce_shift.sdc constraints/tce_shared.sdc
