@@ -158,8 +158,9 @@ Implementation review
 
 A reading of the routed base and its records after the fifth whole
 sign-off found the faults I1 to I7 below. I8 to I10 were found by the runs
-that closed them. Each row gives the failing case as found, the fix, and
-the check or run record that shows it.
+that closed them, and I11 onwards by the work on release 1.1. Each row
+gives the failing case as found, the fix, and the check or run record that
+shows it.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +257,38 @@ the check or run record that shows it.
      - The trace follows the kit's hold delay cells as it follows buffers;
        the shift simulation now runs on the ECO's routed netlist.
      - ``make scan_sim_eco``, ``runs/scan_sim.rst``
+   * - I11
+     - Release 1.0 took 149.0 mW at the workload. The lanes' 6,112 stage
+       registers had no enable and took every clock edge, although the lanes
+       are idle on 35% of the workload's cycles. The FIFO words and the
+       configuration registers start paths to the other clock, on which the
+       constraints make an exception, so synthesis left their enables as
+       multiplexers and clocked them on every edge (1,352 bits).
+     - moderate
+     - Each lane stage loads only with a valid item, each FIFO word and read
+       register has a clock gate of its own, and the configuration registers
+       sit behind one gate opened in reset and on applied beats.
+     - sign-off power check, ``runs/power.rst`` (P1)
+   * - I12
+     - With the lanes gated, the tree builder put its root buffer,
+       ``sg13g2_buf_16``, at the root of every gated net with a tree; 689 of
+       them took 6.6 mW, and the clock tree check read 0.618 ns of skew
+       against 0.6 ns.
+     - moderate
+     - The root buffer is ``sg13g2_buf_4``: 0.538 ns of skew, 1.3 mW less.
+     - ``make check_clock_tree``, ``runs/power.rst`` (P2)
+   * - I13
+     - A first form of the FIFO words wrote one array from a process per
+       word. The sign-off command's prover read it as a memory with eight
+       write clocks, which it cannot model, and tried no surviving mutant
+       for equivalence.
+     - minor
+     - Each word is a register of its own, read through a packed vector;
+       the mutant proofs run again.
+     - sign-off mutants check
+   * - I14
+     - The clock tree check stopped on an antenna diode that the route
+       stage put on a clock net.
+     - minor
+     - The check counts antenna diodes on clock nets as loads.
+     - ``make check_clock_tree``

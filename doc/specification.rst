@@ -495,7 +495,8 @@ Size
 The plan estimated about 105,000 placed cells and 1.9 mm2 of cells at four
 lanes, with a lane near 17,000 cells. At two lanes the synthesized netlist
 has 149,205 cells (28,047 registers, 1,822 clock gates) and 2.572 mm2 of
-cells (synthesis of commit e3e9924). The first full synthesis measured a lane
+cells (synthesis of commit e3e9924), and with the clock gating of release
+1.1 147,390 cells (2,579 clock gates) and 2.575 mm2 (commit 339f487). The first full synthesis measured a lane
 at about 31,700 cells, because each lane holds eleven products of 24 x 17 to
 24 x 19 bits split over two stages and an exact pipelined reciprocal. The
 rest of the engine is about 119,000 cells, mainly through the three grid
@@ -507,15 +508,19 @@ which is a ceiling against gross growth and not the planned size.
 Floorplan
 ---------
 
-The die is a rectangle of 1.6:1 with the long edge south, sized for 62%
-starting utilization (cells and macros over the core) with a 20 um margin.
+The die is a rectangle of 1.6:1 with the long edge south, sized in release
+1.0 for 62% starting utilization (cells and macros over the core) with a
+20 um margin. Later releases keep that core of 481 rows and 6,128 sites, so
+that the outline, rows, macro places and pins stay where the top's floorplan
+has them, and their synthesized cells may bring the starting utilization to
+at most 62.6%.
 The macros take 0.745 mm2: three 256x32 grids (416.6 x 118.8 um), two
 two-port 256x32 delays (702.8 x 137.0 um) and eight 64x64 window macros
 (784.5 x 64.4 um). At two lanes the synthesized cells take 2.572 mm2, so the
 core is (2.572 + 0.745) / 0.62 = 5.35 mm2, 2,941.4 x 1,818.2 um, and the die
 2,981.8 x 1,863.5 um (floorplan stage of commit e3e9924). Scan, repair and
 the clock trees bring the routed utilization to 74.4% (release run of
-commit 827a330).
+commit 827a330). The netlist of release 1.1 starts at 62.09%.
 
 Every pin is on the south edge. From the west corner they are in the stream
 hub's order: camera A, camera B, camera C, then the point output. The east
@@ -550,9 +555,17 @@ south band and the delay write ports. Both trees keep the kit's fanout limit
 of 8.
 
 A clock gate's clock pin is a branch point of the tree. The gate is not
-copied, and the tree builder buffers its gated branch like any other. Its
-enable is timed against its own clock pin by the setup and hold checks of
-the integrated clock gate, in both modes.
+copied, and the tree builder buffers its gated branch like any other, from a
+root of ``sg13g2_buf_4``. Its enable is timed against its own clock pin by
+the setup and hold checks of the integrated clock gate, in both modes.
+
+Power at the workload of the testbench, at the typical corner, is at most
+134 mW. A register is clocked only on the cycles on which it loads. Each
+lane stage loads only with a valid item of the stage before it, each word of
+a dual-clock FIFO and each FIFO read register has a clock gate opened by its
+own write or load, and the configuration registers sit behind one gate
+opened in reset and on applied beats. Synthesis infers the other gates from
+register enables of eight bits or more.
 
 The power grid is Metal1 followpins, vertical TopMetal1 straps with stacked
 vias to Metal1, and horizontal Metal5 straps over the SRAMs, which reach

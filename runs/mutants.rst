@@ -244,3 +244,26 @@ On commit 13a2935 the testbench passed all twelve runs
 (3 of 3 items). The new checks were each seen to fail once, on mutants 94 and
 18. Neither was run on the synthesized or final netlists (the gate-level
 check of sign-off).
+
+Release 1.1
+-----------
+
+The clock gating of release 1.1 (commit 339f487) changed the RTL, and with
+it the draw. ``signoff run signoff/tce.toml --only bench,coverage,mutants``
+on that RTL passed both bars::
+
+   PASS  mutants      2 of 2 items passed, 349 s
+   all      28 of 30 caught (93.3%), bar 85%
+   control  16 of 20 caught (80%), bar 70%
+
+Mutants 19, 92, 96 and 102 are those argued above. Mutant 111 is the former
+110 (the start pulse of ingress C without its reset). Mutant 7 is new: bit 0
+of ``hx3`` reads 1 in lane 0. The lane adds ``hx3`` shifted left by four to
+the x numerator and then drops 14 bits, so the mutant moves the numerator by
+one step only where the sum lies within 16 of a multiple of 16,384, and the
+predicted column by at most one step. The ports show that only where such an
+item also sits exactly at the match tolerance. No case of the locked
+testbench puts an item there, so this survivor is listed as a weakness of
+the testbench; it was argued from the arithmetic, not probed. A first form
+of the FIFO words (I13 of the design review) made the mutant proofs
+unavailable; the run above is on the corrected form, with the proofs run.
