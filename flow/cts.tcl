@@ -48,6 +48,35 @@ puts "cts: legalized after [elapsed] s"
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
 set_propagated_clock [all_clocks]
+
+# roots of deep gated branches
+# A gated branch whose root drives further tree buffers spans a long way,
+# and with the small root its flops came up to 0.2 ns after the rest of the
+# tree. Such roots get the strong buffer; roots that drive flops alone stay
+# small.
+set deep_root [$db findMaster $::env(DEEP_GATED_ROOT_BUFFER)]
+set deep_roots 0
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+  foreach load [[$gated getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set root [$load getInst]
+    set master [$root getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$root findITerm GCLK] ne "NULL"} continue
+    set output [$root findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach next [[$output getNet] getITerms] {
+      set next_master [[$next getInst] getMaster]
+      if {[$next isInputSignal] && ![$next_master isSequential] && ![$next_master isBlock]} {
+        $root swapMaster $deep_root
+        incr deep_roots
+        break
+      }
+    }
+  }
+}
+puts "cts: $deep_roots roots of deep gated branches take $::env(DEEP_GATED_ROOT_BUFFER)"
 estimate_parasitics -placement
 puts "cts: trees built after [elapsed] s"
 

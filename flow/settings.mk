@@ -111,9 +111,10 @@ export SPARE_MOUTH = 230
 
 # clock tree
 export CLOCK_ROOT_BUFFER = sg13g2_buf_4
+export DEEP_GATED_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
-export SRAM_CLOCK_LEAD = 0.25
+export SRAM_CLOCK_LEAD = 0.2
 export SRAM_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SRAM_TAP_REACH = 600
 export HOLD_MARGIN = 0.1
