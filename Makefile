@@ -170,9 +170,12 @@ ci:
 # project's own checks then run on both, and the sign-off command judges
 # each revision. A failing own check stops nothing else, so every miss is
 # seen, and the target fails at the end. SIGNOFF_FLAGS passes flags such as
-# --release or --record to both sign-off runs.
-OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_clock_tree check_clock_tree_bad check_route equivalence
+# --release or --record to both sign-off runs. The views are compared with
+# sign-off's parasitics once its runs have written them.
+OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_clock_tree check_clock_tree_bad check_route \
+  equivalence equivalence_bad
 ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco
+VIEW_CHECKS := compare_spef compare_spef_eco compare_port_arcs compare_port_arcs_eco
 SIGNOFF_FLAGS ?=
 signoff: all
 	@failed=; for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
@@ -180,6 +183,9 @@ signoff: all
 	done; \
 	for level in $(TOP) $(TOP)_eco; do \
 	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off:$$level"; \
+	done; \
+	for check in $(VIEW_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check and the sign-off command passed on $(TOP) and $(TOP)_eco"
