@@ -305,7 +305,7 @@ ARCS_DATABASE ?= $(ROUTE_DIR)/$(TOP).odb
 ARCS_SDC ?= constraints/tce_func.sdc
 ARCS_SPEF ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 ARCS_LIMIT ?= 0.02
-ARCS_DIR = $(ARCS_VIEWS)/port_arcs
+ARCS_DIR = $(VIEWS_DIR)/port_arcs/$(notdir $(ARCS_VIEWS))
 
 # $(call time_port_arcs,NAME,SETTINGS) writes ARCS_DIR/NAME.tsv
 define time_port_arcs
