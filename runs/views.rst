@@ -81,9 +81,9 @@ Each setting of the layout tool's extraction that could differ was tried on
 the routed base. OpenROAD's defaults, which sign-off keeps (coupling reach
 10 tracks, context depth 5, coupling threshold 0.1 fF, merge resistance
 50 ohm, process corner 0), gave the same SPEF as no setting at all, so the
-layout tool has the same defaults. Other values
-and the tool's older engines moved the median but kept the excess on small
-nets (``tools/logs/extraction.txt``):
+layout tool has the same defaults. Other values and the tool's older
+engines moved the median but kept the excess on small nets
+(``tools/logs/extraction.txt``):
 
 .. list-table::
    :header-rows: 1
