@@ -5,8 +5,9 @@
 ECO_DIR := build/layout/eco
 ECO_SDC := eco/tce_eco_func.sdc
 export ECO_BUFFER := sg13g2_buf_4
+export ECO_SETUP_MARGIN := 0.2
 ECO_CHANGE_LIMIT ?= 3
-ECO_SETTINGS := ECO_PORT_GROUP IO_PIN_LAYER IO_SLOT_PITCH ECO_BUFFER
+ECO_SETTINGS := ECO_PORT_GROUP IO_PIN_LAYER IO_SLOT_PITCH ECO_BUFFER ECO_SETUP_MARGIN
 
 .PHONY: eco check_eco_route check_eco_changes equivalence_eco eco_slack check_floorplan_eco
 eco: $(ECO_DIR)/$(TOP).gds

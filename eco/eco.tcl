@@ -262,14 +262,16 @@ finish_round $start $moved_nets move
 
 # repair at the revised budgets
 # Setup and hold are repaired on the extracted wires of the moved design, in
-# functional mode at both corners.
+# functional mode at both corners. Setup takes ECO_SETUP_MARGIN, wider than
+# the route stage's, because sign-off found the moved pt_tready paths about
+# 0.04 ns later than this extraction does.
 read_extraction moved
 report_ports moved
 remove_fillers
 global_route -start_incremental
 set start [cell_state]
 repair_design
-repair_timing -setup -skip_pin_swap -skip_cell_moves -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -setup -skip_pin_swap -skip_cell_moves -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -skip_cell_moves -hold_margin $::env(ROUTE_HOLD_MARGIN)
 puts "eco: repaired after [elapsed] s"
 finish_round $start {} repair
