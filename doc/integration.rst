@@ -111,6 +111,7 @@ database into a folder of its own, ``build/views/tce`` and
   top adds its own driver once;
 - ``tce.v``, the final netlist;
 - ``tce_typ.spef``, ``tce_slow.spef`` and ``tce_fast.spef``;
+- ``tce_spares.csv``, the spare cells (see below);
 - the SDC of both modes at that revision's budgets, in the folders they
   came from, since one sources another by its path
   (``constraints/tce_func.sdc`` and ``tce_shift.sdc`` for ``tce``,
@@ -132,6 +133,83 @@ than sign-off's (10th to 90th percentile: 1% to 26% more, over all 178,919
 nets), so the timing models are somewhat slower than the block that
 sign-off timed. The Liberty models were not compared with sign-off's
 timing arc by arc.
+
+Spare cells
+-----------
+
+Both revisions carry the same spare cells in the same places, so that a
+small logic fix after tape-out can be made by a change of the metal layers
+alone. They are 89 clusters on a grid of 210 by 180 um over the
+standard-cell area, clear of the macros, the window channels, the strip gaps
+and the rows of the spine at the height of the channels. Each cluster holds
+20 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - ``sg13g2_nand2_1``
+     - 3
+     - low
+   * - ``sg13g2_nor2_1``
+     - 3
+     - low
+   * - ``sg13g2_inv_1``
+     - 2
+     - low
+   * - ``sg13g2_buf_2``
+     - 2
+     - low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - low
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - low
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - low
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - ``RESET_B`` high, ``D`` and ``CLK`` low
+   * - ``sg13g2_tielo``
+     - 4
+     - drives up to 8 spare inputs each
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives the two ``RESET_B`` pins
+
+Every spare output is open. The spare flops are plain flops, on no scan
+chain and on no clock tree, so they never change state. ``tce_spares.csv``
+lists one cell a line: instance, cell, cluster, lower-left corner in um,
+orientation, and for each input the tie cell that drives it. All spare names
+begin with ``spare_``, the cluster number follows, then the cell.
+
+A metal-only change touches Metal1 to Metal5 and Via1 to Via4 outside the
+cells, and leaves every base layer and the TopMetal1 supply grid as they
+are. To use a spare gate, the wires from its tie cell to the inputs that the
+fix needs are removed and the new signals are routed to those pins, and the
+net to be driven is cut from its old driver and routed to the spare's
+output. A tie cell that is left driving nothing stays in place. The nearest
+spare of the right cell is found in the list by its place.
+
+A spare flop needs three connections. ``CLK`` is taken off its
+``sg13g2_tielo`` and joined to a leaf net of its clock's tree near the
+cluster, one with fewer than 8 loads, because every leaf keeps the kit's
+fanout limit of 8. ``RESET_B`` is taken off the ``sg13g2_tiehi`` and joined
+to the synchronized reset of that clock domain if the fix needs a reset, and
+``D`` is cut from its tie cell like a gate input. The new sink moves the
+leaf's arrival a little, so the clock tree check and sign-off timing are run
+again. A spare flop put to use is not scanned: it keeps its ``spare_`` name,
+which the project's scan checks leave out, and its bit is not covered in
+scan test.
+
+Such a change is made as a script on the routed database of the revision, as
+the pin move is, with the changed nets routed again and the cells held in
+place. Sign-off then compares the result with its start, with the base
+layers frozen.
 
 What the top provides
 ---------------------

@@ -535,6 +535,33 @@ ingress C and egress lie between the strip and the pins. Placement density in
 channels, gaps and the spine is limited by partial blockages so that the
 routes fit.
 
+Spare cells
+-----------
+
+Spare cells let a small logic fix be made by a change of the metal layers
+alone. A cluster holds three NAND2, three NOR2, two inverters, two buffers, a
+multiplexer, an AND-OR-invert and an OR-AND-invert gate and two plain flops
+with reset, and five tie cells for their inputs, 20 cells and 243 um2 in
+all. Clusters stand on a grid of 210 by 180 um over the core, 14 by 10
+points. A point is left out where its cluster would lie within 30 um of a
+macro (the 10 um halo and the capture rows), in a passage narrower than
+130 um between two macros or within 230 um of its ends, in a placement
+region, or where the cells already placed within 20 um of it fill more than
+80% of the area, or more than the cap of a partial blockage there. The
+passage rule keeps clear the window channels, the strip gaps and, at half
+the spine's width from the channel mouths, the rows of the spine that
+carry the return crossbar.
+
+On the layout of commit 9007975 (``make place``), 40 points fall to the
+macro and passage rules and 11 to density, which leaves 89 clusters: 1,780
+cells and 21,639 um2, 1.0% of the 178,005 placed cells of release 1.0 and
+0.4% of the core. The clusters are inserted after the scan chains are
+stitched and fixed in place before legalization, so the chains, the outline
+and the netlist of synthesis do not change. Gates and tie cells are
+dont_touch. The flops are not, because the tree builder stops on a
+dont_touch flop, and their clock pin is tied low, so that no tree reaches
+them. The integration notes say how a fix uses them.
+
 Clock tree and power
 --------------------
 

@@ -33,3 +33,9 @@ signoff_record_eco,0.162,0.000,0.080,,0,3236620,2cb0d7e,2026-12-22
 signoff_release,0.204,0.000,0.080,,0,3235048,827a330,2026-12-22
 signoff_release_eco,0.162,0.000,0.080,,0,3236620,827a330,2026-12-22
 drc_full,,,,,0,,cf0231f,2026-12-22
+route,0.334,0.000,0.094,,0,4003195,9007975,2026-12-22
+signoff_slack,0.310,0.000,0.083,,,3258283,9007975,2026-12-22
+eco,0.135,0.000,0.092,,0,4004728,9007975,2026-12-22
+signoff_slack_eco,0.096,0.000,0.083,,,3259816,9007975,2026-12-22
+eco,0.210,0.000,0.092,,0,4004730,66661e9,2026-12-22
+signoff_slack_eco,0.198,0.000,0.083,,,3259818,66661e9,2026-12-22
