@@ -28,7 +28,7 @@ all: gds eco picture views
 
 # settings that each stage reads
 KIT_SETTINGS := KIT_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS
-FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_SITE \
+FLOORPLAN_SETTINGS := CORE_ROWS CORE_SITES CORE_MARGIN PLACE_SITE \
   TRACK_LAYERS TRACK_PITCH_X TRACK_PITCH_Y
 SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS \
   SYNC_FIRST_STAGE SCAN_OUT_BUFFER TEST_MODE_PORT CLOCK_GATE_CELL CLOCK_GATE_TEST_PIN
@@ -179,6 +179,22 @@ check_route: $(ROUTE_DIR)/$(TOP).odb
 	@cat $(ROUTE_DIR)/drc_count.txt
 	@grep -q '^route: 0 router DRC violations' $(ROUTE_DIR)/drc_count.txt
 
+# decap cells at the typical corner
+# Capacitance and leakage of each decap master come from the kit's transistor
+# netlist and models, since its Liberty gives leakage alone and its LEF
+# neither. The simulator wants the kit's start-up file in its working folder.
+DECAP_DIR := build/decap
+DECAP_DECK ?= scripts/decap_capacitance.spice
+.PHONY: decap_capacitance
+decap_capacitance: $(DECAP_DECK)
+	@mkdir -p $(DECAP_DIR)
+	@cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(DECAP_DIR)/
+	@cd $(DECAP_DIR) && PDK=ihp-sg13g2 ngspice -b $(abspath $<) > ngspice.log 2>&1 \
+	  || { tail -n 20 ngspice.log; echo "decap_capacitance failed: see $(DECAP_DIR)/ngspice.log"; exit 1; }
+	@grep '^decap:' $(DECAP_DIR)/ngspice.log
+	@test $$(grep -c -E '^decap: sg13g2_decap_[48] [0-9.]+E-1[45] F at 1 MHz' $(DECAP_DIR)/ngspice.log) -eq 2 \
+	  || { echo "decap_capacitance: no capacitance for both decap cells, see $(DECAP_DIR)/ngspice.log"; exit 1; }
+
 # spare cells on the routed database
 # The check holds every cluster to SPARE_CELLS with its ties, every input to
 # a spare tie cell and every output open, and lists the spares beside its
@@ -263,16 +279,21 @@ check_floorplan: $(PLACE_DIR)/$(TOP).def
 	  --settings flow/settings.mk --netlist $(NETLIST)
 
 # hand-off views
-# Each revision's views go into a folder of their own. Every corner is timed in
-# a session of its own, the typical one first, which extracts the wires and
-# writes the LEF abstract and the netlist. The SDC files keep their folders,
-# because one sources another by its path.
+# Each revision's views go into a folder of their own. The open tool extracts
+# the routed DEF first, as sign-off does. Every corner is then timed in a
+# session of its own, the typical one first, which also writes the LEF
+# abstract and the netlist. The SDC files keep their folders, because one
+# sources another by its path.
 VIEW_CORNERS := typ slow fast
 VIEW_SETTINGS := $(KIT_SETTINGS) RCX_RULES TYP_LIB_FILES FAST_LIB_FILES VIEW_CORNERS
 
 # $(call write_views,LIBRARY,LAYOUT FOLDER,MODE SDC,SDC FILES) writes the views beside the target
 define write_views
 	@rm -f $(@D)/*.spef $(@D)/*.lib
+	@echo "views: $(1) extraction"
+	@LAYOUT_INPUT='$(2)/$(TOP).def' LAYOUT_OUTPUT='$(@D)/$(TOP)_typ.spef' \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views_extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -n 20 $(@D)/extract.log; echo "extraction failed: see $(@D)/extract.log"; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "views: $(1) $$corner"; \
 	  VIEW_CORNER=$$corner VIEW_DIR='$(@D)' VIEW_LIBRARY='$(1)' VIEW_SDC='$(3)' \
@@ -307,7 +328,8 @@ $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_spares.csv: $(LAYOUT_DIR)/eco/$(TOP).odb scripts/
 
 # base revision
 BASE_VIEW_SDC := constraints/tce_func.sdc constraints/tce_shift.sdc constraints/tce_shared.sdc
-$(VIEWS_DIR)/$(TOP)/views.sha256: flow/views.tcl scripts/lef_via_resistance.tcl $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).gds \
+$(VIEWS_DIR)/$(TOP)/views.sha256: flow/views.tcl flow/views_extract.tcl scripts/lef_via_resistance.tcl \
+                                  $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).gds \
                                   $(BASE_VIEW_SDC) FORCE
 	$(call content_stamp,$(call stage_words,$(VIEW_SETTINGS)))
 
@@ -317,9 +339,73 @@ $(VIEWS_DIR)/$(TOP)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)/views.sha256
 # pin-move ECO, on the ECO's routed database
 # Its shift SDC sources the base's, which sources the shared one.
 ECO_VIEW_SDC := eco/tce_eco_func.sdc eco/tce_eco_shift.sdc constraints/tce_shift.sdc constraints/tce_shared.sdc
-$(VIEWS_DIR)/$(TOP)_eco/views.sha256: flow/views.tcl scripts/lef_via_resistance.tcl $(LAYOUT_DIR)/eco/$(TOP).odb $(LAYOUT_DIR)/eco/$(TOP).gds \
+$(VIEWS_DIR)/$(TOP)_eco/views.sha256: flow/views.tcl flow/views_extract.tcl scripts/lef_via_resistance.tcl \
+                                      $(LAYOUT_DIR)/eco/$(TOP).odb $(LAYOUT_DIR)/eco/$(TOP).def $(LAYOUT_DIR)/eco/$(TOP).gds \
                                       $(ECO_VIEW_SDC) FORCE
 	$(call content_stamp,$(call stage_words,$(VIEW_SETTINGS)))
 
 $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_eco/views.sha256
 	$(call write_views,$(TOP)_eco,$(LAYOUT_DIR)/eco,eco/tce_eco_func.sdc,$(ECO_VIEW_SDC))
+
+# views' parasitics against sign-off's
+# Sign-off writes its SPEFs in a run that includes its parasitics check. At
+# each corner the median ratio of a net's total capacitance, and of its
+# resistance, must lie within 1% of 1.
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+SPEF_VIEWS ?= $(VIEWS_DIR)/$(TOP)
+SPEF_CORNERS := typ:typ_1p20V_25C slow:slow_1p08V_125C fast:fast_1p32V_m40C
+.PHONY: compare_spef compare_spef_eco
+compare_spef:
+	@for pair in $(SPEF_CORNERS); do \
+	  views=$(SPEF_VIEWS)/$(TOP)_$${pair%%:*}.spef; signoff=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef; \
+	  test -f $$views -a -f $$signoff || { echo "compare_spef: $$views or $$signoff is missing"; exit 1; }; \
+	  echo "compare_spef: $${pair%%:*} corner"; \
+	  $(PYTHON) scripts/compare_spef.py $$views $$signoff || exit 1; \
+	done
+
+compare_spef_eco:
+	@$(MAKE) --no-print-directory compare_spef SPEF_VIEWS=$(VIEWS_DIR)/$(TOP)_eco \
+	  SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco/parasitics
+
+# port arcs of the slow timing model against the routed block
+# Both are timed with the revision's functional SDC, at the ports against
+# their own clocks and with no clock uncertainty, the block with sign-off's
+# slow SPEF. The SDC's derates act on the model's delay arcs as a top's do,
+# and the model must then lie within ARCS_LIMIT of the block. The model is
+# also timed without derates, for the record, with no limit.
+ARCS_VIEWS ?= $(VIEWS_DIR)/$(TOP)
+ARCS_DATABASE ?= $(ROUTE_DIR)/$(TOP).odb
+ARCS_SDC ?= constraints/tce_func.sdc
+ARCS_SPEF ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+ARCS_LIMIT ?= 0.02
+ARCS_DIR = $(ARCS_VIEWS)/port_arcs
+
+# $(call time_port_arcs,NAME,SETTINGS) writes ARCS_DIR/NAME.tsv
+define time_port_arcs
+	@PORT_ARCS_SDC='$(ARCS_SDC)' PORT_ARCS_OUT='$(ARCS_DIR)/$(1).tsv' $(2) \
+	  $(LAYOUT) scripts/port_arcs.tcl > $(ARCS_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(ARCS_DIR)/$(1).log; echo "compare_port_arcs: $(1) not timed, see $(ARCS_DIR)/$(1).log"; exit 1; }
+endef
+
+.PHONY: compare_port_arcs compare_port_arcs_eco
+compare_port_arcs:
+	@test -f $(ARCS_SPEF) -a -f $(ARCS_VIEWS)/$(TOP)_slow.lib -a -f $(ARCS_DATABASE) \
+	  || { echo "compare_port_arcs: $(ARCS_SPEF), $(ARCS_VIEWS)/$(TOP)_slow.lib or $(ARCS_DATABASE) is missing"; exit 1; }
+	@mkdir -p $(ARCS_DIR)
+	@$(PYTHON) scripts/compare_port_arcs.py wrapper --netlist $(ARCS_VIEWS)/$(TOP).v --cell $(TOP) \
+	  --top views_top --out $(ARCS_DIR)/wrapper.v
+	$(call time_port_arcs,block,LAYOUT_INPUT='$(ARCS_DATABASE)' PORT_ARCS_SPEF='$(ARCS_SPEF)')
+	$(call time_port_arcs,model,PORT_ARCS_MODEL='$(ARCS_VIEWS)/$(TOP)_slow.lib' \
+	  PORT_ARCS_WRAPPER='$(ARCS_DIR)/wrapper.v' PORT_ARCS_TOP=views_top)
+	$(call time_port_arcs,model_underated,PORT_ARCS_MODEL='$(ARCS_VIEWS)/$(TOP)_slow.lib' \
+	  PORT_ARCS_WRAPPER='$(ARCS_DIR)/wrapper.v' PORT_ARCS_TOP=views_top PORT_ARCS_UNDERATED=1)
+	@echo "compare_port_arcs: model without derates"
+	@$(PYTHON) scripts/compare_port_arcs.py compare --block $(ARCS_DIR)/block.tsv --model $(ARCS_DIR)/model_underated.tsv
+	@echo "compare_port_arcs: model with the SDC's derates"
+	@$(PYTHON) scripts/compare_port_arcs.py compare --block $(ARCS_DIR)/block.tsv --model $(ARCS_DIR)/model.tsv \
+	  --limit $(ARCS_LIMIT)
+
+compare_port_arcs_eco:
+	@$(MAKE) --no-print-directory compare_port_arcs ARCS_VIEWS=$(VIEWS_DIR)/$(TOP)_eco \
+	  ARCS_DATABASE=$(LAYOUT_DIR)/eco/$(TOP).odb ARCS_SDC=eco/tce_eco_func.sdc \
+	  ARCS_SPEF=build/signoff/$(TOP)_eco/parasitics/slow_1p08V_125C.spef

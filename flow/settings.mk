@@ -23,8 +23,10 @@ export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
 # floorplan
-export CORE_UTILIZATION = 62
-export DIE_ASPECT_RATIO = 1.6
+# 1.0's core, sized from its netlist at 62% starting utilization and a
+# width of 1.6 times the height
+export CORE_ROWS = 481
+export CORE_SITES = 6128
 export CORE_MARGIN = 20
 export PLACE_SITE = CoreSite
 export TRACK_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
@@ -108,7 +110,7 @@ export SPARE_PASSAGE = 130
 export SPARE_MOUTH = 230
 
 # clock tree
-export CLOCK_ROOT_BUFFER = sg13g2_buf_16
+export CLOCK_ROOT_BUFFER = sg13g2_buf_4
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export SRAM_CLOCK_LEAD = 0.25
@@ -119,7 +121,7 @@ export HOLD_MARGIN = 0.1
 # routing
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export ROUTE_SETUP_MARGIN = 0.1
 export ROUTE_HOLD_MARGIN = 0.05
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
