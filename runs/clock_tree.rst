@@ -251,3 +251,63 @@ commit's base::
    check_clock_tree_bad: the check fails on the early flop by its skew, as it must
 
 CI runs it as step ``clock_check_bad``.
+
+Release 1.1
+-----------
+
+The clock gating of release 1.1 (``runs/power.rst``) put 2,512 inferred
+gates on the tree, most of them on the lanes, and the spare cells changed the
+placement under it. Each row below is a build of the working tree at
+8 threads, measured by ``make check_clock_tree`` on the routed database in
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Flops (ns)
+     - SRAMs (ns)
+     - Insertion (ns)
+     - Skew (ns)
+   * - P1: gated lanes, FIFOs and configuration, roots ``sg13g2_buf_16``
+     - not kept
+     - not kept
+     - 2.394
+     - 0.618
+   * - P2: roots ``sg13g2_buf_4``
+     - not kept
+     - not kept
+     - 2.733
+     - 0.538
+   * - P2 with spare cells and decap fill (CI dry run of commit 09d338d)
+     - 2.244 to 2.820
+     - 2.094 to 2.291
+     - 2.820
+     - 0.726
+   * - the same with the tree builder's skew bound at 0.3 ns
+     - 2.586 to 3.109
+     - 2.439 to 2.772
+     - 3.109
+     - 0.670
+   * - deep gated roots ``sg13g2_buf_16``, SRAM lead 0.2 ns (commit 8c200c6)
+     - 2.266 to 2.725
+     - 2.130 to 2.344
+     - 2.725
+     - 0.596
+
+In the build of commit 09d338d the 131 latest flops all hung behind a few
+gates with trees of their own. The latest were the 128 write-data flops of
+window bank 2, which lie along a 784 um macro: their gate drove a root of
+``sg13g2_buf_4``, then two more levels of buffers, and they arrived at
+2.803 to 2.820 ns against a median of 2.387 ns over all flops. The earliest
+pin was an SRAM clock, 0.32 ns ahead of its captures where the tree stage
+had aimed at 0.25 ns.
+
+The tree builder's own skew bound made the whole tree later and the skew no
+better, so it was left out. The tree stage now gives the 187 gated roots that
+drive further tree buffers an ``sg13g2_buf_16`` and leaves the roots that
+drive flops alone at ``sg13g2_buf_4``, and the SRAM clock pins aim 0.2 ns
+ahead of their captures. That brought the write-data flops of bank 2 to
+2.725 ns and the earliest SRAM pin to 2.130 ns, and the skew to 0.596 ns,
+4 ps inside the limit. The margin is small, and a change of placement can
+take it away again.
