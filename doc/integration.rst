@@ -221,7 +221,8 @@ What the top provides
 
 - ``clk_core`` at 6.25 ns and ``clk_peak`` at 10.0 ns on their east-quarter
   pins, balanced against the block's insertion delay (``clk_core`` at most
-  3.0 ns; 2.705 ns measured on the routed base, ``runs/clock_tree.rst``).
+  3.0 ns; 2.725 ns measured on the routed base of release 1.1,
+  ``runs/clock_tree.rst``).
 - Stream drivers and loads within the revision's budgets, a ``sg13g2_buf_4``
   driver and 15 fF load as the block assumes.
 - Supply on TopMetal2 straps over the block's TopMetal1 straps.
