@@ -94,6 +94,11 @@ straps on a 100 um pitch. Static drop in the block is held to 3% of the
 supply, and the top must keep its own share of the drop within the chip's
 budget, since the two add. Metal fill is left to the chip.
 
+Decap cells in the rows hold 2.82 nF between VDD and VSS in the base and
+2.81 nF in the ECO revision, counted from the kit's transistor models at the
+typical corner without wiring. Their leakage is 0.063 mW at that corner
+(``runs/decap_fill.rst``).
+
 Views
 -----
 

@@ -561,6 +561,12 @@ The top's TopMetal2 straps, horizontal on a 100 um pitch, cross them and feed
 the block at the crossings. Static drop is at most 3% per rail. Metal fill is
 left to the chip.
 
+The rows are filled with the kit's decap cells wherever a gap is four sites
+wide or more (``sg13g2_decap_8``, then ``sg13g2_decap_4``) and with plain
+fill cells in the rest. Fill goes in before each detailed route, in the route
+stages and in each round of the ECO, so that the router sees the decap cells'
+Metal1. The integration notes give their capacitance and leakage.
+
 Pin-move revision
 -----------------
 

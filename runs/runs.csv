@@ -33,3 +33,10 @@ signoff_record_eco,0.162,0.000,0.080,,0,3236620,2cb0d7e,2026-12-22
 signoff_release,0.204,0.000,0.080,,0,3235048,827a330,2026-12-22
 signoff_release_eco,0.162,0.000,0.080,,0,3236620,827a330,2026-12-22
 drc_full,,,,,0,,cf0231f,2026-12-22
+route,0.215,0.000,0.100,,0,,6190108,2026-12-22
+eco,0.215,0.000,0.098,,0,,a50dc6e,2026-12-22
+drc_decap_late_fill,,,,,0,,469a590,2026-12-22
+drc_decap,,,,,0,,6190108,2026-12-22
+drc_decap_eco,,,,,0,,a50dc6e,2026-12-22
+signoff_slack,0.204,0.000,0.080,,,,6190108,2026-12-22
+signoff_slack_eco,0.158,0.000,0.081,,,,a50dc6e,2026-12-22
