@@ -102,8 +102,10 @@ against the decap cells' Metal1 as well.
 Sign-off's routing check, which holds all wires, pins and fill to the
 technology LEF's rules and traces shorts, passed on layout 1 (``PASS
 routing  6 of 6 items passed``, 2,082 s: 0 violations, 0 shorts, 0 opens of
-178,984 signal nets). On layout 2 it was stopped in its second tile to
-free memory for the other runs, so the LEF rules were not judged there.
+178,984 signal nets), and on its ECO (``PASS  routing  6 of 6 items
+passed``, 1,246 s: 0 violations, 0 shorts, 0 opens of 179,101 signal
+nets). On layout 2 it was stopped in its second tile to free
+memory for the other runs, so the LEF rules were not judged there.
 
 Cells, capacitance and leakage
 ------------------------------
