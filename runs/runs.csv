@@ -39,3 +39,10 @@ eco,0.135,0.000,0.092,,0,4004728,9007975,2026-12-22
 signoff_slack_eco,0.096,0.000,0.083,,,3259816,9007975,2026-12-22
 eco,0.210,0.000,0.092,,0,4004730,66661e9,2026-12-22
 signoff_slack_eco,0.198,0.000,0.083,,,3259818,66661e9,2026-12-22
+route,0.215,0.000,0.100,,0,,6190108,2026-12-22
+eco,0.215,0.000,0.098,,0,,a50dc6e,2026-12-22
+drc_decap_late_fill,,,,,0,,469a590,2026-12-22
+drc_decap,,,,,0,,6190108,2026-12-22
+drc_decap_eco,,,,,0,,a50dc6e,2026-12-22
+signoff_slack,0.204,0.000,0.080,,,,6190108,2026-12-22
+signoff_slack_eco,0.158,0.000,0.081,,,,a50dc6e,2026-12-22
