@@ -5,40 +5,40 @@ tce,bench_lanes,2
 tce,bench_mixed_row_cycles,38.09
 tce,bench_profiles_per_s,2442
 tce,bench_row_cycles,32
-tce,cell_area_um2,3.23505e+06
+tce,cell_area_um2,3.26817e+06
 tce,core_area_um2,5.34807e+06
 tce,die_area_um2,5.55663e+06
-tce,excepted_endpoints,880
+tce,excepted_endpoints,888
 tce,exceptions,12
-tce,hold_slack_ns,0.080483
+tce,hold_slack_ns,0.07455
 tce,max_delays_ns,6.25
 tce,outline_ratio,1.60005
 tce,period_ns,6.25
-tce,power_mw,149.009
+tce,power_mw,129.247
 tce,row_issue_ratio,1
-tce,setup_slack_ns,0.204442
-tce,synth_cells,149192
-tce,timed_endpoints,117677
-tce,wire_length_um,9.57807e+06
+tce,setup_slack_ns,0.034344
+tce,synth_cells,147377
+tce,timed_endpoints,119195
+tce,wire_length_um,9.88881e+06
 tce_eco,bench_beats_in_reset,0
 tce_eco,bench_cycles,18981
 tce_eco,bench_lanes,2
 tce_eco,bench_mixed_row_cycles,38.09
 tce_eco,bench_profiles_per_s,2442
 tce_eco,bench_row_cycles,32
-tce_eco,cell_area_um2,3.23662e+06
-tce_eco,changed_cells_pct,0.121265
+tce_eco,cell_area_um2,3.26978e+06
+tce_eco,changed_cells_pct,0.148232
 tce_eco,core_area_um2,5.34807e+06
 tce_eco,die_area_um2,5.55663e+06
-tce_eco,excepted_endpoints,880
+tce_eco,excepted_endpoints,888
 tce_eco,exceptions,12
-tce_eco,hold_slack_ns,0.080498
+tce_eco,hold_slack_ns,0.07455
 tce_eco,max_delays_ns,6.25
 tce_eco,outline_ratio,1.60005
 tce_eco,period_ns,6.25
-tce_eco,power_mw,149.032
+tce_eco,power_mw,129.264
 tce_eco,row_issue_ratio,1
-tce_eco,setup_slack_ns,0.161612
-tce_eco,synth_cells,149192
-tce_eco,timed_endpoints,117677
-tce_eco,wire_length_um,9.58566e+06
+tce_eco,setup_slack_ns,0.086309
+tce_eco,synth_cells,147377
+tce_eco,timed_endpoints,119195
+tce_eco,wire_length_um,9.89997e+06
