@@ -273,7 +273,7 @@ report_ports moved
 remove_fillers
 global_route -start_incremental
 set start [cell_state]
-repair_design
+repair_design -cap_margin $::env(ROUTE_CAP_MARGIN) -slew_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -skip_pin_swap -skip_cell_moves -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -skip_cell_moves -hold_margin $::env(ROUTE_HOLD_MARGIN)
 puts "eco: repaired after [elapsed] s"

@@ -33,6 +33,11 @@ proc extract_for_timing {name} {
 extract_for_timing detailed
 remove_fillers
 global_route -start_incremental
+
+# The extraction is nominal, and sign-off's slow corner takes its
+# capacitance times 1.12, so loads are repaired with a margin of their own:
+# without it two nets reached 305 fF against a limit of 300 fF there.
+repair_design -cap_margin $::env(ROUTE_CAP_MARGIN) -slew_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 
 # The functional SDC gives the scan ports no budget, so hold from scan_in to

@@ -125,4 +125,6 @@ export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export ROUTE_SETUP_MARGIN = 0.1
 export ROUTE_HOLD_MARGIN = 0.05
+export ROUTE_CAP_MARGIN = 15
+export ROUTE_SLEW_MARGIN = 10
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
