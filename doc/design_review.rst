@@ -292,3 +292,50 @@ shows it.
      - minor
      - The check counts antenna diodes on clock nets as loads.
      - ``make check_clock_tree``
+   * - I15
+     - The fill step left out the kit's decap cells because, it said, they
+       break rule M1.b. No run had shown that. Sign-off's DRC found no
+       marker with decap cells filled before detailed routing, nor with
+       them placed after routing on release 1.0's layout, and their Metal1
+       keeps at least 0.13 um from the cell edges.
+     - minor
+     - The rows are filled with ``sg13g2_decap_8`` and ``sg13g2_decap_4``
+       before detailed routing and with plain fill in the rest, in the
+       route stage and in each round of the ECO. The changed-cell count
+       skips the decap masters.
+     - sign-off drc check, ``runs/decap_fill.rst``
+   * - I16
+     - The block had no spare cells, so any logic change after tape-out
+       needed every layer.
+     - moderate
+     - Clusters of spare gates and flops with their tie cells are placed
+       on a grid after scan stitching and held through repair and the ECO.
+       The floorplan check and the scan shift leave them out and still fail
+       on a functional flop off the chains.
+     - ``make check_spares``, ``check_spares_bad``, ``check_floorplan_bad``,
+       ``scan_sim_bad``, ``runs/spare_cells.rst``
+   * - I17
+     - The views' SPEF gave a median 8.3% more capacitance per net than
+       sign-off's, because the layout tool's extractor counts the router's
+       small metal patches and more capacitance at Via1 landings, and none of
+       its options closed the gap.
+     - moderate
+     - The views' parasitics come from the open extractor that sign-off
+       runs, and equal sign-off's at the median at all three corners.
+     - ``make compare_spef``, ``compare_port_arcs``, ``runs/views.rst``
+   * - I18
+     - With the spare cells in the placement, the clock tree check read
+       0.726 ns of skew: the write-data flops of window bank 2 sat three
+       levels behind their gate and a root of ``sg13g2_buf_4``, at 2.820 ns,
+       and an SRAM pin at 2.094 ns.
+     - moderate
+     - Gated roots that drive further tree buffers take ``sg13g2_buf_16``,
+       and the SRAM pins aim 0.2 ns ahead of their captures: 0.596 ns.
+     - ``make check_clock_tree``, ``runs/clock_tree.rst``
+   * - I19
+     - With the spare cells, the ECO's moved ``pt_tready`` path came out at
+       +0.135 ns in the layout tool, above the repair margin of 0.1 ns, and
+       sign-off found +0.096 ns.
+     - minor
+     - The ECO repairs setup with a margin of its own, 0.2 ns.
+     - ``runs/spare_cells.rst``, sign-off slack check of ``tce_eco``

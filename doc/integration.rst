@@ -149,7 +149,7 @@ Spare cells
 
 Both revisions carry the same spare cells in the same places, so that a
 small logic fix after tape-out can be made by a change of the metal layers
-alone. They are 89 clusters on a grid of 210 by 180 um over the
+alone. They are 85 clusters on a grid of 210 by 180 um over the
 standard-cell area, clear of the macros, the window channels, the strip gaps
 and the rows of the spine at the height of the channels. Each cluster holds
 20 cells:

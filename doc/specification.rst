@@ -557,10 +557,9 @@ passage rule keeps clear the window channels, the strip gaps and, at half
 the spine's width from the channel mouths, the rows of the spine that
 carry the return crossbar.
 
-On the layout of commit 9007975 (``make place``), 40 points fall to the
-macro and passage rules and 11 to density, which leaves 89 clusters: 1,780
-cells and 21,639 um2, 1.0% of the 178,005 placed cells of release 1.0 and
-0.4% of the core. The clusters are inserted after the scan chains are
+On the layout of release 1.1 (commit 57b118a), 40 points fall to the macro
+and passage rules and 15 to density, which leaves 85 clusters: 1,700 cells
+and 20,666 um2, 1.0% of the 178,643 placed cells and 0.4% of the core. The clusters are inserted after the scan chains are
 stitched and fixed in place before legalization, so the chains, the outline
 and the netlist of synthesis do not change. Gates and tie cells are
 dont_touch. The flops are not, because the tree builder stops on a

@@ -108,3 +108,34 @@ reading "ran 862 KLayout rules" and no counted marker. The extra rules add
 base. The ECO revision was not run with the extra rules; it changes 0.12% of
 the cells and 338 nets of the same base, and its release run passed the 590
 main rules.
+
+Release 1.1
+-----------
+
+The extra rules were not run to the end on either revision of release 1.1.
+Three attempts were made with the same configuration (``[decks]
+extra_rules = true``, ``--only drc``, ``-j 2``) on snapshots of the routed
+builds, and none gave a rule count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Outcome
+   * - base of commit 09d338d (spares and decap fill, before the tree fix)
+     - stopped by hand after about 40 minutes, because the tree fix of
+       commit 8c200c6 changed the layout
+   * - both revisions of commit 7bc5db9, side by side
+     - stopped by hand after 13 minutes, with 40 of 47 GB in use beside
+       the record runs
+   * - both revisions of commit 190ad30 (the release's layout, DEFs byte
+       for byte the release build's), beside a release run, with the
+       out-of-memory handler pointed at them
+     - ended after about 12 minutes, when the disk filled and every run on
+       the machine failed
+
+The extra rules need about 1.5 hours a revision, alone, and a whole
+sign-off run does not leave room for them beside it. The release runs of
+1.1 check the 590 main rules on both revisions (``runs/signoff.rst``), and
+the decap fill was also checked with the main rules on its own layouts
+(``runs/decap_fill.rst``). The extra rules on 1.1 stay open.

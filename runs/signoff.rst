@@ -3,10 +3,10 @@ Whole sign-off runs
 
 The first five runs are ``signoff run signoff/tce.toml -j 8 --record`` on a
 copy of the build (``-D build=...``), so that the flow could go on while the
-run read its synthesis netlist, routed DEF and GDS. The release runs of both
-revisions are the last section. Both modes (``func``, ``shift``) are
-timed at the slow, typical and fast corners. The kit deck's extra rules are
-left out, as the configuration says.
+run read its synthesis netlist, routed DEF and GDS. The record and release
+runs of both revisions are the sections "Release 1.0" and "Release 1.1".
+Both modes (``func``, ``shift``) are timed at the slow, typical and fast
+corners. The kit deck's extra rules are left out, as the configuration says.
 
 First run, routed database of commit 1c16e12
 --------------------------------------------
@@ -133,8 +133,8 @@ Both stand in ``signoff/pending``.
      - 37 min 49 s
 
 
-Record and release runs of both revisions
------------------------------------------
+Release 1.0
+-----------
 
 The sign-off command compares a release run's main figures with
 ``runs/signoff.csv`` and refuses to write that file in a release run, so the

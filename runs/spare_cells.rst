@@ -2,8 +2,9 @@ Spare cells
 ===========
 
 Release 1.0 had no spare cells, so any logic fix after tape-out would have
-needed every mask. Release 1.1 places 89 clusters of spare gates, flops and
-tie cells on a regular grid in both revisions, so that a small fix can be
+needed every mask. Release 1.1 places clusters of spare gates, flops and
+tie cells on a regular grid in both revisions (85 clusters in the release
+build, 89 in the first runs below), so that a small fix can be
 made in the metal layers alone. The rules and sizes are in the
 specification, the use of the spares in the integration notes.
 
@@ -229,3 +230,22 @@ Open and not checked
 - The pictures ``runs/layout.png`` and ``runs/layout_eco.png`` were not
   drawn again.
 - No metal-only change was tried on a spare.
+
+Release 1.1 build
+-----------------
+
+With the clock-gated netlist of release 1.1 (commit 339f487) the same rules
+give fewer clusters, because more grid points lie in dense spots. The
+release run of commit 57b118a (``runs/signoff.rst``) reported::
+
+   spares: 85 clusters of 20 cells, 1700 cells and 20666 um2 in all; 40 grid points left out by macros and passages, 15 by density
+
+and its own checks passed on both revisions: ``check_spares`` (9 of 9
+items, 1,700 spares unchanged by repair and by ``remove_buffers``),
+``check_spares_eco`` (the ECO's list equal to the base's),
+``check_spares_bad`` (fails on the cluster contents and the cut tie, as it
+must), the floorplan check (28,047 scan flops, 170 spare flops off the
+chains, no other flop) and ``check_floorplan_bad`` and ``scan_sim_bad``
+(each fails on the one plain flop). Sign-off's whole runs of both revisions
+took the spares without an entry. The 1,700 cells are 1.0% of the 178,643
+placed cells.
