@@ -339,3 +339,12 @@ shows it.
      - minor
      - The ECO repairs setup with a margin of its own, 0.2 ns.
      - ``runs/spare_cells.rst``, sign-off slack check of ``tce_eco``
+   * - I20
+     - The first release run of 1.1 failed its electrical check: two nets
+       reached 305 fF against 300 fF at the slow corner, whose capacitance
+       is 1.12 times the nominal extraction that the route stage repairs
+       on.
+     - moderate
+     - The route stage and the ECO repair loads with margins of 15% of the
+       capacitance limit and 10% of the slew limit; two buffers went in.
+     - sign-off electrical check, ``runs/signoff.rst``
