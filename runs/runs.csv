@@ -46,3 +46,5 @@ drc_decap,,,,,0,,6190108,2026-12-22
 drc_decap_eco,,,,,0,,a50dc6e,2026-12-22
 signoff_slack,0.204,0.000,0.080,,,,6190108,2026-12-22
 signoff_slack_eco,0.158,0.000,0.081,,,,a50dc6e,2026-12-22
+signoff_release_1.1,0.034,0.000,0.075,,0,,190ad30,2026-12-23
+signoff_release_1.1_eco,0.126,0.000,0.075,,0,,190ad30,2026-12-23

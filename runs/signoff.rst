@@ -208,3 +208,83 @@ sign-off command passed on tce and tce_eco`` and exit 0.
 The surviving mutants are 19 (all) and 92, 96, 102 and 110 (control), as in
 ``runs/mutants.rst``. The release leaves out the kit deck's extra DRC rules
 above 10,000 cells; ``runs/drc_full.rst`` records the run with them.
+
+Release 1.1
+-----------
+
+Record. ``signoff run signoff/tce.toml -j 4 --only
+bench,size,placement,routing,power,slack,exceptions,constrained,goals
+--record`` and the same for ``signoff/tce_eco.toml`` with ``frozen`` added,
+on the build of commit 7bc5db9, passed every check they ran and wrote the
+figures of both levels (commit 57b118a): ``tce`` 129.25 mW, setup
++0.034 ns, hold +0.075 ns; ``tce_eco`` 129.26 mW, setup +0.086 ns, hold
++0.075 ns, 0.148% of the cells changed.
+
+First release run. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 57b118a passed every own check and then failed the
+electrical check of ``tce``::
+
+   FAIL  electrical   17 of 19 items passed, 350 s
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst rebuffer22318/Y 305.4 fF (at most 300),
+           u_verify.u_lane[1].u_pipe.compare_row[15]$_DFFE_PP_/Q 305.3 fF (at most 300)
+
+The route stage repairs on the nominal extraction, and sign-off's slow
+corner takes 1.12 times its capacitance. Commit 190ad30 gives the route
+stage's and the ECO's load repair margins of 15% of the capacitance limit
+and 10% of the slew limit, which put two buffers in. On that build
+``--only electrical,slack`` passed for both levels (19 of 19 and 30 of 30
+items; ``tce_eco`` setup +0.126 ns). The run was stopped by hand.
+
+Second release run, on a clean clone of commit 190ad30: lost. A sign-off
+process of the first run, which the stop had missed, still wrote into the
+new clone's output folder, so the second run's ``tce`` sign-off refused to
+start (``holds files that signoff did not write``), and its ``tce_eco``
+sign-off ended when the disk filled.
+
+Third release run. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 190ad30, with build/ linked to an empty folder,
+started at 01:21 UTC. Its routed DEFs of both revisions are byte for byte
+those of the working build. It passed every own check (scan shift on the
+placed, routed and ECO netlists, four-state reset check, floorplan checks
+and their bad case, clock tree checks of both revisions and their bad
+copy, spare checks and their bad copy, router DRC counts, changed cells,
+equivalence of both routed netlists and the refutation of the inverted
+flop), then::
+
+   SIGNOFF PASS tce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tce_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+and the view comparisons (largest port-arc difference 0.006 ns), and ended
+at 02:51 UTC with ``signoff: every own check and the sign-off command passed
+on tce and tce_eco`` and exit 0.
+
+.. list-table:: Figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - ``tce``
+     - ``tce_eco``
+   * - power at the workload (clock, sequential)
+     - 129.25 mW (47.66, 60.10 mW)
+     - 129.27 mW (47.67, 60.07 mW)
+   * - setup, hold (worst)
+     - +0.034 ns, +0.075 ns
+     - +0.126 ns, +0.075 ns
+   * - coverage, mutants
+     - 97.5%, 96.3%; 28 of 30, 16 of 20
+     - the same
+   * - DRC (590 main rules), LVS
+     - 0 markers, passes
+     - 0 markers, passes
+   * - static drop
+     - 0.15% (1.79 mV)
+     - 0.15% (1.79 mV)
+   * - placed cells, changed share
+     - 178,645
+     - 178,776, 0.147%
+   * - clk_core insertion, skew (own check)
+     - 2.725 ns, 0.596 ns
+     - 2.726 ns, 0.596 ns
+
+The release leaves out the kit deck's extra rules and density, as its notes
+say (``runs/drc_full.rst``).
