@@ -29,6 +29,8 @@ module tce_egress (
 
   localparam int DEPTH = 32;
   localparam int CAMERAS = 3;
+  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [11:0] RESIDUAL_SATURATED = 12'd4094;
 
   // per-camera core flags, two profiles deep
   logic [1:0] pflags_in [CAMERAS];
@@ -117,6 +119,8 @@ module tce_egress (
   logic        record_write;
   logic        end_write;
   logic        end_complete;
+  logic        saturated_point;
+  logic        saturated;
   logic [7:0]  global_flags;
   logic [95:0] end_record;
   logic [96:0] write_data;
@@ -125,6 +129,7 @@ module tce_egress (
   assign record_write = in_valid & ~flush;
   assign end_write = record_write & in_end;
   assign end_complete = end_write & ~|owed & flags_available;
+  assign saturated_point = record_write & ~in_end & (in_record[83:72] == RESIDUAL_SATURATED);
 
   assign abort_rise = flush_rise & (open_profiles != 3'd0 || profile_start);
   assign abort_request = abort_rise | (aborts_waiting != 2'd0);
@@ -138,8 +143,8 @@ module tce_egress (
                             pflags_head[0] & {2{pflags_present[0] & ~|owed}}};
 
   always_comb begin
-    global_flags = {5'b00000, discarded | cfg_discarded, cfg_incomplete, 1'b0};
-    end_record = {last_row, 12'hFFF, point_count, 16'h0000, global_flags, 24'h000000};
+    global_flags = {4'b0000, saturated, discarded | cfg_discarded, cfg_incomplete, 1'b0};
+    end_record = {last_row, 12'hFFF, point_count, 8'h00, REVISION, global_flags, 24'h000000};
     if (abort_write) begin
       end_record[24] = 1'b1;
       if (aborts_waiting != 2'd0) begin
@@ -167,6 +172,7 @@ module tce_egress (
       open_profiles <= '0;
       point_count <= '0;
       discarded <= 1'b0;
+      saturated <= 1'b0;
       aborts_waiting <= '0;
       abort_flags <= '0;
     end else begin
@@ -188,6 +194,12 @@ module tce_egress (
         discarded <= 1'b0;
       end else if (cfg_discarded) begin
         discarded <= 1'b1;
+      end
+
+      if (end_write || abort_write) begin
+        saturated <= 1'b0;
+      end else if (saturated_point) begin
+        saturated <= 1'b1;
       end
 
       // a second peak reset while the first end record still waits for
