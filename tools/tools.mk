@@ -5,12 +5,12 @@ SIMULATOR_VERSION := $(shell poppy --version 2>&1 | head -n 1)
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1 | head -n 1)
 
 # synthesis
-# $(call synthesize,OUT,SDC) writes OUT/$(TOP).v, its reports and OUT/synth.log
+# $(call synthesize,OUT,SDC,RTL) writes OUT/$(TOP).v, its reports and OUT/synth.log
 SYNTHESIS_SCRIPT := tools/synth.tcl
 define synthesize
 	@mkdir -p $(1)
 	@echo "synthesis of $(TOP) into $(1)"
-	@SYNTH_TOP='$(TOP)' SYNTH_RTL='$(RTL_FILES)' SYNTH_MACROS='$(MACROS)' SYNTH_SDC='$(2)' \
+	@SYNTH_TOP='$(TOP)' SYNTH_RTL='$(3)' SYNTH_MACROS='$(MACROS)' SYNTH_SDC='$(2)' \
 	  SYNTH_OUT='$(1)' SYNTH_THREADS='$(THREADS)' \
 	  gatesyn $(SYNTHESIS_SCRIPT) > $(1)/synth.log 2>&1 \
 	  || { tail -n 40 $(1)/synth.log; echo "synthesis failed: see $(1)/synth.log"; exit 1; }
