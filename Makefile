@@ -29,18 +29,33 @@ define content_stamp
 endef
 
 # synthesis
+# The layouts of release 1.2 are 1.1's, changed in the metal layers only, so
+# the base stages take the 1.1 RTL, which differs from rtl/ in the egress
+# alone and is kept in base/rtl. The synthesis of rtl/ is the reference of
+# sign-off's netlist checks and of the proofs of the metal-changed layouts.
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+RTL_SYNTH_DIR := build/synth_rtl
+RTL_SYNTH_NETLIST := $(RTL_SYNTH_DIR)/$(TOP).v
 
-synth: $(SYNTH_NETLIST)
+synth: $(SYNTH_NETLIST) $(RTL_SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(CONSTRAINTS) $(SIGNOFF_HELPER) \
+$(SYNTH_DIR)/inputs.sha256: design.json $(BASE_RTL_FILES) $(CONSTRAINTS) $(SIGNOFF_HELPER) \
                             $(SYNTHESIS_SCRIPT) tools/tools.mk FORCE
 	$(call content_stamp,$(SYNTHESIS_VERSION) threads=$(THREADS) macros=$(MACROS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	$(call synthesize,$(SYNTH_DIR),constraints/tce_func.sdc)
+	$(call synthesize,$(SYNTH_DIR),constraints/tce_func.sdc,$(BASE_RTL_FILES))
 	@cat $(SYNTH_DIR)/$(TOP).counts
+
+$(RTL_SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(CONSTRAINTS) $(SIGNOFF_HELPER) \
+                                $(SYNTHESIS_SCRIPT) tools/tools.mk FORCE
+	$(call content_stamp,$(SYNTHESIS_VERSION) threads=$(THREADS) macros=$(MACROS))
+
+$(RTL_SYNTH_NETLIST): $(RTL_SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(RTL_SYNTH_DIR),constraints/tce_func.sdc,$(RTL_FILES))
+	@cat $(RTL_SYNTH_DIR)/$(TOP).counts
 
 # layout
 # The layout stages (floorplan to routing and the hand-off views) are defined
@@ -54,6 +69,8 @@ endif
 else
 include flow/flow.mk
 include eco/eco.mk
+include base/base.mk
+include eco/metal.mk
 endif
 
 all: synth
