@@ -128,3 +128,7 @@ export ROUTE_HOLD_MARGIN = 0.05
 export ROUTE_CAP_MARGIN = 15
 export ROUTE_SLEW_MARGIN = 10
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# metal change of release 1.2
+export METAL_CLOCK_LEAVES = clknet_leaf_*_clk_core
+export METAL_CLOCK_FANOUT = 8
