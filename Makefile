@@ -76,47 +76,62 @@ endif
 all: synth
 
 # equivalence
-# The synthesis netlist is proved against the RTL first, then the netlist of
-# the last layout database, which holds the scan flops, the chains and the
-# repair buffers. That database is the routed one once the flow has a routing
-# stage, else the placed one. Scan is held off, and scan_out, which the RTL
-# ties low, is compared on neither side.
+# The synthesis of rtl/ is proved against the RTL first, then the netlist of
+# the last layout database, the metal-changed routed base, which holds the
+# scan flops, the chains, the repair buffers and the spares in use. Scan is
+# held off, and scan_out, which the RTL ties low, is compared on neither
+# side.
 EQUIVALENCE_DIR := build/equivalence
-LAST_DATABASE ?= $(if $(ROUTE_DIR),$(ROUTE_DIR)/$(TOP).odb,$(PLACE_DIR)/$(TOP).odb)
+LAST_DATABASE ?= $(METAL_DIR)/$(TOP)/$(TOP).odb
 LAST_NETLIST := $(EQUIVALENCE_DIR)/$(TOP)_last.v
-EQUIVALENCE_HINTS := $(SYNTH_DIR)/hints
+EQUIVALENCE_HINTS := $(RTL_SYNTH_DIR)/hints
 EQUIVALENCE_REMOVED := scan_out
 EQUIVALENCE_HELD := scan_en=0 test_mode=0
 EQUIVALENCE_BUDGET ?= 1800
 .PHONY: equivalence
-equivalence: $(SYNTH_NETLIST) $(LAST_DATABASE)
-	$(call prove_equivalence,$(EQUIVALENCE_DIR)/synth,$(SYNTH_NETLIST),$(EQUIVALENCE_HINTS))
+equivalence: $(RTL_SYNTH_NETLIST) $(LAST_DATABASE)
+	$(call prove_equivalence,$(EQUIVALENCE_DIR)/synth,$(RTL_SYNTH_NETLIST),$(EQUIVALENCE_HINTS))
 	@mkdir -p $(EQUIVALENCE_DIR)
 	@LAYOUT_INPUT='$(LAST_DATABASE)' LAYOUT_OUTPUT='$(LAST_NETLIST)' \
 	  $(LAYOUT) scripts/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1 \
 	  || { tail -n 20 $(EQUIVALENCE_DIR)/write_netlist.log; echo "netlist of $(LAST_DATABASE) not written"; exit 1; }
 	$(call prove_equivalence,$(EQUIVALENCE_DIR)/last,$(LAST_NETLIST),$(EQUIVALENCE_HINTS))
 
-# The proof must refute a copy of the last netlist in which the flop behind
-# pt_tdata[0] loads the complement of its D input. The target passes only on
-# a refutation with a counterexample, never on an undecided or refused run.
+# bad inputs of the proof
+# $(call expect_refuted,TARGET,PROOF FOLDER,WHAT) passes only on a refutation
+# with a counterexample, never on an undecided or refused run.
+define expect_refuted
+	@if $(MAKE) --no-print-directory $(1); then \
+	  echo "$(1): the proof passed $(3)"; exit 1; \
+	elif grep -q '^outcome	refuted$$' $(2)/result.txt 2> /dev/null; then \
+	  echo "$(1): the proof refutes $(3) with a counterexample, as it must"; \
+	else \
+	  echo "$(1): the proof failed without a counterexample"; \
+	  grep -E '^(exit|outcome)' $(2)/result.txt 2> /dev/null; exit 1; \
+	fi
+endef
+
+# 1.1's routed base, whose end records lack the revision and the flag, must
+# be refuted against the RTL of 1.2.
+.PHONY: equivalence_base equivalence_bad
+equivalence_base: $(ROUTE_DIR)/$(TOP).v
+	$(call prove_equivalence,$(EQUIVALENCE_DIR)/base,$(ROUTE_DIR)/$(TOP).v,$(EQUIVALENCE_HINTS))
+
+equivalence_bad:
+	$(call expect_refuted,equivalence_base,$(EQUIVALENCE_DIR)/base,1.1's routed netlist)
+
+# The proof must also refute a copy of the last netlist in which the flop
+# behind pt_tdata[0] loads the complement of its D input.
 EQUIVALENCE_BAD_PORT := pt_tdata[0]
-.PHONY: equivalence_changed equivalence_bad
+.PHONY: equivalence_changed equivalence_inverted_bad
 equivalence_changed:
 	@test -f $(LAST_NETLIST) || { echo "equivalence_changed: $(LAST_NETLIST) is missing, run make equivalence first"; exit 1; }
 	@$(PYTHON) tests/equivalence/invert_flop.py --netlist $(LAST_NETLIST) --port '$(EQUIVALENCE_BAD_PORT)' \
 	  --out $(EQUIVALENCE_DIR)/$(TOP)_changed.v
 	$(call prove_equivalence,$(EQUIVALENCE_DIR)/changed,$(EQUIVALENCE_DIR)/$(TOP)_changed.v,$(EQUIVALENCE_HINTS))
 
-equivalence_bad:
-	@if $(MAKE) --no-print-directory equivalence_changed; then \
-	  echo "equivalence_bad: the proof passed a netlist with an inverted flop input"; exit 1; \
-	elif grep -q '^outcome	refuted$$' $(EQUIVALENCE_DIR)/changed/result.txt 2> /dev/null; then \
-	  echo "equivalence_bad: the proof refutes the inverted flop input with a counterexample, as it must"; \
-	else \
-	  echo "equivalence_bad: the proof failed without a counterexample"; \
-	  grep -E '^(exit|outcome)' $(EQUIVALENCE_DIR)/changed/result.txt 2> /dev/null; exit 1; \
-	fi
+equivalence_inverted_bad:
+	$(call expect_refuted,equivalence_changed,$(EQUIVALENCE_DIR)/changed,a netlist with an inverted flop input)
 
 # four-state reset check
 # Every control output must be 0 or 1 from the time the resets have acted,
@@ -142,9 +157,10 @@ define xcheck_run
 endef
 
 .PHONY: xcheck
-xcheck: $(SYNTH_NETLIST)
+xcheck: $(SYNTH_NETLIST) $(RTL_SYNTH_NETLIST)
 	$(call xcheck_run,rtl,$(XCHECK_RTL))
 	$(call xcheck_run,synth,$(SYNTH_NETLIST))
+	$(call xcheck_run,synth_rtl,$(RTL_SYNTH_NETLIST))
 
 # scan shift simulation
 # The placed netlist shifts two pseudo-random patterns through every chain in

@@ -9,7 +9,7 @@ export ECO_SETUP_MARGIN := 0.2
 ECO_CHANGE_LIMIT ?= 3
 ECO_SETTINGS := ECO_PORT_GROUP IO_PIN_LAYER IO_SLOT_PITCH ECO_BUFFER ECO_SETUP_MARGIN
 
-.PHONY: eco check_eco_route check_eco_changes equivalence_eco eco_slack check_floorplan_eco
+.PHONY: eco check_eco_route check_eco_changes eco_slack check_floorplan_eco
 eco: $(ECO_DIR)/$(TOP).gds
 
 $(ECO_DIR)/$(TOP).sha256: eco/eco.tcl flow/open.tcl scripts/lef_via_resistance.tcl $(ROUTE_DIR)/$(TOP).odb $(ECO_SDC) \
@@ -43,10 +43,6 @@ check_eco_route: $(ECO_DIR)/$(TOP).odb
 check_eco_changes: $(ECO_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).def
 	$(PYTHON) scripts/count_changes.py --start $(ROUTE_DIR)/$(TOP).def --final $(ECO_DIR)/$(TOP).def \
 	  --skip $(FILL_CELLS) $(MACROS) --limit $(ECO_CHANGE_LIMIT) --out $(ECO_DIR)/changes.tsv
-
-# The ECO's netlist against the frozen RTL, as for the base.
-equivalence_eco: $(ECO_DIR)/$(TOP).v
-	$(call prove_equivalence,$(ECO_DIR)/equivalence,$(ECO_DIR)/$(TOP).v,$(EQUIVALENCE_HINTS))
 
 eco_slack: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds
 	signoff run signoff/tce_eco.toml -j $(THREADS) --only slack --out build/ci/eco_slack

@@ -2,8 +2,8 @@
 # The end record's revision field and saturated flag are wired from 1.1's
 # spare cells on both routed revisions of 1.1, in the metal and via layers
 # alone: no cell is added, moved, resized or flipped, and no fill changes.
-METAL_DIR := build/layout/metal
-METAL_SETTINGS := SPARE_PREFIX METAL_CLOCK_LEAVES METAL_CLOCK_FANOUT SCAN_IN_PORT
+METAL_DIR := $(LAYOUT_DIR)/metal
+METAL_SETTINGS := SPARE_PREFIX METAL_CLOCK_LEAVES METAL_CLOCK_FANOUT METAL_CLOCK_MARGIN SCAN_IN_PORT
 METAL_REVISIONS := $(TOP) $(TOP)_eco
 METAL_START_$(TOP) := $(ROUTE_DIR)/$(TOP).odb
 METAL_START_$(TOP)_eco := $(ECO_DIR)/$(TOP).odb
@@ -37,3 +37,47 @@ $(METAL_DIR)/$(1)/$(TOP).gds: $(METAL_DIR)/$(1)/$(TOP).def flow/gds.py
 	@cat $(METAL_DIR)/$(1)/gds.log
 endef
 $(foreach revision,$(METAL_REVISIONS),$(eval $(call metal_revision,$(revision))))
+
+# own checks of the metal-changed revisions
+.PHONY: check_metal_route check_metal_spares check_metal_clock_tree check_metal_changes equivalence_eco
+
+# Each passes with no router DRC violation.
+check_metal_route: $(foreach revision,$(METAL_REVISIONS),$(METAL_DIR)/$(revision)/$(TOP).odb)
+	@for revision in $(METAL_REVISIONS); do \
+	  log=$(METAL_DIR)/$$revision/$(TOP).log; \
+	  grep -a -E '^metal: [0-9]+ router DRC violations' $$log > $(METAL_DIR)/$$revision/drc_count.txt \
+	    || { echo "check_metal_route: no DRC count in $$log"; exit 1; }; \
+	  echo "$$revision: $$(cat $(METAL_DIR)/$$revision/drc_count.txt)"; \
+	  grep -q '^metal: 0 router DRC violations' $(METAL_DIR)/$$revision/drc_count.txt || exit 1; \
+	done
+
+# The spare check with the spares in use taken from the stage's list, and
+# the same spares in the same use on both revisions.
+check_metal_spares: $(foreach revision,$(METAL_REVISIONS),$(METAL_DIR)/$(revision)/$(TOP).odb)
+	@for revision in $(METAL_REVISIONS); do \
+	  echo "check_metal_spares: $$revision"; \
+	  $(MAKE) --no-print-directory check_spares SPARE_CHECK_INPUT=$(METAL_DIR)/$$revision/$(TOP).odb SPARE_REPAIR=0 \
+	    SPARE_CHECK_LOG=$(METAL_DIR)/$$revision/check_spares.log SPARE_USED=$(METAL_DIR)/$$revision/spares_used.tsv \
+	    || exit 1; \
+	done
+	@if cmp -s $(METAL_DIR)/$(TOP)/check_spares.csv $(METAL_DIR)/$(TOP)_eco/check_spares.csv; then \
+	  echo "ok    both revisions use the same spares, on the same places, in the same roles"; \
+	else \
+	  diff $(METAL_DIR)/$(TOP)/check_spares.csv $(METAL_DIR)/$(TOP)_eco/check_spares.csv | head -n 10; \
+	  echo "FAIL  the revisions' spares differ"; exit 1; \
+	fi
+
+check_metal_clock_tree: $(foreach revision,$(METAL_REVISIONS),$(METAL_DIR)/$(revision)/$(TOP).odb)
+	@$(MAKE) --no-print-directory check_clock_tree CLOCK_TREE_INPUT=$(METAL_DIR)/$(TOP)/$(TOP).odb \
+	  CLOCK_TREE_LOG=$(METAL_DIR)/$(TOP)/check_clock_tree.log
+	@$(MAKE) --no-print-directory check_clock_tree CLOCK_TREE_INPUT=$(METAL_DIR)/$(TOP)_eco/$(TOP).odb \
+	  CLOCK_TREE_LOG=$(METAL_DIR)/$(TOP)_eco/check_clock_tree.log CLOCK_TREE_SDC_STEM=eco/$(TOP)_eco
+
+# The pin-move revision against the base, both with the metal change.
+check_metal_changes: $(METAL_DIR)/$(TOP)/$(TOP).def $(METAL_DIR)/$(TOP)_eco/$(TOP).def
+	$(PYTHON) scripts/count_changes.py --start $(METAL_DIR)/$(TOP)/$(TOP).def --final $(METAL_DIR)/$(TOP)_eco/$(TOP).def \
+	  --skip $(FILL_CELLS) $(MACROS) --limit $(ECO_CHANGE_LIMIT) --out $(METAL_DIR)/$(TOP)_eco/changes.tsv
+
+# The pin-move revision's netlist against the RTL, as for the base.
+equivalence_eco: $(METAL_DIR)/$(TOP)_eco/$(TOP).v
+	$(call prove_equivalence,$(EQUIVALENCE_DIR)/eco,$<,$(EQUIVALENCE_HINTS))

@@ -187,29 +187,79 @@ foreach entry $patch {
 
 # the flag's clock leaf
 # An ungated clk_core leaf keeps the flag clocked in reset and on every
-# record and end record written. The nearest leaf to the flop with room
-# under the fanout limit of 8 is taken.
+# record and end record written. Only leaves of flops alone with room under
+# the fanout limit of 8 are taken, and only those whose flops' arrival at
+# the slow corner lies METAL_CLOCK_MARGIN inside the spread of every flop's
+# arrival, so that the flag widens no skew. Of those, the nearest is taken.
+read_extraction start
+proc arrival {iterm} {
+  set value [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+  if {![string is double -strict $value] || $value <= 0.0 || $value > 1e6} {
+    error "metal: no clock arrival at [[$iterm getInst] getName]"
+  }
+  return $value
+}
 set flag [dict get $spare saturated]
+set tree {}
+set pending [list [[$block findBTerm clk_core] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend tree $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set outputs [signal_pins $inst Output]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [llength $outputs] == 1
+              && [[lindex $outputs 0] getNet] ne "NULL"} {
+      lappend pending [[lindex $outputs 0] getNet]
+    }
+  }
+}
+set leaves {}
+set earliest 1e9
+set latest -1e9
+foreach net $tree {
+  set sinks {}
+  set flops_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"} {
+      set flops_only 0
+      continue
+    }
+    if {[string match "${prefix}*" [$inst getName]]} continue
+    set at [arrival $iterm]
+    set earliest [expr {min($earliest, $at)}]
+    set latest [expr {max($latest, $at)}]
+    lappend sinks [list $at [center $inst]]
+  }
+  if {$flops_only && [llength $sinks] && [string match $::env(METAL_CLOCK_LEAVES) [$net getName]]
+      && [llength $sinks] < $::env(METAL_CLOCK_FANOUT)} {
+    lappend leaves [list $net $sinks]
+  }
+}
+set margin $::env(METAL_CLOCK_MARGIN)
 set leaf ""
 set leaf_distance 0
-foreach net [$block getNets] {
-  if {![string match $::env(METAL_CLOCK_LEAVES) [$net getName]]} continue
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend sinks [center [$iterm getInst]] }
-  }
-  if {[llength $sinks] >= $::env(METAL_CLOCK_FANOUT)} continue
-  set gap [distance [center $flag] [lindex $sinks 0]]
-  foreach sink $sinks { set gap [expr {min($gap, [distance [center $flag] $sink])}] }
+foreach candidate $leaves {
+  lassign $candidate net sinks
+  set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / [llength $sinks]}]
+  if {$mean < $earliest + $margin || $mean > $latest - $margin} continue
+  set gap [tcl::mathfunc::min {*}[lmap sink $sinks { distance [center $flag] [lindex $sink 1] }]]
   if {$leaf eq "" || $gap < $leaf_distance} {
     set leaf $net
     set leaf_distance $gap
+    set leaf_arrival $mean
   }
 }
 if {$leaf eq ""} {
-  error "metal: no leaf matching $::env(METAL_CLOCK_LEAVES) below $::env(METAL_CLOCK_FANOUT) sinks"
+  error "metal: no leaf of flops matching $::env(METAL_CLOCK_LEAVES) below $::env(METAL_CLOCK_FANOUT) sinks inside the spread"
 }
-puts "metal: flag clocked from [$leaf getName], [llength [$leaf getITerms]] pins before"
+puts [format "metal: flag clocked from %s, %d pins before, flops there at %.3f ns, every flop from %.3f to %.3f ns" \
+  [$leaf getName] [llength [$leaf getITerms]] $leaf_arrival $earliest $latest]
 
 # chains of the stitch step
 set chain_length [dict create]

@@ -204,9 +204,11 @@ decap_capacitance: $(DECAP_DECK)
 SPARE_CHECK_INPUT ?= $(ROUTE_DIR)/$(TOP).odb
 SPARE_CHECK_LOG ?= $(ROUTE_DIR)/check_spares.log
 SPARE_REPAIR ?= 1
+SPARE_USED ?=
 .PHONY: check_spares check_spares_bad
 check_spares: $(SPARE_CHECK_INPUT)
 	@LAYOUT_INPUT='$(SPARE_CHECK_INPUT)' SPARE_REPAIR=$(SPARE_REPAIR) SPARE_LIST='$(basename $(SPARE_CHECK_LOG)).csv' \
+	  SPARE_USED='$(SPARE_USED)' \
 	  $(LAYOUT) scripts/check_spares.tcl > $(SPARE_CHECK_LOG) 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|info)|passed, |Error' $(SPARE_CHECK_LOG); \
 	  test $$status -eq 0 -a -n "$$(grep -E '^[0-9]+ passed, 0 failed' $(SPARE_CHECK_LOG))"
@@ -306,6 +308,10 @@ define write_views
 	@ls -l $(@D) $(addprefix $(@D)/,$(sort $(dir $(4))))
 endef
 
+# Both revisions hand off the metal-changed layouts of release 1.2.
+VIEWS_LAYOUT := $(LAYOUT_DIR)/metal/$(TOP)
+VIEWS_ECO_LAYOUT := $(LAYOUT_DIR)/metal/$(TOP)_eco
+
 .PHONY: views views_base views_eco
 views: views_base views_eco
 views_base: $(VIEWS_DIR)/$(TOP)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv
@@ -315,38 +321,38 @@ views_eco: $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)_eco/$(TOP
 # $(call write_spares,LAYOUT FOLDER) writes the target and its log
 define write_spares
 	@mkdir -p $(@D)
-	@LAYOUT_INPUT='$(1)/$(TOP).odb' SPARE_REPAIR=0 SPARE_LIST='$@' \
+	@LAYOUT_INPUT='$(1)/$(TOP).odb' SPARE_REPAIR=0 SPARE_LIST='$@' SPARE_USED='$(1)/spares_used.tsv' \
 	  $(LAYOUT) scripts/check_spares.tcl > $(@D)/spares.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(@D)/spares.log; rm -f $@; echo "spare list failed: see $(@D)/spares.log"; exit 1; }
 	@grep '^info' $(@D)/spares.log
 endef
 
-$(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv: $(ROUTE_DIR)/$(TOP).odb scripts/check_spares.tcl
-	$(call write_spares,$(ROUTE_DIR))
+$(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv: $(VIEWS_LAYOUT)/$(TOP).odb scripts/check_spares.tcl
+	$(call write_spares,$(VIEWS_LAYOUT))
 
-$(VIEWS_DIR)/$(TOP)_eco/$(TOP)_spares.csv: $(LAYOUT_DIR)/eco/$(TOP).odb scripts/check_spares.tcl
-	$(call write_spares,$(LAYOUT_DIR)/eco)
+$(VIEWS_DIR)/$(TOP)_eco/$(TOP)_spares.csv: $(VIEWS_ECO_LAYOUT)/$(TOP).odb scripts/check_spares.tcl
+	$(call write_spares,$(VIEWS_ECO_LAYOUT))
 
 # base revision
 BASE_VIEW_SDC := constraints/tce_func.sdc constraints/tce_shift.sdc constraints/tce_shared.sdc
 $(VIEWS_DIR)/$(TOP)/views.sha256: flow/views.tcl flow/views_extract.tcl scripts/lef_via_resistance.tcl \
-                                  $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).gds \
+                                  $(VIEWS_LAYOUT)/$(TOP).odb $(VIEWS_LAYOUT)/$(TOP).def $(VIEWS_LAYOUT)/$(TOP).gds \
                                   $(BASE_VIEW_SDC) FORCE
 	$(call content_stamp,$(call stage_words,$(VIEW_SETTINGS)))
 
 $(VIEWS_DIR)/$(TOP)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)/views.sha256
-	$(call write_views,$(TOP),$(ROUTE_DIR),constraints/tce_func.sdc,$(BASE_VIEW_SDC))
+	$(call write_views,$(TOP),$(VIEWS_LAYOUT),constraints/tce_func.sdc,$(BASE_VIEW_SDC))
 
 # pin-move ECO, on the ECO's routed database
 # Its shift SDC sources the base's, which sources the shared one.
 ECO_VIEW_SDC := eco/tce_eco_func.sdc eco/tce_eco_shift.sdc constraints/tce_shift.sdc constraints/tce_shared.sdc
 $(VIEWS_DIR)/$(TOP)_eco/views.sha256: flow/views.tcl flow/views_extract.tcl scripts/lef_via_resistance.tcl \
-                                      $(LAYOUT_DIR)/eco/$(TOP).odb $(LAYOUT_DIR)/eco/$(TOP).def $(LAYOUT_DIR)/eco/$(TOP).gds \
+                                      $(VIEWS_ECO_LAYOUT)/$(TOP).odb $(VIEWS_ECO_LAYOUT)/$(TOP).def $(VIEWS_ECO_LAYOUT)/$(TOP).gds \
                                       $(ECO_VIEW_SDC) FORCE
 	$(call content_stamp,$(call stage_words,$(VIEW_SETTINGS)))
 
 $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_eco/views.sha256
-	$(call write_views,$(TOP)_eco,$(LAYOUT_DIR)/eco,eco/tce_eco_func.sdc,$(ECO_VIEW_SDC))
+	$(call write_views,$(TOP)_eco,$(VIEWS_ECO_LAYOUT),eco/tce_eco_func.sdc,$(ECO_VIEW_SDC))
 
 # views' parasitics against sign-off's
 # Sign-off writes its SPEFs in a run that includes its parasitics check. At
@@ -375,7 +381,7 @@ compare_spef_eco:
 # and the model must then lie within ARCS_LIMIT of the block. The model is
 # also timed without derates, for the record, with no limit.
 ARCS_VIEWS ?= $(VIEWS_DIR)/$(TOP)
-ARCS_DATABASE ?= $(ROUTE_DIR)/$(TOP).odb
+ARCS_DATABASE ?= $(VIEWS_LAYOUT)/$(TOP).odb
 ARCS_SDC ?= constraints/tce_func.sdc
 ARCS_SPEF ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 ARCS_LIMIT ?= 0.02
@@ -408,5 +414,5 @@ compare_port_arcs:
 
 compare_port_arcs_eco:
 	@$(MAKE) --no-print-directory compare_port_arcs ARCS_VIEWS=$(VIEWS_DIR)/$(TOP)_eco \
-	  ARCS_DATABASE=$(LAYOUT_DIR)/eco/$(TOP).odb ARCS_SDC=eco/tce_eco_func.sdc \
+	  ARCS_DATABASE=$(VIEWS_ECO_LAYOUT)/$(TOP).odb ARCS_SDC=eco/tce_eco_func.sdc \
 	  ARCS_SPEF=build/signoff/$(TOP)_eco/parasitics/slow_1p08V_125C.spef

@@ -132,3 +132,4 @@ export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # metal change of release 1.2
 export METAL_CLOCK_LEAVES = clknet_leaf_*_clk_core
 export METAL_CLOCK_FANOUT = 8
+export METAL_CLOCK_MARGIN = 0.15

@@ -71,6 +71,22 @@ proc spare_state {} {
 }
 
 set spares [lmap inst [$block getInsts] { expr {[string match "$prefix*" [$inst getName]] ? $inst : [continue]} }]
+
+# spares that a metal change has put to use, from its own list
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set list [open $::env(SPARE_USED)]
+  gets $list
+  while {[gets $list line] >= 0} {
+    lassign [split $line "\t"] role name
+    if {[$block findInst $name] eq "NULL"} {
+      error "check_spares: $name of $::env(SPARE_USED) is not in the design"
+    }
+    dict set used $name $role
+  }
+  close $list
+  puts "info  [dict size $used] spares in use, from $::env(SPARE_USED)"
+}
 set clusters [dict create]
 foreach inst $spares {
   if {![regexp "^${prefix}(\[0-9\]+)_" [$inst getName] -> cluster]} {
@@ -115,7 +131,7 @@ foreach inst $spares {
     if {[$net getBTermCount] || [llength [$net getITerms]] - 1 > $::env(SPARE_TIE_FANOUT)} {
       lappend foreign "[$net getName] has [expr {[llength [$net getITerms]] - 1}] loads or a port"
     }
-  } else {
+  } elseif {![dict exists $used [$inst getName]]} {
     foreach iterm [signal_pins $inst Input] {
       set pin [[$iterm getMTerm] getName]
       set level [expr {$pin in $::env(SPARE_HIGH_PINS) ? "high" : "low"}]
@@ -142,10 +158,10 @@ foreach inst $spares {
     lappend moved "[$inst getName] is [$inst getPlacementStatus]"
   }
 }
-result [expr {![llength $untied]}] "every spare input tied by a tie cell of its cluster, RESET_B high, the rest low[first_of $untied]"
+result [expr {![llength $untied]}] "every free spare input tied by a tie cell of its cluster, RESET_B high, the rest low[first_of $untied]"
 result [expr {![llength $foreign]}] "spare tie cells drive spare pins only, at most $::env(SPARE_TIE_FANOUT) each[first_of $foreign]"
-result [expr {![llength $driving]}] "every spare output open[first_of $driving]"
-result [expr {![llength $clocked]}] "no spare pin on a clock net[first_of $clocked]"
+result [expr {![llength $driving]}] "every free spare output open[first_of $driving]"
+result [expr {![llength $clocked]}] "no free spare pin on a clock net[first_of $clocked]"
 result [expr {![llength $touchable]}] "spare gates and tie cells dont_touch, flops free[first_of $touchable]"
 result [expr {![llength $moved]}] "spares placed FIRM[first_of $moved]"
 
@@ -154,7 +170,7 @@ result [expr {![llength $moved]}] "spares placed FIRM[first_of $moved]"
 # of each input.
 if {[info exists ::env(SPARE_LIST)]} {
   set list [open $::env(SPARE_LIST) w]
-  puts $list "instance,cell,cluster,x_um,y_um,orientation,inputs"
+  puts $list "instance,cell,cluster,x_um,y_um,orientation,inputs,use"
   set by_name [dict create]
   foreach inst $spares {
     dict set by_name [$inst getName] $inst
@@ -169,8 +185,9 @@ if {[info exists ::env(SPARE_LIST)]} {
       lappend inputs "[[$iterm getMTerm] getName]=[expr {$driver eq "NULL" ? "open" : [[$driver getInst] getName]}]"
     }
     lassign [$inst getLocation] x y
-    puts $list [format "%s,%s,%s,%.3f,%.3f,%s,%s" [$inst getName] [[$inst getMaster] getName] $cluster \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [join $inputs " "]]
+    set use [expr {[dict exists $used $name] ? [dict get $used $name] : ""}]
+    puts $list [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s" [$inst getName] [[$inst getMaster] getName] $cluster \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [join $inputs " "] $use]
   }
   close $list
   puts "info  list of [llength $spares] spares written to $::env(SPARE_LIST)"

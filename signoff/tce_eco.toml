@@ -5,11 +5,13 @@ design = "design.json"
 [vars]
 build = "build"
 
-# The ECO changes no logic, so the base's synthesis netlist is the reference.
+# Release 1.2 is 1.1's routed pin-move revision changed in the metal layers,
+# so the layout is the metal stage's and the reference is the synthesis of
+# rtl/.
 [files]
-synth = "$build/synth/tce.v"
-def = "$build/layout/eco/tce.def"
-gds = "$build/layout/eco/tce.gds"
+synth = "$build/synth_rtl/tce.v"
+def = "$build/layout/metal/tce_eco/tce.def"
+gds = "$build/layout/metal/tce_eco/tce.gds"
 
 # The extra rules of the kit's deck take over an hour on this die, as they
 # do for a release run, which leaves them out above 10,000 cells.
@@ -65,10 +67,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan, and the test enables of the clock gates that synthesis infers are connected to test_mode there"
 
-# The base's routed design is the start. Its clock tree, logic, outline and
-# pins stay, but for the pins of the point output.
+# 1.1's routed pin-move revision is the start, and the change keeps its
+# base layers. The pin move itself is held to its share of changed cells
+# against the base by the project's own count.
 [frozen]
-start = "$build/layout/route/tce.def"
-keep = ["logic", "clock_tree", "outline", "pins"]
-except = ["pt_*"]
-reason = "the revised floorplan of the stream hub moves the 99 point output pins into the east quarter of the south edge"
+start = "$build/layout/eco/tce.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+reason = "the end record's revision field and saturated flag are wired from 1.1's spare cells, so the masks below Metal1 and the top metals stay 1.1's"
