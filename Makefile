@@ -131,18 +131,23 @@ xcheck: $(SYNTH_NETLIST)
 
 # scan shift simulation
 # The placed netlist shifts two pseudo-random patterns through every chain in
-# shift mode. Each chain must delay its pattern by the length that the stitch
-# step reported, and every flop of the chain must hold its bit.
+# shift mode. Each chain must delay its pattern by the length that the chain
+# report gives, and every flop of the chain must hold its bit. The report is
+# the placement log, whose stitch step prints one line a chain, unless
+# SCAN_REPORT names another report in the same lines, such as that of a
+# metal change.
 SCAN_DIR := build/scan_sim
-SCAN_NETLIST ?= $(SCAN_DIR)/$(TOP)_placed.v
-SCAN_REPORT := $(PLACE_DIR)/$(TOP).log
+PLACED_NETLIST := build/scan_sim/$(TOP)_placed.v
+PLACE_REPORT := $(PLACE_DIR)/$(TOP).log
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_REPORT ?= $(PLACE_REPORT)
 
-$(SCAN_REPORT): $(PLACE_DIR)/$(TOP).odb
+$(PLACE_REPORT): $(PLACE_DIR)/$(TOP).odb
 
-$(SCAN_DIR)/$(TOP)_placed.v: $(PLACE_DIR)/$(TOP).odb scripts/write_netlist.tcl
+$(PLACED_NETLIST): $(PLACE_DIR)/$(TOP).odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' $(LAYOUT) scripts/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
-	  || { tail -n 20 $(SCAN_DIR)/write_netlist.log; echo "netlist of $< not written"; exit 1; }
+	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' $(LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/write_netlist.log; echo "netlist of $< not written"; exit 1; }
 
 .PHONY: scan_sim
 scan_sim: $(SCAN_NETLIST) $(SCAN_REPORT)
@@ -163,17 +168,21 @@ scan_sim_routed: $(ROUTE_DIR)/$(TOP).v
 # A copy of the placed design in which one flop of a chain is the plain flop
 # that scan insertion would have left, and the chain closes round it. Both
 # the floorplan check and the scan shift simulation must fail on that flop,
-# while they pass the spare flops, which are plain too.
+# while they pass the unused spare flops, which are plain too.
 PLAIN_FLOP_DIR := build/scan_bad
+PLAIN_FLOP_NETLIST ?= $(PLACED_NETLIST)
+PLAIN_FLOP_DEF ?= $(PLACE_DIR)/$(TOP).def
+PLAIN_FLOP_REPORT ?= $(PLACE_REPORT)
 .PHONY: check_floorplan_bad scan_sim_bad
-$(PLAIN_FLOP_DIR)/$(TOP).def: $(SCAN_DIR)/$(TOP)_placed.v $(PLACE_DIR)/$(TOP).def $(SCAN_REPORT) \
+$(PLAIN_FLOP_DIR)/$(TOP).def: $(PLAIN_FLOP_NETLIST) $(PLAIN_FLOP_DEF) $(PLAIN_FLOP_REPORT) \
                               tests/scan/plain_flop.py tests/scan/scan_chains.py
 	@mkdir -p $(@D)
-	@$(PYTHON) tests/scan/plain_flop.py --netlist $< --report $(SCAN_REPORT) --def $(PLACE_DIR)/$(TOP).def --out $(@D)
+	@$(PYTHON) tests/scan/plain_flop.py --netlist $(PLAIN_FLOP_NETLIST) --report $(PLAIN_FLOP_REPORT) \
+	  --def $(PLAIN_FLOP_DEF) --spare-prefix $(SPARE_PREFIX) --out $(@D)
 
 check_floorplan_bad: $(PLAIN_FLOP_DIR)/$(TOP).def
-	@if $(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.mk --netlist $(NETLIST) \
-	     > $(PLAIN_FLOP_DIR)/check_floorplan.log; then \
+	@if $(PYTHON) scripts/check_floorplan.py --def $< --report $(PLAIN_FLOP_DIR)/$(TOP).log \
+	     --settings flow/settings.mk --netlist $(NETLIST) > $(PLAIN_FLOP_DIR)/check_floorplan.log; then \
 	  echo "check_floorplan_bad: the check passed a plain flop off the chains"; exit 1; \
 	elif [ "$$(grep -c '^FAIL' $(PLAIN_FLOP_DIR)/check_floorplan.log)" = 1 ] \
 	     && grep '^FAIL 1 flops are no scan flops' $(PLAIN_FLOP_DIR)/check_floorplan.log; then \
@@ -187,7 +196,7 @@ scan_sim_bad: $(PLAIN_FLOP_DIR)/$(TOP).def
 	@if $(MAKE) --no-print-directory scan_sim SCAN_DIR=$(PLAIN_FLOP_DIR)/sim SCAN_NETLIST=$(PLAIN_FLOP_DIR)/$(TOP).v \
 	     SCAN_REPORT=$(PLAIN_FLOP_DIR)/$(TOP).log; then \
 	  echo "scan_sim_bad: the simulation passed a plain flop off the chains"; exit 1; \
-	elif grep 'besides the spares' $(PLAIN_FLOP_DIR)/sim/sim.log; then \
+	elif grep 'besides the unused spares' $(PLAIN_FLOP_DIR)/sim/sim.log; then \
 	  echo "scan_sim_bad: the simulation fails on the plain flop, as it must"; \
 	else \
 	  echo "scan_sim_bad: the simulation failed, but not on the plain flop"; exit 1; \
@@ -205,8 +214,8 @@ ci:
 # seen, and the target fails at the end. SIGNOFF_FLAGS passes flags such as
 # --release or --record to both sign-off runs. The views are compared with
 # sign-off's parasitics once its runs have written them.
-OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_clock_tree check_clock_tree_bad check_route \
-  equivalence equivalence_bad check_spares check_spares_bad check_floorplan_bad scan_sim_bad
+OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_floorplan_routed check_clock_tree check_clock_tree_bad \
+  check_route equivalence equivalence_bad check_spares check_spares_bad check_floorplan_bad scan_sim_bad
 ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco \
   check_spares_eco
 VIEW_CHECKS := compare_spef compare_spef_eco compare_port_arcs compare_port_arcs_eco

@@ -52,8 +52,7 @@ eco_slack: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds
 	signoff run signoff/tce_eco.toml -j $(THREADS) --only slack --out build/ci/eco_slack
 
 check_floorplan_eco: $(ECO_DIR)/$(TOP).def
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DIR)/$(TOP).def \
-	  --settings flow/settings.mk --netlist $(NETLIST) --eco
+	@$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(ECO_DIR)/$(TOP).def FLOORPLAN_FLAGS=--eco
 
 # The base's own checks on the ECO: the clock tree on its routed database
 # with the ECO's SDC, and the scan shift through every chain of its netlist,

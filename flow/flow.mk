@@ -275,9 +275,20 @@ runs/spare_cells.png: $(ROUTE_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)/$(TOP)_spares.
 	@$(PYTHON_EXE) $(LAYOUT_PICTURE) --gds $< --spares $(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv --out $@
 
 # floorplan targets on the placed design
-check_floorplan: $(PLACE_DIR)/$(TOP).def
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def \
-	  --settings flow/settings.mk --netlist $(NETLIST)
+# The chains are held to the lengths of the chain report. FLOORPLAN_DEF,
+# FLOORPLAN_REPORT and FLOORPLAN_FLAGS name another design, such as a routed
+# one (--routed) with the report of its metal change.
+FLOORPLAN_DEF ?= $(PLACE_DIR)/$(TOP).def
+FLOORPLAN_REPORT ?= $(PLACE_DIR)/$(TOP).log
+FLOORPLAN_FLAGS ?=
+check_floorplan: $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --report $(FLOORPLAN_REPORT) \
+	  --settings flow/settings.mk --netlist $(NETLIST) $(FLOORPLAN_FLAGS)
+
+# the same targets on the routed base
+.PHONY: check_floorplan_routed
+check_floorplan_routed: $(ROUTE_DIR)/$(TOP).def
+	@$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(ROUTE_DIR)/$(TOP).def FLOORPLAN_FLAGS=--routed
 
 # hand-off views
 # Each revision's views go into a folder of their own. The open tool extracts

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the layout settings to the floorplan and scan targets.
+"""Hold a placed or routed DEF and the layout settings to the floorplan and scan targets.
 
 Exits 1 on any miss and 2 on an input that cannot be read.
 """
@@ -30,6 +30,10 @@ WINDOW_SPINE = 460.0
 WINDOW_CHANNEL = 110.0
 STRIP_GAP = 60.0
 MANUFACTURING_GRID = 0.005
+STITCH_LINE = re.compile(r"^stitch: chain (\d+) on (\w+), (\d+) flops$", re.M)
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)")
+INVERTER = re.compile(r"sg13g2_inv_\d+")
+SPARE_MUX = re.compile(r"sg13g2_mux2_\d+")
 
 failures = []
 
@@ -272,7 +276,7 @@ def macro_name_matches(name, under):
     return re.search(rf"(^|[./]){re.escape(under)}([./]|$)", name) and re.search(r"[./]u_macro$", name)
 
 
-def check_macros(design, macros, settings, core, eco=False):
+def check_macros(design, macros, settings, core, routed=False):
     halo = float(settings["MACRO_HALO"])
     start = len(failures)
     placed = {name: component for name, component in design["components"].items()
@@ -397,12 +401,12 @@ def check_macros(design, macros, settings, core, eco=False):
     for what, box, limit in limited:
         value = density(box)
         figures.append(f"{what} {value:.0f}%")
-        if value > limit + 5.0 and not eco:
+        if value > limit + 5.0 and not routed:
             fail(f"{what} is {value:.1f}% full, its blockage allowed {limit:.0f}%")
     print(f"info placement density: {', '.join(figures)}")
-    # The blockages bound global placement alone, and the routed base adds the
-    # clock tree and the repair cells, so the ECO's figures are not held to them.
-    if eco:
+    # The blockages bound global placement alone, and routing adds the clock
+    # tree and the repair cells, so a routed design's figures are not held to them.
+    if routed:
         print("info placement density after routing is not held to the placement blockages")
 
     keepouts = []
@@ -523,7 +527,7 @@ def check_moved_pins(signal, settings, quarter):
     note(f"pins: {len(moved)} pins of {prefix} in the east quarter's western slots, in bus order, one slot apart", start)
 
 
-def check_chains(design, macros, settings):
+def check_chains(design, macros, settings, report):
     nets = design["nets"]
     components = design["components"]
     pins_of = defaultdict(list)
@@ -597,23 +601,52 @@ def check_chains(design, macros, settings):
 
     scan_flops = {name for name, component in components.items()
                   if component["master"] in macros and "SCD" in macros[component["master"]]["pins"]}
-
-    # Every other flop must be a spare, which takes no clock. A flop that scan
-    # insertion missed would otherwise pass unseen, since no chain is traced
-    # to it.
-    spare = settings["SPARE_PREFIX"]
     plain = sorted(name for name, component in components.items()
                    if component["master"] in macros and name not in scan_flops
                    and "CLK" in macros[component["master"]]["pins"]
                    and "GCLK" not in macros[component["master"]]["pins"])
-    unchained = [name for name in plain if not name.startswith(spare)]
-    start = len(failures)
-    if unchained:
-        fail(f"{len(unchained)} flops are no scan flops and stand on no chain, such as {unchained[0]}")
-    note(f"flops: {len(scan_flops)} scan flops, {len(plain) - len(unchained)} spare flops ({spare}*) off the chains, "
-         "no other flop", start)
+    spare = settings["SPARE_PREFIX"]
+    spare_flops = {name for name in plain if name.startswith(spare)}
+
+    def driver_of(net):
+        drivers = [(inst, pin) for inst, pin in nets.get(net, []) if inst == "PIN" or direction(inst, pin) == "OUTPUT"]
+        return drivers[0] if drivers else (None, None)
+
+    def tied_low(net):
+        inst, _ = driver_of(net)
+        return inst not in (None, "PIN") and components[inst]["master"].startswith("sg13g2_tielo")
+
+    def select_source(net):
+        """Port or cell that drives net through buffers, delay cells and
+        inverter pairs."""
+        inverted = False
+        for _ in range(64):
+            inst, pin = driver_of(net)
+            if inst is None:
+                return f"undriven net {net}"
+            if inst == "PIN":
+                return f"{pin} inverted" if inverted else pin
+            master = components[inst]["master"]
+            if INVERTER.fullmatch(master):
+                inverted = not inverted
+            elif not BUFFER.fullmatch(master):
+                return f"{master} {inst}"
+            net = net_of(inst, "A")
+        return f"more than 64 buffers and inverters before net {net}"
+
+    # A spare flop stands on a chain behind the spare mux that drives its D:
+    # the chain enters at the mux's A1 and leaves at the flop's Q.
+    elements = {}
+    for name, component in components.items():
+        if name.startswith(spare) and SPARE_MUX.fullmatch(component["master"]):
+            flops = [inst for inst, pin in nets.get(net_of(name, "X"), []) if pin == "D" and inst in spare_flops]
+            if len(flops) == 1:
+                elements[name] = flops[0]
+
     chained = set()
     lengths = defaultdict(list)
+    traced = {}
+    selects = []
     first = settings["SYNC_FIRST_STAGE"]
     start = len(failures)
     index = 0
@@ -626,8 +659,8 @@ def check_chains(design, macros, settings):
                 continue
             chain, net = [], head
             while True:
-                sinks = loads(net, {"SCD", f"scan_out[{index}]"})
-                flops = [inst for inst, pin in sinks if pin == "SCD"]
+                sinks = loads(net, {"SCD", "A1", f"scan_out[{index}]"})
+                flops = [inst for inst, pin in sinks if pin == "SCD" or (pin == "A1" and inst in elements)]
                 ends = [pin for inst, pin in sinks if inst == "PIN"]
                 if ends and not flops:
                     break
@@ -636,7 +669,10 @@ def check_chains(design, macros, settings):
                     chain = None
                     break
                 flop = flops[0]
-                if flop in chained or len(chain) > len(scan_flops):
+                if flop in elements:
+                    selects.append((index, flop, select_source(net_of(flop, "S"))))
+                    flop = elements[flop]
+                if flop in chained or len(chain) > len(scan_flops) + len(elements):
                     fail(f"chain {index} loops at {flop}")
                     chain = None
                     break
@@ -652,15 +688,36 @@ def check_chains(design, macros, settings):
             if chain and re.search(rf"[./]{first}(\W|_reg|$)", chain[-1]):
                 fail(f"chain {index} ends on the synchronizer first stage {chain[-1]}")
             lengths[clock].append(len(chain))
+            traced[index] = (clock, len(chain))
             index += 1
-    if chained != scan_flops:
+    if chained & scan_flops != scan_flops:
         fail(f"{len(scan_flops - chained)} scan flops in no chain")
     for clock, counts in lengths.items():
         if counts and max(counts) - min(counts) > 1:
             fail(f"chains on {clock} from {min(counts)} to {max(counts)} flops, not balanced")
-    note(f"chains: {sum(len(counts) for counts in lengths.values())}, "
+    if sorted(report) != list(range(index)):
+        fail(f"the chain report lists chains {sorted(report)}, 0 to {index - 1} wanted")
+    for chain, (clock, length) in sorted(traced.items()):
+        if chain in report and report[chain] != (clock, length):
+            fail(f"chain {chain} holds {length} flops on {clock}, the report gives {report[chain][1]} on {report[chain][0]}")
+    note(f"chains: {sum(len(counts) for counts in lengths.values())} as reported, "
          + ", ".join(f"{clock} {min(counts)} to {max(counts)} flops" for clock, counts in lengths.items() if counts),
          start)
+
+    # Every other flop must be an unused spare, whose clock pin is tied low. A
+    # flop that scan insertion missed would otherwise pass unseen, since no
+    # chain is traced to it, and so would a spare flop that a metal change
+    # clocks without putting it on a chain.
+    start = len(failures)
+    unchained = [name for name in plain if not name.startswith(spare)]
+    if unchained:
+        fail(f"{len(unchained)} flops are no scan flops and stand on no chain, such as {unchained[0]}")
+    loose = sorted(name for name in spare_flops - chained if not tied_low(net_of(name, "CLK")))
+    if loose:
+        fail(f"{len(loose)} spare flops are clocked but stand on no chain, such as {loose[0]}")
+    on_chains = len(spare_flops & chained)
+    note(f"flops: {len(scan_flops)} scan flops, {on_chains} spare flops on chains behind their spare mux, "
+         f"{len(spare_flops) - on_chains} unused spare flops ({spare}*) off the chains, no other flop", start)
 
     start = len(failures)
     enable = net_of("PIN", "scan_en")
@@ -671,7 +728,10 @@ def check_chains(design, macros, settings):
         fail(f"scan_en reaches {len(reached)} of {len(scan_flops)} scan enables")
     elif len(nets[enable]) > 9:
         fail(f"scan_en drives {len(nets[enable]) - 1} pins unbuffered")
-    note("scan_en reaches every scan flop through a buffer tree", start)
+    for chain, mux, source in selects:
+        if source != "scan_en":
+            fail(f"spare mux {mux} on chain {chain} selects on {source}, not on scan_en")
+    note(f"scan_en reaches every scan flop and {len(selects)} spare mux selects through a buffer tree", start)
 
 
 def check_port_flops(design, macros, settings, eco=False):
@@ -734,13 +794,18 @@ def check_port_flops(design, macros, settings, eco=False):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    parser.add_argument("--report", required=True,
+                        help="chain report, in the stitch step's lines: the placement log or a metal change's report")
     parser.add_argument("--settings", required=True, help="layout settings (make syntax)")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--limits", default="signoff/tce.limits.toml", help="sign-off limits")
+    parser.add_argument("--routed", action="store_true",
+                        help="routed DEF: wires and fill cells left out, placement density not held to the blockages")
     parser.add_argument("--eco", action="store_true",
-                        help="routed DEF of the pin-move ECO: the point output in the east quarter, fill cells left out")
+                        help="routed DEF of the pin-move ECO, with the point output in the east quarter")
     arguments = parser.parse_args()
+    routed = arguments.routed or arguments.eco
     try:
         settings = read_settings(arguments.settings)
         try:
@@ -750,8 +815,12 @@ def main():
         kit = settings["KIT_DIR"].replace("$(PDK_ROOT)", os.environ.get("PDK_ROOT", "/opt/pdk"))
         macros = {}
         read_lef(f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef", macros)
-        design = read_def(arguments.def_file, routed=arguments.eco)
-        if arguments.eco:
+        report = {int(chain): (clock, int(length))
+                  for chain, clock, length in STITCH_LINE.findall(read(arguments.report))}
+        if not report:
+            raise Unreadable(f"{arguments.report}: no chain lines")
+        design = read_def(arguments.def_file, routed=routed)
+        if routed:
             fill = set(settings.get("FILL_CELLS", "").split())
             if not fill:
                 raise Unreadable(f"{arguments.settings}: no setting FILL_CELLS")
@@ -772,10 +841,10 @@ def main():
     check_settings(settings, limits)
     core = check_outline(design, netlist_area, macros)
     if core:
-        check_macros(design, macros, settings, core, arguments.eco)
+        check_macros(design, macros, settings, core, routed)
     check_pins(design, settings, arguments.eco)
     check_port_flops(design, macros, settings, arguments.eco)
-    check_chains(design, macros, settings)
+    check_chains(design, macros, settings, report)
     print(f"{0 if failures else 1} passed, {len(failures)} failed: floorplan check")
     return 1 if failures else 0
 

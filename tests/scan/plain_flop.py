@@ -81,10 +81,11 @@ def main():
     parser.add_argument("--report", required=True, help="log of the stitch step")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--out", required=True, help="folder for the copies")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     arguments = parser.parse_args()
 
     report = read_report(arguments.report)
-    chains = Chains(read_netlist(arguments.netlist))
+    chains = Chains(read_netlist(arguments.netlist), arguments.spare_prefix)
     longest = max(length for clock, length in report.values() if clock == "clk_core")
     chain = min(index for index, (clock, length) in report.items() if clock == "clk_core" and length == longest)
     order, _, problem = chains.trace(chain)

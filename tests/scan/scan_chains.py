@@ -9,6 +9,7 @@ CONNECTION = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)])", re.S)
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
 CLOCKS = ("clk_core", "clk_peak")
+SPARE_MUX = re.compile(r"sg13g2_mux2_\d+")
 
 
 def read_report(path):
@@ -41,10 +42,13 @@ def read_netlist(path):
 
 
 class Chains:
-    def __init__(self, instances):
+    def __init__(self, instances, spare_prefix):
+        self.spare_prefix = spare_prefix
         self.driver = {}
         self.flops = {}
         self.plain = {}
+        self.elements = {}
+        self.faults = {}
         for master, name, pins in instances:
             for pin, net in pins.items():
                 if pin in OUTPUT_PINS:
@@ -54,13 +58,28 @@ class Chains:
             elif "CLK" in pins and "GCLK" not in pins:
                 self.plain[name] = (master, pins)
 
-    def source(self, net):
+    def spare(self, name):
+        return name.lstrip("\\").startswith(self.spare_prefix)
+
+    def tied_low(self, net):
+        driver = self.driver.get(net)
+        return net == "1'b0" or (driver is not None and driver[0].startswith("sg13g2_tielo"))
+
+    def used_spares(self):
+        """Spare flops whose clock pin is off its tie cell."""
+        return sorted(name for name, (_, pins) in self.plain.items()
+                      if self.spare(name) and not self.tied_low(pins.get("CLK")))
+
+    def output(self, name):
+        return (self.flops.get(name) or self.plain[name])[1]["Q"]
+
+    def source(self, net, port=r"scan_in\[\d+\]"):
         """Flop, port or other cell that drives net through buffers, hold
         delay cells and inverters, and whether an odd number of inverters
         lies between."""
         inverted = 0
         for _ in range(64):
-            if re.fullmatch(r"scan_in\[\d+\]", net):
+            if re.fullmatch(port, net):
                 return "port", net, inverted
             if net not in self.driver:
                 return "undriven net", net, inverted
@@ -72,22 +91,48 @@ class Chains:
                 inverted ^= 1
             elif name in self.flops and pin == "Q":
                 return "flop", name, inverted
+            elif name in self.plain and pin == "Q" and self.spare(name):
+                return "spare flop", name, inverted
             else:
                 return "cell", f"{master} {name}", inverted
         return "more than 64 buffers and inverters before", net, inverted
+
+    def element(self, flop):
+        """Scan input of a spare flop on a chain, which is the A1 input of the
+        spare mux that drives its D, how the search ended, and a fault of the
+        mux's select, which must come from scan_en."""
+        driver = self.driver.get(self.plain[flop][1].get("D"))
+        if not driver or driver[2] != "X" or not SPARE_MUX.fullmatch(driver[0]) or not self.spare(driver[1]):
+            return None, f"spare flop {flop} has no spare mux on its D", ""
+        _, mux, _, pins = driver
+        self.elements[flop] = mux
+        kind, what, inverted = self.source(pins.get("S", ""), r"scan_en")
+        if kind == "port" and not inverted:
+            return pins.get("A1"), "", ""
+        found = "scan_en through an odd number of inverters" if kind == "port" else f"{kind} {what}"
+        return pins.get("A1"), "", f"the select of {mux} comes from {found}, not from scan_en"
 
     def trace(self, chain):
         """Flops from scan_in to scan_out, each with the inversion ahead of
         it, the inversion after the last one, and how the trace ended."""
         order = []
         seen = set()
+        faults = self.faults[chain] = []
         kind, what, inverted = self.source(f"scan_out[{chain}]")
         output_inverted = inverted
-        while kind == "flop":
+        while kind in ("flop", "spare flop"):
             if what in seen:
                 return order[::-1], output_inverted, f"loop at {what}"
             seen.add(what)
-            scan_input = self.flops[what][1].get("SCD")
+            if kind == "flop":
+                scan_input = self.flops[what][1].get("SCD")
+            else:
+                scan_input, problem, fault = self.element(what)
+                if fault:
+                    faults.append(fault)
+                if problem:
+                    order.append((what, 0))
+                    return order[::-1], output_inverted, problem
             if not scan_input:
                 order.append((what, 0))
                 return order[::-1], output_inverted, f"scan input of {what} open"
@@ -105,7 +150,7 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name) else f"\\{name} "
 
 
-def write_include(path, report, chains, traces, unchained):
+def write_include(path, report, chains, traces, required):
     count = len(report)
     traced = [len(traces[chain][0]) for chain in range(count)]
     offsets = [sum(traced[:chain]) for chain in range(count)]
@@ -118,15 +163,20 @@ def write_include(path, report, chains, traces, unchained):
         parity = 0
         for name, inverted in order:
             parity ^= inverted
-            states.append((chains.flops[name][1]["Q"], parity))
+            states.append((chains.output(name), parity))
         output_inverted.append(parity ^ inverted_after)
 
     def array(values):
         return "'{" + ", ".join(str(value) for value in values) + "}"
 
+    def quoted(message):
+        return '"' + message.replace("\\", "\\\\").replace('"', '\\"') + '"'
+
+    faults = [f"scan: chain {chain}: {fault}" for chain in range(count) for fault in chains.faults.get(chain, [])]
+
     lines = [
         f"localparam int CHAINS = {count};",
-        f"localparam int SCAN_FLOPS = {len(chains.flops) + len(unchained)};",
+        f"localparam int SCAN_FLOPS = {required};",
         f"localparam int CHAINED_FLOPS = {len({name for order, _, _ in traces for name, _ in order})};",
         f"localparam int TRACED_TOTAL = {max(len(states), 1)};",
         f"localparam int REPORTED_LENGTH [CHAINS] = {array(report[chain][1] for chain in range(count))};",
@@ -135,6 +185,11 @@ def write_include(path, report, chains, traces, unchained):
         f"localparam bit ON_PEAK [CHAINS] = {array(int(report[chain][0] == 'clk_peak') for chain in range(count))};",
         f"localparam bit TRACE_COMPLETE [CHAINS] = {array(int(not traces[chain][2]) for chain in range(count))};",
         f"localparam bit OUTPUT_INVERTED [CHAINS] = {array(output_inverted)};",
+        f"localparam int TRACE_FAULTS = {len(faults)};",
+        "",
+        "task automatic show_trace_faults();",
+        *[f"  $display({quoted(fault)});" for fault in faults],
+        "endtask",
         "",
         "logic chain_state [TRACED_TOTAL];",
         "bit   state_inverted [TRACED_TOTAL];",
@@ -179,10 +234,11 @@ def write_broken(path, source, chains, fault):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--report", required=True, help="log of the stitch step")
+    parser.add_argument("--report", required=True,
+                        help="chain report, in the stitch step's lines: the placement log or a metal change's report")
     parser.add_argument("--out", required=True)
     parser.add_argument("--spare-prefix", required=True,
-                        help="name prefix of the spare cells, whose flops stand on no chain")
+                        help="name prefix of the spare cells, whose flops stand on a chain only behind a spare mux")
     parser.add_argument("--break", dest="fault", choices=("swap", "cut"),
                         help="write a broken copy of the netlist to --out instead")
     arguments = parser.parse_args()
@@ -194,26 +250,36 @@ def main():
         raise SystemExit(f"scan: a chain in {arguments.report} runs on an unknown clock")
 
     instances = read_netlist(arguments.netlist)
-    chains = Chains(instances)
+    chains = Chains(instances, arguments.spare_prefix)
     if arguments.fault:
         write_broken(arguments.out, arguments.netlist, chains, arguments.fault)
         return
-
-    # Every flop that is no spare counts as one that a chain must hold, so a
-    # plain flop that scan insertion missed fails the run.
-    unchained = sorted(name for name in chains.plain if not name.lstrip("\\").startswith(arguments.spare_prefix))
-    if unchained:
-        print(f"scan: {len(unchained)} flops are no scan flops and stand on no chain, such as {unchained[0]}")
-    print(f"scan: {len(chains.plain) - len(unchained)} spare flops ({arguments.spare_prefix}*) left off the chains")
 
     traces = [chains.trace(chain) for chain in range(len(report))]
     for chain, (order, _, problem) in enumerate(traces):
         clock, length = report[chain]
         if problem or len(order) != length:
             print(f"scan: chain {chain} on {clock}, {length} flops reported, {len(order)} traced, {problem or 'complete'}")
+        for fault in chains.faults[chain]:
+            print(f"scan: chain {chain}: {fault}")
+    chained = {name for order, _, _ in traces for name, _ in order}
+
+    # A chain must hold every flop but the unused spares, so a plain flop that
+    # scan insertion missed fails the run, and so does a spare flop that a
+    # metal change clocks without putting it on a chain.
+    unchained = sorted(name for name in chains.plain if not chains.spare(name))
+    if unchained:
+        print(f"scan: {len(unchained)} flops are no scan flops and stand on no chain, such as {unchained[0]}")
+    spares = {name for name in chains.plain if chains.spare(name)}
+    used = set(chains.used_spares()) | (spares & chained)
+    loose = sorted(used - chained)
+    if loose:
+        print(f"scan: {len(loose)} spare flops are clocked but stand on no chain, such as {loose[0]}")
+    print(f"scan: {len(chains.elements)} spare flops on chains behind their spare mux, "
+          f"{len(spares) - len(used)} unused spare flops ({arguments.spare_prefix}*) left off the chains")
     print(f"scan: {len(report)} chains traced, {sum(len(order) for order, _, _ in traces)} "
-          f"of {len(chains.flops)} scan flops on them")
-    write_include(arguments.out, report, chains, traces, unchained)
+          f"of {len(chains.flops) + len(used)} scan and used spare flops on them")
+    write_include(arguments.out, report, chains, traces, len(chains.flops) + len(unchained) + len(used))
 
 
 if __name__ == "__main__":

@@ -92,8 +92,12 @@ module scan_tb;
   // structure
   task automatic check_structure();
     if (SCAN_FLOPS != CHAINED_FLOPS) begin
-      $display("scan: %0d flops in the netlist besides the spares, %0d of them on a chain", SCAN_FLOPS, CHAINED_FLOPS);
+      $display("scan: %0d flops in the netlist besides the unused spares, %0d of them on a chain", SCAN_FLOPS, CHAINED_FLOPS);
       errors++;
+    end
+    if (TRACE_FAULTS > 0) begin
+      show_trace_faults();
+      errors += TRACE_FAULTS;
     end
     foreach (REPORTED_LENGTH[chain]) begin
       if (REPORTED_LENGTH[chain] == 0) begin
