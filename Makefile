@@ -202,6 +202,39 @@ scan_sim_bad: $(PLAIN_FLOP_DIR)/$(TOP).def
 	  echo "scan_sim_bad: the simulation failed, but not on the plain flop"; exit 1; \
 	fi
 
+# spare flop on a chain
+# A spare flop put to use by a metal change stands on a shortest clk_core
+# chain behind the spare mux of its cluster, whose select is scan_en, and the
+# change writes its own chain report. Both checks take the mux and the flop as
+# one chain element. By default they run on a copy of the routed base with one
+# element spliced in; ELEMENT_NETLIST, ELEMENT_DEF and ELEMENT_REPORT name a
+# metal change's own outputs instead, and ELEMENT_FLOORPLAN_FLAGS=--eco the
+# pin-move revision.
+ELEMENT_DIR := build/scan_element
+ELEMENT_SOURCE_NETLIST ?= $(ROUTE_DIR)/$(TOP).v
+ELEMENT_SOURCE_DEF ?= $(ROUTE_DIR)/$(TOP).def
+ELEMENT_SOURCE_REPORT ?= $(PLACE_REPORT)
+ELEMENT_NETLIST ?= $(ELEMENT_DIR)/$(TOP).v
+ELEMENT_DEF ?= $(ELEMENT_DIR)/$(TOP).def
+ELEMENT_REPORT ?= $(ELEMENT_DIR)/$(TOP).log
+ELEMENT_FLOORPLAN_FLAGS ?= --routed
+.PHONY: check_floorplan_spare scan_sim_spare
+$(ELEMENT_DIR)/$(TOP).def: $(ELEMENT_SOURCE_NETLIST) $(ELEMENT_SOURCE_DEF) $(ELEMENT_SOURCE_REPORT) \
+                           tests/scan/spare_element.py tests/scan/design_edits.py tests/scan/scan_chains.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/scan/spare_element.py --netlist $(ELEMENT_SOURCE_NETLIST) --def $(ELEMENT_SOURCE_DEF) \
+	  --report $(ELEMENT_SOURCE_REPORT) --spare-prefix $(SPARE_PREFIX) --out $(@D)
+
+$(ELEMENT_DIR)/$(TOP).v $(ELEMENT_DIR)/$(TOP).log: $(ELEMENT_DIR)/$(TOP).def ;
+
+check_floorplan_spare: $(ELEMENT_DEF) $(ELEMENT_REPORT)
+	@$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(ELEMENT_DEF) FLOORPLAN_REPORT=$(ELEMENT_REPORT) \
+	  FLOORPLAN_FLAGS='$(ELEMENT_FLOORPLAN_FLAGS)'
+
+scan_sim_spare: $(ELEMENT_NETLIST) $(ELEMENT_REPORT)
+	@$(MAKE) --no-print-directory scan_sim SCAN_DIR=$(ELEMENT_DIR)/sim SCAN_NETLIST=$(ELEMENT_NETLIST) \
+	  SCAN_REPORT=$(ELEMENT_REPORT)
+
 # checks of every landing, as .ci/run runs them
 ci:
 	@bash .ci/run --no-install
@@ -215,7 +248,8 @@ ci:
 # --release or --record to both sign-off runs. The views are compared with
 # sign-off's parasitics once its runs have written them.
 OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_floorplan_routed check_clock_tree check_clock_tree_bad \
-  check_route equivalence equivalence_bad check_spares check_spares_bad check_floorplan_bad scan_sim_bad
+  check_route equivalence equivalence_bad check_spares check_spares_bad check_floorplan_bad scan_sim_bad \
+  check_floorplan_spare scan_sim_spare
 ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco \
   check_spares_eco
 VIEW_CHECKS := compare_spef compare_spef_eco compare_port_arcs compare_port_arcs_eco
