@@ -235,6 +235,38 @@ scan_sim_spare: $(ELEMENT_NETLIST) $(ELEMENT_REPORT)
 	@$(MAKE) --no-print-directory scan_sim SCAN_DIR=$(ELEMENT_DIR)/sim SCAN_NETLIST=$(ELEMENT_NETLIST) \
 	  SCAN_REPORT=$(ELEMENT_REPORT)
 
+# A copy of the design with an element in which the select of its mux is
+# moved from scan_en to a tie-low net. Both checks must fail on that select.
+SELECT_LOW_DIR := build/scan_element_bad
+.PHONY: check_floorplan_spare_bad scan_sim_spare_bad
+$(SELECT_LOW_DIR)/$(TOP).def: $(ELEMENT_NETLIST) $(ELEMENT_DEF) $(ELEMENT_REPORT) \
+                              tests/scan/select_low.py tests/scan/design_edits.py tests/scan/scan_chains.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/scan/select_low.py --netlist $(ELEMENT_NETLIST) --def $(ELEMENT_DEF) --report $(ELEMENT_REPORT) \
+	  --spare-prefix $(SPARE_PREFIX) --out $(@D)
+
+check_floorplan_spare_bad: $(SELECT_LOW_DIR)/$(TOP).def
+	@if $(PYTHON) scripts/check_floorplan.py --def $< --report $(SELECT_LOW_DIR)/$(TOP).log \
+	     --settings flow/settings.mk --netlist $(NETLIST) $(ELEMENT_FLOORPLAN_FLAGS) > $(SELECT_LOW_DIR)/check_floorplan.log; then \
+	  echo "check_floorplan_spare_bad: the check passed a spare mux that selects on a tie-low net"; exit 1; \
+	elif [ "$$(grep -c '^FAIL' $(SELECT_LOW_DIR)/check_floorplan.log)" = 1 ] \
+	     && grep '^FAIL spare mux .* selects on sg13g2_tielo .*, not on scan_en' $(SELECT_LOW_DIR)/check_floorplan.log; then \
+	  echo "check_floorplan_spare_bad: the check fails on the tied select alone, as it must"; \
+	else \
+	  grep '^FAIL' $(SELECT_LOW_DIR)/check_floorplan.log; \
+	  echo "check_floorplan_spare_bad: the check failed, but not on the tied select alone"; exit 1; \
+	fi
+
+scan_sim_spare_bad: $(SELECT_LOW_DIR)/$(TOP).def
+	@if $(MAKE) --no-print-directory scan_sim SCAN_DIR=$(SELECT_LOW_DIR)/sim SCAN_NETLIST=$(SELECT_LOW_DIR)/$(TOP).v \
+	     SCAN_REPORT=$(SELECT_LOW_DIR)/$(TOP).log; then \
+	  echo "scan_sim_spare_bad: the simulation passed a spare mux that selects on a tie-low net"; exit 1; \
+	elif grep 'the select of .* comes from cell sg13g2_tielo .*, not from scan_en' $(SELECT_LOW_DIR)/sim/sim.log; then \
+	  echo "scan_sim_spare_bad: the simulation fails on the tied select, as it must"; \
+	else \
+	  echo "scan_sim_spare_bad: the simulation failed, but not on the tied select"; exit 1; \
+	fi
+
 # checks of every landing, as .ci/run runs them
 ci:
 	@bash .ci/run --no-install
@@ -249,7 +281,7 @@ ci:
 # sign-off's parasitics once its runs have written them.
 OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_floorplan_routed check_clock_tree check_clock_tree_bad \
   check_route equivalence equivalence_bad check_spares check_spares_bad check_floorplan_bad scan_sim_bad \
-  check_floorplan_spare scan_sim_spare
+  check_floorplan_spare scan_sim_spare check_floorplan_spare_bad scan_sim_spare_bad
 ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco \
   check_spares_eco
 VIEW_CHECKS := compare_spef compare_spef_eco compare_port_arcs compare_port_arcs_eco
