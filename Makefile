@@ -207,7 +207,7 @@ scan_sim_bad: $(PLAIN_FLOP_DIR)/$(TOP).def
 # chain behind the spare mux of its cluster, whose select is scan_en, and the
 # change writes its own chain report. Both checks take the mux and the flop as
 # one chain element. By default they run on a copy of the routed base with one
-# element spliced in; ELEMENT_NETLIST, ELEMENT_DEF and ELEMENT_REPORT name a
+# element spliced in. ELEMENT_NETLIST, ELEMENT_DEF and ELEMENT_REPORT name a
 # metal change's own outputs instead, and ELEMENT_FLOORPLAN_FLAGS=--eco the
 # pin-move revision.
 ELEMENT_DIR := build/scan_element

@@ -212,9 +212,18 @@ fanout limit of 8. ``RESET_B`` is taken off the ``sg13g2_tiehi`` and joined
 to the synchronized reset of that clock domain if the fix needs a reset, and
 ``D`` is cut from its tie cell like a gate input. The new sink moves the
 leaf's arrival a little, so the clock tree check and sign-off timing are run
-again. A spare flop put to use is not scanned: it keeps its ``spare_`` name,
-which the project's scan checks leave out, and its bit is not covered in
-scan test.
+again.
+
+A spare flop put to use keeps its ``spare_`` name and is scanned. It goes on
+one of the shortest ``clk_core`` chains behind the spare mux of its cluster,
+whose ``S`` is on ``scan_en``, ``A1`` on the scan input of the chain flop
+that it goes ahead of, ``A0`` on the new register's next state, and ``X`` on
+the spare flop's ``D``. The spare flop's ``Q`` then drives that chain flop's
+``SCD`` besides its functional loads. The chain is one flop longer, and the
+change writes a chain report in the lines of the stitch step (``stitch:
+chain 0 on clk_core, 1848 flops``), which the scan checks and the scan
+patterns of the chip must take. A spare flop that is clocked but stands on
+no chain fails the scan checks.
 
 Such a change is made as a script on the routed database of the revision, as
 the pin move is, with the changed nets routed again and the cells held in

@@ -37,3 +37,6 @@ slots together, because the moved pin lies west of them, and the check
 reports that group as passed while it lists the pin itself as a miss. The
 density of channels, gaps and spine reads 0% on a DEF without cells, which
 passes the upper limits that the check applies.
+
+The check now also takes the chain report (``--report``, the placement log
+or a metal change's report), so the command above needs it as well.

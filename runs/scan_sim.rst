@@ -149,3 +149,12 @@ over 3,735 cycles of 40 ns (``build/scan_sim_eco/sim.log``)::
 
    scan: 3735 cycles of 40.0 ns, 28047 flops in 16 chains
    scan: PASS
+
+Spare flops on a chain
+----------------------
+
+A spare flop that a metal change puts to use stands on a chain behind the
+spare mux of its cluster. The trace takes the pair as one chain element,
+and the lengths come from the chain report named by ``SCAN_REPORT``. The
+runs on a copy with such an element, and on one whose mux select is tied
+low, are in ``runs/scan_spare_element.rst``.
