@@ -164,18 +164,23 @@ xcheck: $(SYNTH_NETLIST) $(RTL_SYNTH_NETLIST)
 
 # scan shift simulation
 # The placed netlist shifts two pseudo-random patterns through every chain in
-# shift mode. Each chain must delay its pattern by the length that the stitch
-# step reported, and every flop of the chain must hold its bit.
+# shift mode. Each chain must delay its pattern by the length that the chain
+# report gives, and every flop of the chain must hold its bit. The report is
+# the placement log, whose stitch step prints one line a chain, unless
+# SCAN_REPORT names another report in the same lines, such as that of a
+# metal change.
 SCAN_DIR := build/scan_sim
-SCAN_NETLIST ?= $(SCAN_DIR)/$(TOP)_placed.v
-SCAN_REPORT := $(PLACE_DIR)/$(TOP).log
+PLACED_NETLIST := build/scan_sim/$(TOP)_placed.v
+PLACE_REPORT := $(PLACE_DIR)/$(TOP).log
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_REPORT ?= $(PLACE_REPORT)
 
-$(SCAN_REPORT): $(PLACE_DIR)/$(TOP).odb
+$(PLACE_REPORT): $(PLACE_DIR)/$(TOP).odb
 
-$(SCAN_DIR)/$(TOP)_placed.v: $(PLACE_DIR)/$(TOP).odb scripts/write_netlist.tcl
+$(PLACED_NETLIST): $(PLACE_DIR)/$(TOP).odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' $(LAYOUT) scripts/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
-	  || { tail -n 20 $(SCAN_DIR)/write_netlist.log; echo "netlist of $< not written"; exit 1; }
+	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' $(LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/write_netlist.log; echo "netlist of $< not written"; exit 1; }
 
 .PHONY: scan_sim
 scan_sim: $(SCAN_NETLIST) $(SCAN_REPORT)
@@ -196,17 +201,21 @@ scan_sim_routed: $(ROUTE_DIR)/$(TOP).v
 # A copy of the placed design in which one flop of a chain is the plain flop
 # that scan insertion would have left, and the chain closes round it. Both
 # the floorplan check and the scan shift simulation must fail on that flop,
-# while they pass the spare flops, which are plain too.
+# while they pass the unused spare flops, which are plain too.
 PLAIN_FLOP_DIR := build/scan_bad
+PLAIN_FLOP_NETLIST ?= $(PLACED_NETLIST)
+PLAIN_FLOP_DEF ?= $(PLACE_DIR)/$(TOP).def
+PLAIN_FLOP_REPORT ?= $(PLACE_REPORT)
 .PHONY: check_floorplan_bad scan_sim_bad
-$(PLAIN_FLOP_DIR)/$(TOP).def: $(SCAN_DIR)/$(TOP)_placed.v $(PLACE_DIR)/$(TOP).def $(SCAN_REPORT) \
+$(PLAIN_FLOP_DIR)/$(TOP).def: $(PLAIN_FLOP_NETLIST) $(PLAIN_FLOP_DEF) $(PLAIN_FLOP_REPORT) \
                               tests/scan/plain_flop.py tests/scan/scan_chains.py
 	@mkdir -p $(@D)
-	@$(PYTHON) tests/scan/plain_flop.py --netlist $< --report $(SCAN_REPORT) --def $(PLACE_DIR)/$(TOP).def --out $(@D)
+	@$(PYTHON) tests/scan/plain_flop.py --netlist $(PLAIN_FLOP_NETLIST) --report $(PLAIN_FLOP_REPORT) \
+	  --def $(PLAIN_FLOP_DEF) --spare-prefix $(SPARE_PREFIX) --out $(@D)
 
 check_floorplan_bad: $(PLAIN_FLOP_DIR)/$(TOP).def
-	@if $(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.mk --netlist $(NETLIST) \
-	     > $(PLAIN_FLOP_DIR)/check_floorplan.log; then \
+	@if $(PYTHON) scripts/check_floorplan.py --def $< --report $(PLAIN_FLOP_DIR)/$(TOP).log \
+	     --settings flow/settings.mk --netlist $(NETLIST) > $(PLAIN_FLOP_DIR)/check_floorplan.log; then \
 	  echo "check_floorplan_bad: the check passed a plain flop off the chains"; exit 1; \
 	elif [ "$$(grep -c '^FAIL' $(PLAIN_FLOP_DIR)/check_floorplan.log)" = 1 ] \
 	     && grep '^FAIL 1 flops are no scan flops' $(PLAIN_FLOP_DIR)/check_floorplan.log; then \
@@ -220,10 +229,75 @@ scan_sim_bad: $(PLAIN_FLOP_DIR)/$(TOP).def
 	@if $(MAKE) --no-print-directory scan_sim SCAN_DIR=$(PLAIN_FLOP_DIR)/sim SCAN_NETLIST=$(PLAIN_FLOP_DIR)/$(TOP).v \
 	     SCAN_REPORT=$(PLAIN_FLOP_DIR)/$(TOP).log; then \
 	  echo "scan_sim_bad: the simulation passed a plain flop off the chains"; exit 1; \
-	elif grep 'besides the spares' $(PLAIN_FLOP_DIR)/sim/sim.log; then \
+	elif grep 'besides the unused spares' $(PLAIN_FLOP_DIR)/sim/sim.log; then \
 	  echo "scan_sim_bad: the simulation fails on the plain flop, as it must"; \
 	else \
 	  echo "scan_sim_bad: the simulation failed, but not on the plain flop"; exit 1; \
+	fi
+
+# spare flop on a chain
+# A spare flop put to use by a metal change stands on a shortest clk_core
+# chain behind the spare mux of its cluster, whose select is scan_en, and the
+# change writes its own chain report. Both checks take the mux and the flop as
+# one chain element. By default they run on a copy of the routed base with one
+# element spliced in. ELEMENT_NETLIST, ELEMENT_DEF and ELEMENT_REPORT name a
+# metal change's own outputs instead, and ELEMENT_FLOORPLAN_FLAGS=--eco the
+# pin-move revision.
+ELEMENT_DIR := build/scan_element
+ELEMENT_SOURCE_NETLIST ?= $(ROUTE_DIR)/$(TOP).v
+ELEMENT_SOURCE_DEF ?= $(ROUTE_DIR)/$(TOP).def
+ELEMENT_SOURCE_REPORT ?= $(PLACE_REPORT)
+ELEMENT_NETLIST ?= $(ELEMENT_DIR)/$(TOP).v
+ELEMENT_DEF ?= $(ELEMENT_DIR)/$(TOP).def
+ELEMENT_REPORT ?= $(ELEMENT_DIR)/$(TOP).log
+ELEMENT_FLOORPLAN_FLAGS ?= --routed
+.PHONY: check_floorplan_spare scan_sim_spare
+$(ELEMENT_DIR)/$(TOP).def: $(ELEMENT_SOURCE_NETLIST) $(ELEMENT_SOURCE_DEF) $(ELEMENT_SOURCE_REPORT) \
+                           tests/scan/spare_element.py tests/scan/design_edits.py tests/scan/scan_chains.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/scan/spare_element.py --netlist $(ELEMENT_SOURCE_NETLIST) --def $(ELEMENT_SOURCE_DEF) \
+	  --report $(ELEMENT_SOURCE_REPORT) --spare-prefix $(SPARE_PREFIX) --out $(@D)
+
+$(ELEMENT_DIR)/$(TOP).v $(ELEMENT_DIR)/$(TOP).log: $(ELEMENT_DIR)/$(TOP).def ;
+
+check_floorplan_spare: $(ELEMENT_DEF) $(ELEMENT_REPORT)
+	@$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(ELEMENT_DEF) FLOORPLAN_REPORT=$(ELEMENT_REPORT) \
+	  FLOORPLAN_FLAGS='$(ELEMENT_FLOORPLAN_FLAGS)'
+
+scan_sim_spare: $(ELEMENT_NETLIST) $(ELEMENT_REPORT)
+	@$(MAKE) --no-print-directory scan_sim SCAN_DIR=$(ELEMENT_DIR)/sim SCAN_NETLIST=$(ELEMENT_NETLIST) \
+	  SCAN_REPORT=$(ELEMENT_REPORT)
+
+# A copy of the design with an element in which the select of its mux is
+# moved from scan_en to a tie-low net. Both checks must fail on that select.
+SELECT_LOW_DIR := build/scan_element_bad
+.PHONY: check_floorplan_spare_bad scan_sim_spare_bad
+$(SELECT_LOW_DIR)/$(TOP).def: $(ELEMENT_NETLIST) $(ELEMENT_DEF) $(ELEMENT_REPORT) \
+                              tests/scan/select_low.py tests/scan/design_edits.py tests/scan/scan_chains.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/scan/select_low.py --netlist $(ELEMENT_NETLIST) --def $(ELEMENT_DEF) --report $(ELEMENT_REPORT) \
+	  --spare-prefix $(SPARE_PREFIX) --out $(@D)
+
+check_floorplan_spare_bad: $(SELECT_LOW_DIR)/$(TOP).def
+	@if $(PYTHON) scripts/check_floorplan.py --def $< --report $(SELECT_LOW_DIR)/$(TOP).log \
+	     --settings flow/settings.mk --netlist $(NETLIST) $(ELEMENT_FLOORPLAN_FLAGS) > $(SELECT_LOW_DIR)/check_floorplan.log; then \
+	  echo "check_floorplan_spare_bad: the check passed a spare mux that selects on a tie-low net"; exit 1; \
+	elif [ "$$(grep -c '^FAIL' $(SELECT_LOW_DIR)/check_floorplan.log)" = 1 ] \
+	     && grep '^FAIL spare mux .* selects on sg13g2_tielo .*, not on scan_en' $(SELECT_LOW_DIR)/check_floorplan.log; then \
+	  echo "check_floorplan_spare_bad: the check fails on the tied select alone, as it must"; \
+	else \
+	  grep '^FAIL' $(SELECT_LOW_DIR)/check_floorplan.log; \
+	  echo "check_floorplan_spare_bad: the check failed, but not on the tied select alone"; exit 1; \
+	fi
+
+scan_sim_spare_bad: $(SELECT_LOW_DIR)/$(TOP).def
+	@if $(MAKE) --no-print-directory scan_sim SCAN_DIR=$(SELECT_LOW_DIR)/sim SCAN_NETLIST=$(SELECT_LOW_DIR)/$(TOP).v \
+	     SCAN_REPORT=$(SELECT_LOW_DIR)/$(TOP).log; then \
+	  echo "scan_sim_spare_bad: the simulation passed a spare mux that selects on a tie-low net"; exit 1; \
+	elif grep 'the select of .* comes from cell sg13g2_tielo .*, not from scan_en' $(SELECT_LOW_DIR)/sim/sim.log; then \
+	  echo "scan_sim_spare_bad: the simulation fails on the tied select, as it must"; \
+	else \
+	  echo "scan_sim_spare_bad: the simulation failed, but not on the tied select"; exit 1; \
 	fi
 
 # checks of every landing, as .ci/run runs them
@@ -238,8 +312,9 @@ ci:
 # seen, and the target fails at the end. SIGNOFF_FLAGS passes flags such as
 # --release or --record to both sign-off runs. The views are compared with
 # sign-off's parasitics once its runs have written them.
-OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_clock_tree check_clock_tree_bad check_route \
-  equivalence equivalence_bad check_spares check_spares_bad check_floorplan_bad scan_sim_bad
+OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_floorplan_routed check_clock_tree check_clock_tree_bad \
+  check_route equivalence equivalence_bad check_spares check_spares_bad check_floorplan_bad scan_sim_bad \
+  check_floorplan_spare scan_sim_spare check_floorplan_spare_bad scan_sim_spare_bad
 ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco \
   check_spares_eco
 VIEW_CHECKS := compare_spef compare_spef_eco compare_port_arcs compare_port_arcs_eco
