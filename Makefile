@@ -317,10 +317,12 @@ OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_floorplan_ro
   check_floorplan_spare scan_sim_spare check_floorplan_spare_bad scan_sim_spare_bad
 ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco \
   check_spares_eco
+METAL_CHECKS := check_base_layouts check_base_layouts_bad check_metal_route check_metal_changes check_metal_spares \
+  check_metal_clock_tree scan_sim_metal check_floorplan_metal scan_metal_bad equivalence_inverted_bad
 VIEW_CHECKS := compare_spef compare_spef_eco compare_port_arcs compare_port_arcs_eco
 SIGNOFF_FLAGS ?=
 signoff: all
-	@failed=; for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
+	@failed=; for check in $(OWN_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
 	done; \
 	for level in $(TOP) $(TOP)_eco; do \

@@ -12,6 +12,7 @@ METAL_SDC_$(TOP)_eco := $(ECO_SDC)
 METAL_STITCH_REPORT := $(PLACE_DIR)/$(TOP).log
 
 .PHONY: metal
+all: metal
 metal: $(foreach revision,$(METAL_REVISIONS),$(METAL_DIR)/$(revision)/$(TOP).gds)
 
 define metal_revision
@@ -81,3 +82,28 @@ check_metal_changes: $(METAL_DIR)/$(TOP)/$(TOP).def $(METAL_DIR)/$(TOP)_eco/$(TO
 # The pin-move revision's netlist against the RTL, as for the base.
 equivalence_eco: $(METAL_DIR)/$(TOP)_eco/$(TOP).v
 	$(call prove_equivalence,$(EQUIVALENCE_DIR)/eco,$<,$(EQUIVALENCE_HINTS))
+
+# scan on both revisions
+# The flag's spare mux and flop are one element of the chain that the stage
+# lengthened, and its own chain report gives the lengths. The bad input is
+# the base revision with that mux's select tied low.
+METAL_FLOORPLAN_FLAGS_$(TOP) := --routed
+METAL_FLOORPLAN_FLAGS_$(TOP)_eco := --eco
+.PHONY: scan_sim_metal check_floorplan_metal scan_metal_bad
+scan_sim_metal: $(foreach revision,$(METAL_REVISIONS),$(METAL_DIR)/$(revision)/$(TOP).odb)
+	@for revision in $(METAL_REVISIONS); do \
+	  echo "scan_sim_metal: $$revision"; \
+	  $(MAKE) --no-print-directory scan_sim SCAN_DIR=build/scan_sim_metal/$$revision \
+	    SCAN_NETLIST=$(METAL_DIR)/$$revision/$(TOP).v SCAN_REPORT=$(METAL_DIR)/$$revision/scan_chains.txt || exit 1; \
+	done
+
+check_floorplan_metal: $(foreach revision,$(METAL_REVISIONS),$(METAL_DIR)/$(revision)/$(TOP).odb)
+	@$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(METAL_DIR)/$(TOP)/$(TOP).def \
+	  FLOORPLAN_REPORT=$(METAL_DIR)/$(TOP)/scan_chains.txt FLOORPLAN_FLAGS='$(METAL_FLOORPLAN_FLAGS_$(TOP))'
+	@$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(METAL_DIR)/$(TOP)_eco/$(TOP).def \
+	  FLOORPLAN_REPORT=$(METAL_DIR)/$(TOP)_eco/scan_chains.txt FLOORPLAN_FLAGS='$(METAL_FLOORPLAN_FLAGS_$(TOP)_eco)'
+
+scan_metal_bad: $(METAL_DIR)/$(TOP)/$(TOP).odb
+	@$(MAKE) --no-print-directory check_floorplan_spare_bad scan_sim_spare_bad \
+	  ELEMENT_NETLIST=$(METAL_DIR)/$(TOP)/$(TOP).v ELEMENT_DEF=$(METAL_DIR)/$(TOP)/$(TOP).def \
+	  ELEMENT_REPORT=$(METAL_DIR)/$(TOP)/scan_chains.txt SELECT_LOW_DIR=build/scan_metal_bad
