@@ -28,6 +28,9 @@ RANGE = 0x80
 ABORTED = 0x01
 CFG_INCOMPLETE = 0x02
 DISCARDED = 0x04
+SATURATED = 0x08
+
+REVISION = 0x01
 
 LAST_ROW_MIN = 63
 ROW_OFFSET_MAX = 3
@@ -189,9 +192,14 @@ def point_record(x, y, z, residual, row):
 
 def end_record(camera_flags, global_flags, count, last):
     tdata = (camera_flags["a"] | camera_flags["b"] << 8
-             | camera_flags["c"] << 16 | global_flags << 24
+             | camera_flags["c"] << 16 | global_flags << 24 | REVISION << 32
              | min(count, COUNT_MAX) << 48 | 0xFFF << 72 | (last & 0xFFF) << 84)
     return tdata, 1
+
+
+def saturated(records):
+    """True when a point record among records carries the saturated residual."""
+    return any(not tlast and (tdata >> 72) & 0xFFF == RESIDUAL_MAX for tdata, tlast in records)
 
 
 def beat_slots(tdata):
@@ -460,7 +468,8 @@ class Engine:
             records.extend(verify_row(self.registers, r, rectified["a"][r],
                                       rectified["b"][r], rectified["c"], last))
         global_flags = ((CFG_INCOMPLETE if self.cfg_incomplete else 0)
-                        | (DISCARDED if self.discarded else 0))
+                        | (DISCARDED if self.discarded else 0)
+                        | (SATURATED if saturated(records) else 0))
         self.discarded = False
         records.append(end_record(flags, global_flags, len(records), last))
         return records

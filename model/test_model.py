@@ -24,7 +24,8 @@ def fields(tdata):
 
 def end_fields(tdata):
     return {"a": tdata & 0xFF, "b": (tdata >> 8) & 0xFF, "c": (tdata >> 16) & 0xFF,
-            "global": (tdata >> 24) & 0xFF, "count": (tdata >> 48) & 0xFFFFFF,
+            "global": (tdata >> 24) & 0xFF, "revision": (tdata >> 32) & 0xFF,
+            "zero": (tdata >> 40) & 0xFF, "count": (tdata >> 48) & 0xFFFFFF,
             "residual": (tdata >> 72) & 0xFFF, "last": (tdata >> 84) & 0xFFF}
 
 
@@ -52,8 +53,8 @@ def test_identity_profile():
     assert fields(point) == {"x": 20476, "y": 102, "z": 5242, "residual": 0, "row": 5}
     end, tlast = records[1]
     assert tlast == 1
-    assert end_fields(end) == {"a": 0, "b": 0, "c": 0, "global": 0, "count": 1,
-                               "residual": 0xFFF, "last": 63}
+    assert end_fields(end) == {"a": 0, "b": 0, "c": 0, "global": 0, "revision": 1,
+                               "zero": 0, "count": 1, "residual": 0xFFF, "last": 63}
 
 
 def test_bilinear_rounding():
@@ -177,6 +178,29 @@ def test_malformed_c_row_and_config_on_b():
     assert len(records) == 1
     end = end_fields(records[0][0])
     assert (end["a"], end["b"], end["c"], end["count"]) == (0, m.CONFIG_DROPPED, m.GAP, 0)
+
+
+def test_saturated_flag():
+    def profile(offset):
+        rows_a = empty_rows()
+        rows_b = empty_rows()
+        rows_c = empty_rows()
+        rows_a[5] = [16000]
+        rows_b[5] = [14400]
+        rows_c[5] = [16000 + offset]
+        return (m.profile_beats(rows_a, 63), m.profile_beats(rows_b, 63),
+                m.profile_beats(rows_c, 63))
+
+    beats = {"a": short_profile_packet((m.ADDRESS["TOLERANCE"], 0xFFFF)), "b": [], "c": []}
+    for offset in (4093, 4094, 0, 5000, -4094):
+        for camera, profile_beats in zip("abc", profile(offset)):
+            beats[camera] += profile_beats
+    records = m.run(beats["a"], beats["b"], beats["c"])
+    residuals = [fields(tdata)["residual"] for tdata, tlast in records if not tlast]
+    assert residuals == [4093, 4094, 0, 4094, 4094]
+    flags = [end_fields(tdata)["global"] for tdata, tlast in records if tlast]
+    assert flags == [0, m.SATURATED, 0, m.SATURATED, m.SATURATED]
+    assert m.saturated(records[2:4]) and not m.saturated(records[4:6])
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

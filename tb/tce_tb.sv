@@ -22,6 +22,7 @@ module tce_tb;
   localparam int INPUT_BEATS = 3;
   localparam int C_LEAD_ROWS = 4;
   localparam logic [31:0] UNLOADED = 32'hDEAD_BEEF;
+  localparam logic [15:0] REVISION_FIELD = 16'h0001;
 
   // clocks
   logic clk_core = 1'b0;
@@ -737,6 +738,8 @@ module tce_tb;
           records_near_reset++;
         if (pt_tlast !== (pt_tdata[83:72] == 12'hFFF))
           fail($sformatf("record at %0t: tlast %b with residual %h", $time, pt_tlast, pt_tdata[83:72]));
+        if (pt_tlast && pt_tdata[47:32] !== REVISION_FIELD)
+          fail($sformatf("end record at %0t: bits 47:32 are %h, not %h", $time, pt_tdata[47:32], REVISION_FIELD));
 
         if (!comparing) begin
           if (pt_tlast && pt_tdata[24]) begin
@@ -746,7 +749,7 @@ module tce_tb;
             $display("aborted end record %0d at %0t: %h", aborted_records, $time, pt_tdata);
 
             // only the core flags (bits 6 and 7 of each camera) can have been collected
-            if (pt_tdata[47:32] != 16'h0000 || (pt_tdata[23:0] & 24'h3F3F3F) != 24'h000000)
+            if ((pt_tdata[23:0] & 24'h3F3F3F) != 24'h000000)
               fail($sformatf("aborted end record %0d carries stream flags: %h", aborted_records, pt_tdata));
             if (aborted_records == peak_resets) begin
               if ((pt_tdata[23:0] & ~abort_flag_mask[23:0]) != 24'h000000)
