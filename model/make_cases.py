@@ -20,8 +20,8 @@ BEATS_A, BEATS_B, BEATS_C, RECORDS = 0, 1, 2, 3
 RESET_KIND, RESET_POINT, RESUME_A, RESUME_B, RESUME_C = 4, 5, 6, 7, 8
 READY_PATTERN, INPUT_GAPS, MEASURE, MEASURED_LAST_ROW, RESET_LENGTH = 9, 10, 11, 12, 13
 ABORT_FLAGS, SECOND_RESET, THIRD_RESET, STALL_START = 14, 15, 16, 17
-PAUSE_POINT, PAUSE_LENGTH = 18, 19
-CONTROL_LINES = 20
+PAUSE_POINT, PAUSE_LENGTH, ABORT_GLOBAL = 18, 19, 20
+CONTROL_LINES = 21
 
 NO_RESET, PEAK_RESET, CORE_RESET = 0, 1, 2
 
@@ -662,6 +662,7 @@ def reset_peak():
     case.control[SECOND_RESET] = 4 + profile_3_beats * 7 // 8
     case.control[THIRD_RESET] = 18
     case.control[ABORT_FLAGS] = 0
+    case.control[ABORT_GLOBAL] = m.ABORTED
     engine = m.Engine()
     engine.run(case.beats["a"][:second], [], [])
     engine.reset_peak(profile_open=True)
@@ -788,6 +789,7 @@ def random_traffic():
     case.control[RESET_POINT] = (first[1] + first[2]) // 2
     case.control[RESET_LENGTH] = 4
     case.control[ABORT_FLAGS] = 0xC0C0C0
+    case.control[ABORT_GLOBAL] = m.ABORTED
     engine = m.Engine()
     engine.run(case.beats["a"][:first[0]], [], [])
     engine.reset_peak(profile_open=True)

@@ -5,7 +5,7 @@ module tce_tb;
   localparam int BEAT_DEPTH = 1 << 17;
   localparam int RECORD_DEPTH = 1 << 17;
   localparam int CAMERAS = 3;
-  localparam int CONTROL_LINES = 20;
+  localparam int CONTROL_LINES = 21;
   localparam longint IDLE_LIMIT = 20000;
   localparam int QUIET_CYCLES = 4500;
   localparam int STALL_CYCLES = 2000;
@@ -23,6 +23,7 @@ module tce_tb;
   localparam int C_LEAD_ROWS = 4;
   localparam logic [31:0] UNLOADED = 32'hDEAD_BEEF;
   localparam logic [15:0] REVISION_FIELD = 16'h0001;
+  localparam logic [11:0] RESIDUAL_SATURATED = 12'd4094;
 
   // clocks
   logic clk_core = 1'b0;
@@ -42,8 +43,8 @@ module tce_tb;
   end
 
   longint unsigned core_cycle = 0;
-  longint unsigned last_move_core = 0;
-  longint unsigned last_move_peak = 0;
+  longint unsigned last_move_core;
+  longint unsigned last_move_peak;
 
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
@@ -93,6 +94,7 @@ module tce_tb;
   );
 
   // case files
+  string       case_names [$];
   string       test_name;
   string       case_dir;
   int unsigned seed;
@@ -115,12 +117,14 @@ module tce_tb;
   int unsigned last_row;
   int unsigned reset_length;
   int unsigned abort_flag_mask;
+  int unsigned abort_global_flags;
   int unsigned repeat_point [2];
   int unsigned peak_resets;
   int unsigned stall_start;
   int unsigned pause_point;
   int unsigned pause_length;
   longint unsigned cycle_budget;
+  longint unsigned case_start_cycle;
 
   function automatic logic [79:0] beat_at(int camera, int unsigned index);
     case (camera)
@@ -157,9 +161,26 @@ module tce_tb;
       fail($sformatf("%s%s: more lines than the %0d that control.hex gives", case_dir, file, count));
   endtask
 
-  task automatic load_case();
-    if (!$value$plusargs("test=%s", test_name))
+  // +test= names one case, or several separated by commas that run one
+  // after the other, each from a reset of both clocks
+  task automatic read_case_names();
+    string list;
+    int    start;
+
+    if (!$value$plusargs("test=%s", list))
       fail("no +test=<name> given");
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i == start)
+          fail($sformatf("empty case name in +test=%s", list));
+        case_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
+  task automatic load_case(string name);
+    test_name = name;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     case_dir = {"tests/cases/", test_name, "/"};
@@ -198,6 +219,7 @@ module tce_tb;
     last_row = control[12];
     reset_length = control[13];
     abort_flag_mask = control[14];
+    abort_global_flags = control[20];
     repeat_point[0] = control[15];
     repeat_point[1] = control[16];
     stall_start = control[17];
@@ -208,7 +230,7 @@ module tce_tb;
       peak_resets = 1 + (repeat_point[0] != 0) + (repeat_point[1] != 0);
     if (record_count >= RECORD_DEPTH)
       fail($sformatf("%0d expected records, more than the bench holds", record_count));
-    if (reset_kind > 2 || ready_pattern > 3 || input_gaps > 1 || measure > 1)
+    if (reset_kind > 2 || ready_pattern > 3 || input_gaps > 1 || measure > 1 || abort_global_flags > 32'hFF)
       fail($sformatf("%scontrol.hex: unknown setting", case_dir));
     if ((repeat_point[0] != 0 || repeat_point[1] != 0) && (reset_kind != 1 || repeat_point[0] == 0))
       fail($sformatf("%scontrol.hex: repeated resets need a clk_peak reset and lines 15 and 16 in order", case_dir));
@@ -253,19 +275,35 @@ module tce_tb;
 
   // initial reset
   logic started = 1'b0;
-  logic comparing = 1'b0;
+  logic comparing;
 
   // time of the first clk_core edge that sees rst_core_n released, and the
   // state of the tready rise that has to follow it
-  realtime core_release_edge = 0.0;
-  logic    ready_fall_wait = 1'b0;
-  logic    ready_rise_wait = 1'b0;
+  realtime core_release_edge;
+  logic    ready_fall_wait;
+  logic    ready_rise_wait;
 
   task automatic note_core_release();
     core_release_edge = $realtime + core_period;
     ready_fall_wait = 1'b1;
     ready_rise_wait = 1'b0;
   endtask
+
+  logic case_passed = 1'b0;
+  logic last_case;
+
+  // clk_core cycles after which both clocks are back at their phase of time 0
+  function automatic int common_cycles();
+    longint core_ps;
+    longint peak_ps;
+
+    core_ps = longint'(core_period * 1000.0);
+    peak_ps = longint'(PEAK_PERIOD * 1000.0);
+    for (int cycles = 1; cycles <= 64; cycles++)
+      if (cycles * core_ps % peak_ps == 0)
+        return cycles;
+    return 1;
+  endfunction
 
   initial begin
     foreach (cam_tvalid[i]) begin
@@ -275,31 +313,51 @@ module tce_tb;
       cam_tlast[i] = 1'b0;
     end
     #0.1;
-    load_case();
-    repeat (INITIAL_RESET_CYCLES) @(posedge clk_core);
-    rst_core_n <= 1'b1;
-    note_core_release();
-    @(posedge clk_peak);
-    rst_peak_n <= 1'b1;
-    @(posedge clk_peak);
-    comparing = (reset_kind == 0);
-    started <= 1'b1;
+    read_case_names();
+    foreach (case_names[index]) begin
+      // A later case releases its reset at the clock phase of the first case's
+      // release, because the tready rise after a core reset moves with that
+      // phase by up to one clk_peak cycle. At another phase it came 1,629.2 ns
+      // after the release edge, under the bound that the peak-side checks hold.
+      if (index > 0) begin
+        rst_core_n <= 1'b0;
+        rst_peak_n <= 1'b0;
+        foreach (cam_tvalid[i])
+          cam_tvalid[i] <= 1'b0;
+        repeat (INITIAL_RESET_CYCLES) @(posedge clk_core);
+        while ((core_cycle + 1) % common_cycles() != 0)
+          @(posedge clk_core);
+      end
+      clear_case();
+      load_case(case_names[index]);
+      last_case = (index == case_names.size() - 1);
+      repeat (INITIAL_RESET_CYCLES) @(posedge clk_core);
+      rst_core_n <= 1'b1;
+      note_core_release();
+      @(posedge clk_peak);
+      rst_peak_n <= 1'b1;
+      @(posedge clk_peak);
+      comparing = (reset_kind == 0);
+      case_passed = 1'b0;
+      started <= 1'b1;
+      wait (case_passed);
+    end
   end
 
   // case reset state
-  logic peak_reset_fallen = 1'b0;
-  logic peak_reset_risen = 1'b0;
-  logic core_reset_fallen = 1'b0;
-  logic core_reset_risen = 1'b0;
+  logic peak_reset_fallen;
+  logic peak_reset_risen;
+  logic core_reset_fallen;
+  logic core_reset_risen;
   logic case_reset_fallen;
   logic case_reset_risen;
-  logic core_reset_request = 1'b0;
-  logic reset_effective = 1'b0;
-  int   peak_edges_after_fall = 0;
-  int   beats_in_reset = 0;
-  int   core_edges_effective = 0;
-  int   pt_valid_checks = 0;
-  longint unsigned core_fall_cycle = 0;
+  logic core_reset_request;
+  logic reset_effective;
+  int   peak_edges_after_fall;
+  int   beats_in_reset;
+  int   core_edges_effective;
+  int   pt_valid_checks;
+  longint unsigned core_fall_cycle;
 
   assign case_reset_fallen = peak_reset_fallen | core_reset_fallen;
   assign case_reset_risen = peak_reset_risen | core_reset_risen;
@@ -309,21 +367,21 @@ module tce_tb;
   int unsigned accepted [CAMERAS];
   logic        resume_offered [CAMERAS];
   int          resume_wait [CAMERAS];
-  int          peak_reset_left = 0;
-  logic        peak_reset_active = 1'b0;
-  int unsigned peak_resets_done = 0;
-  int unsigned next_reset_point = 0;
-  longint unsigned last_release_cycle = 0;
-  longint unsigned release_cycle = 0;
-  logic        restarted = 1'b0;
-  logic        a_profile_open = 1'b0;
-  logic        a_rows_seen = 1'b0;
-  logic        reset_mid_profile = 1'b0;
-  logic        reset_before_rows = 1'b0;
+  int          peak_reset_left;
+  logic        peak_reset_active;
+  int unsigned peak_resets_done;
+  int unsigned next_reset_point;
+  longint unsigned last_release_cycle;
+  longint unsigned release_cycle;
+  logic        restarted;
+  logic        a_profile_open;
+  logic        a_rows_seen;
+  logic        reset_mid_profile;
+  logic        reset_before_rows;
 
   // camera C pause
-  int   pause_left = 0;
-  logic pause_started = 1'b0;
+  int   pause_left;
+  logic pause_started;
 
   // lead of cameras A and B over camera C
   logic        row_ended [CAMERAS];
@@ -334,23 +392,10 @@ module tce_tb;
   int          recent_row [CAMERAS][INPUT_BEATS];
   int unsigned recent_profile [CAMERAS][INPUT_BEATS];
   int unsigned recent_count [CAMERAS];
-  int          c_rows_sent = -1;
-  logic        c_profile_sent = 1'b0;
-  int unsigned lead_checks = 0;
-  int          lead_margin = 1 << 30;
-
-  initial
-    foreach (position[i]) begin
-      position[i] = 0;
-      accepted[i] = 0;
-      resume_offered[i] = 1'b0;
-      resume_wait[i] = 0;
-      row_ended[i] = 1'b1;
-      profile_closed[i] = 1'b1;
-      open_row[i] = -1;
-      profile_count[i] = 0;
-      recent_count[i] = 0;
-    end
+  int          c_rows_sent;
+  logic        c_profile_sent;
+  int unsigned lead_checks;
+  int          lead_margin;
 
   // a beat is in order when it continues the open row, starts the next row
   // of its profile, or opens a profile at row 0 after a closed one
@@ -613,7 +658,7 @@ module tce_tb;
   end
 
   // case reset of clk_core
-  int core_reset_left = 0;
+  int core_reset_left;
 
   always @(posedge clk_core) begin
     if (started && !done && reset_kind == 2) begin
@@ -636,8 +681,8 @@ module tce_tb;
   end
 
   // output ready pattern
-  int          stall_left = 0;
-  int          burst_left = 0;
+  int          stall_left;
+  int          burst_left;
   logic        reset_stall;
 
   // pattern 3 holds the output across the case resets, so that aborted end
@@ -678,18 +723,19 @@ module tce_tb;
   end
 
   // output stream
-  int unsigned     compared = 0;
-  logic            aborted_seen = 1'b0;
-  int unsigned     aborted_records = 0;
-  int unsigned     records_near_reset = 0;
-  logic            held = 1'b0;
+  int unsigned     compared;
+  logic            aborted_seen;
+  int unsigned     aborted_records;
+  int unsigned     records_near_reset;
+  logic            held;
   logic [95:0]     held_data;
   logic            held_last;
-  int unsigned     end_records = 0;
-  longint unsigned first_end_cycle = 0;
-  longint unsigned last_end_cycle = 0;
-  int unsigned     last_end_index = 0;
-  int              quiet_left = -1;
+  logic            saturated_seen;
+  int unsigned     end_records;
+  longint unsigned first_end_cycle;
+  longint unsigned last_end_cycle;
+  int unsigned     last_end_index;
+  int              quiet_left;
 
   always @(posedge clk_core) begin
     logic        handshake;
@@ -722,6 +768,7 @@ module tce_tb;
         core_edges_effective++;
         if (core_edges_effective == CORE_RESET_GRACE) begin
           comparing = 1'b1;
+          saturated_seen = 1'b0;
           $display("comparing records from %0t", $time);
         end
         if (core_edges_effective > CORE_RESET_GRACE) begin
@@ -741,6 +788,17 @@ module tce_tb;
         if (pt_tlast && pt_tdata[47:32] !== REVISION_FIELD)
           fail($sformatf("end record at %0t: bits 47:32 are %h, not %h", $time, pt_tdata[47:32], REVISION_FIELD));
 
+        // flag saturated of every end record, aborted ones too, against the
+        // point records taken since the previous end record
+        if (!pt_tlast && pt_tdata[83:72] == RESIDUAL_SATURATED)
+          saturated_seen = 1'b1;
+        if (pt_tlast) begin
+          if (pt_tdata[27] !== saturated_seen)
+            fail($sformatf("end record at %0t: flag saturated is %b, but %0s point record since the previous end record had residual %0d",
+                           $time, pt_tdata[27], saturated_seen ? "a" : "no", RESIDUAL_SATURATED));
+          saturated_seen = 1'b0;
+        end
+
         if (!comparing) begin
           if (pt_tlast && pt_tdata[24]) begin
             if (reset_kind != 1 || !case_reset_fallen || !reset_mid_profile)
@@ -755,6 +813,9 @@ module tce_tb;
               if ((pt_tdata[23:0] & ~abort_flag_mask[23:0]) != 24'h000000)
                 fail($sformatf("aborted end record %0d carries camera flags %h, of which only %h can have been collected",
                                aborted_records, pt_tdata[23:0], abort_flag_mask[23:0]));
+              if (pt_tdata[31:24] != abort_global_flags[7:0])
+                fail($sformatf("aborted end record %0d carries global flags %h, not %h",
+                               aborted_records, pt_tdata[31:24], abort_global_flags[7:0]));
               comparing = 1'b1;
               aborted_seen = 1'b1;
             end
@@ -792,7 +853,7 @@ module tce_tb;
           $display("no aborted end record seen yet");
         fail($sformatf("nothing moved for %0d core cycles", IDLE_LIMIT));
       end
-      if (core_cycle > cycle_budget)
+      if (core_cycle - case_start_cycle > cycle_budget)
         fail($sformatf("cycle budget of %0d exceeded: %0d of %0d records compared", cycle_budget, compared, record_count));
 
       if (quiet_left > 0)
@@ -850,13 +911,86 @@ module tce_tb;
                          row_cycles, ROW_RATE_LIMIT, tce_pkg::LANES));
       end
     end
-    $display("FIGURE cycles %0d", core_cycle);
     $display("%0d records compared", compared);
+    if (!last_case) begin
+      $display("case %s passed after %0d core cycles", test_name, core_cycle - case_start_cycle);
+      started = 1'b0;
+      case_passed = 1'b1;
+      return;
+    end
+    $display("FIGURE cycles %0d", core_cycle);
     if (!done) begin
       done = 1'b1;
       $display("BENCH PASS");
       $finish;
     end
+  endtask
+
+  // state of one case, set before each case while no process above runs
+  task automatic clear_case();
+    case_start_cycle = core_cycle;
+    last_move_core = core_cycle;
+    last_move_peak = core_cycle;
+    comparing = 1'b0;
+    core_release_edge = 0.0;
+    ready_fall_wait = 1'b0;
+    ready_rise_wait = 1'b0;
+
+    peak_reset_fallen = 1'b0;
+    peak_reset_risen = 1'b0;
+    core_reset_fallen = 1'b0;
+    core_reset_risen = 1'b0;
+    core_reset_request = 1'b0;
+    reset_effective = 1'b0;
+    peak_edges_after_fall = 0;
+    beats_in_reset = 0;
+    core_edges_effective = 0;
+    pt_valid_checks = 0;
+    core_fall_cycle = 0;
+    core_reset_left = 0;
+
+    foreach (position[i]) begin
+      position[i] = 0;
+      accepted[i] = 0;
+      resume_offered[i] = 1'b0;
+      resume_wait[i] = 0;
+      row_ended[i] = 1'b1;
+      profile_closed[i] = 1'b1;
+      open_row[i] = -1;
+      profile_count[i] = 0;
+      recent_count[i] = 0;
+    end
+    peak_reset_left = 0;
+    peak_reset_active = 1'b0;
+    peak_resets_done = 0;
+    next_reset_point = 0;
+    last_release_cycle = 0;
+    release_cycle = 0;
+    restarted = 1'b0;
+    a_profile_open = 1'b0;
+    a_rows_seen = 1'b0;
+    reset_mid_profile = 1'b0;
+    reset_before_rows = 1'b0;
+    pause_left = 0;
+    pause_started = 1'b0;
+    c_rows_sent = -1;
+    c_profile_sent = 1'b0;
+    lead_checks = 0;
+    lead_margin = 1 << 30;
+
+    stall_left = 0;
+    burst_left = 0;
+    compared = 0;
+    aborted_seen = 1'b0;
+    aborted_records = 0;
+    records_near_reset = 0;
+    held = 1'b0;
+    saturated_seen = 1'b0;
+    end_records = 0;
+    first_end_cycle = 0;
+    last_end_cycle = 0;
+    last_end_index = 0;
+    quiet_left = -1;
   endtask
 
 endmodule
