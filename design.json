@@ -64,14 +64,14 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
-      "+test=conflicts",
+      "+test=conflicts,tolerance",
       "+test=boundaries",
       "+test=config_mid",
-      "+test=backpressure",
+      "+test=backpressure,saturated",
       "+test=malformed",
       "+test=rectify",
-      "+test=reset_peak",
-      "+test=reset_core",
+      "+test=reset_peak,saturated_abort",
+      "+test=reset_core,saturated_reset",
       "+test=cut_packet",
       "+test=random +seed=1"
     ]

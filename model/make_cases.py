@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench cases into tests/cases/<name>/ from the reference model."""
 
+import copy
 import os
 import random
 import sys
@@ -210,7 +211,7 @@ class Case:
         ends = [tdata for tdata, tlast in self.expected if tlast]
         points = len(self.expected) - len(ends)
         flags = " ".join(f"{(tdata & 0xFFFFFFFF):08x}" for tdata in ends)
-        print(f"{self.name:13s} beats {len(self.beats['a']):5d} {len(self.beats['b']):5d} "
+        print(f"{self.name:15s} beats {len(self.beats['a']):5d} {len(self.beats['b']):5d} "
               f"{len(self.beats['c']):5d}  points {points:5d}  end flags {flags}")
 
 
@@ -797,8 +798,229 @@ def random_traffic():
     return case
 
 
+# saturated residual and tolerance
+
+SATURATING = 0xFFFF
+SATURATED_LAST = 199
+
+
+def flat_grids():
+    return {camera: [0] * 256 for camera in m.CAMERAS}
+
+
+def directed_point(scene, registers, r, u, d, offset):
+    """A and B peaks of one pair on row r, and a C peak offset from its prediction."""
+    xc, _, rc = m.reproject(registers, u, r, d)
+    c = xc + offset
+    assert rc == r and 0 <= c <= 0xFFFE and 0 <= u - d <= 0xFFFE
+    scene.add("a", r, u, r, u)
+    scene.add("b", r, u - d, r, u - d)
+    scene.add("c", rc, c, rc, c)
+
+
+def ordinary_rows(scene, registers, rng, rows):
+    """One to three points per row, each C peak within 20 of its prediction."""
+    for r in rows:
+        columns = rng.sample(range(600, 3400, 700), rng.randint(1, 3))
+        for column in sorted(columns):
+            directed_point(scene, registers, r, column * PX + rng.randint(0, 15),
+                           rng.randint(30, 300) * PX, rng.randint(-20, 20))
+
+
+def saturated_scene(config, rng, last, items):
+    """A profile of ordinary points, with the given (row, offset) items alone on their rows."""
+    registers = config.registers
+    scene = Scene(config, rng, last=last, ordered=True)
+    item_rows = {row for row, _ in items}
+    ordinary_rows(scene, registers, rng, [r for r in range(last + 1)
+                                          if r not in item_rows and rng.random() < 0.5])
+    for row, offset in items:
+        directed_point(scene, registers, row, 2000 * PX + rng.randint(0, 15),
+                       rng.randint(30, 300) * PX, offset)
+    return scene
+
+
+def profile_records(config, scene):
+    engine = copy.deepcopy(config.engine)
+    return engine.profile({camera: scene.rows(camera) for camera in m.CAMERAS},
+                          {camera: 0 for camera in m.CAMERAS}, scene.last)
+
+
+def saturated():
+    rng = random.Random(1313)
+    case = Case("saturated")
+    config = Config()
+    registers = midpoint_geometry()
+    registers["TOLERANCE"] = SATURATING
+    case.extend("a", config.packet(registers, flat_grids()))
+
+    # Residual 4094 from an error of exactly 4094, then 4093, then the clamp
+    # of larger errors on the last point of a profile. The last profile takes
+    # a tolerance of 4093, so a C peak 4094 away matches nothing.
+    plans = [
+        [(20, 4094)],
+        [(10, -4093), (30, 4093)],
+        [(40, 4095), (LAST, -9000)],
+        [(12, 4093), (50, -4094)],
+    ]
+    for index, items in enumerate(plans):
+        if index == 3:
+            case.extend("a", config.packet({"TOLERANCE": 4093}))
+        scene = saturated_scene(config, rng, LAST, items)
+        records = profile_records(config, scene)
+        assert m.saturated(records) == (index in (0, 2))
+        case.add_scene(scene)
+    case.control[READY_PATTERN] = 1
+    case.control[INPUT_GAPS] = 1
+    return case
+
+
+def saturated_abort():
+    rng = random.Random(1414)
+    case = Case("saturated_abort")
+    config = Config()
+    registers = midpoint_geometry()
+    registers.update({"TOLERANCE": SATURATING, "LAST_ROW": SATURATED_LAST})
+    case.extend("a", config.packet(registers, flat_grids()))
+    setup = case.mark("a")
+
+    # The reset comes after camera A's row 149, which delay A takes only once
+    # row 85 has left it, so the point of row 8 is in the output queue well
+    # before the abort.
+    reset_row = 150
+    scene = saturated_scene(config, rng, SATURATED_LAST, [(8, 4094)])
+    case.add_scene(scene)
+    reset_point = setup + sum(1 for beat in scene.beats("a") if beat[1] & 0xFFF < reset_row)
+
+    resume_a = case.mark("a")
+    case.extend("a", config.packet({"LAST_ROW": LAST}))
+    starts = {camera: case.mark(camera) for camera in m.CAMERAS}
+    for items in ([(10, 4093)], [(LAST, 4094)]):
+        case.add_scene(saturated_scene(config, rng, LAST, items))
+
+    case.control[RESET_KIND] = PEAK_RESET
+    case.control[RESET_POINT] = reset_point
+    case.control[RESUME_A] = resume_a
+    case.control[RESUME_B] = starts["b"]
+    case.control[RESUME_C] = starts["c"]
+    case.control[RESET_LENGTH] = 4
+    case.control[ABORT_GLOBAL] = m.ABORTED | m.SATURATED
+    engine = m.Engine()
+    engine.run(case.beats["a"][:setup], [], [])
+    engine.reset_peak(profile_open=True)
+    case.expected = engine.run(case.beats["a"][resume_a:], case.beats["b"][starts["b"]:],
+                               case.beats["c"][starts["c"]:])
+    return case
+
+
+def saturated_reset():
+    rng = random.Random(1515)
+    case = Case("saturated_reset")
+    config = Config()
+    registers = midpoint_geometry()
+    registers.update({"TOLERANCE": SATURATING, "LAST_ROW": SATURATED_LAST})
+    setup = config.packet(registers, flat_grids())
+    case.extend("a", setup)
+
+    # as in saturated_abort, the flag is set long before the reset
+    reset_row = 150
+    scene = saturated_scene(config, rng, SATURATED_LAST, [(8, 4094)])
+    case.add_scene(scene)
+    reset_point = len(setup) + sum(1 for beat in scene.beats("a") if beat[1] & 0xFFF < reset_row)
+
+    resume_a = case.mark("a")
+    case.extend("a", setup)
+    starts = {camera: case.mark(camera) for camera in m.CAMERAS}
+    for items in ([(10, 4093)], [(100, 4094)]):
+        case.add_scene(saturated_scene(config, rng, SATURATED_LAST, items))
+
+    case.control[RESET_KIND] = CORE_RESET
+    case.control[RESET_POINT] = reset_point
+    case.control[RESUME_A] = resume_a
+    case.control[RESUME_B] = starts["b"]
+    case.control[RESUME_C] = starts["c"]
+    case.control[RESET_LENGTH] = 4
+    case.expected = m.run(case.beats["a"][resume_a:], case.beats["b"][starts["b"]:],
+                          case.beats["c"][starts["c"]:])
+    return case
+
+
+def tolerance_geometry():
+    """An odd HX0, so that the low bits of u reach the x numerator."""
+    registers = midpoint_geometry()
+    registers.update({"HX0": 0x102001, "DISP_MIN": 16, "DISP_MAX": 1000 * PX, "TOLERANCE": 24})
+    return registers
+
+
+def rounding_pairs(registers, rows):
+    """For each row, a pair (r, u, d) whose predicted column moves by one when HX3 gains bit 0.
+
+    Such a pair's x numerator lies within 16 of a multiple of 2^14, and the
+    product with the reciprocal within one step of a column.
+    """
+    moved = dict(registers, HX3=registers["HX3"] | 1)
+    candidates = ((u, d) for block in range(2, 14)
+                  for u in range(block * 4096 - 16, block * 4096)
+                  for d in range(30 * PX, 30 * PX + 256))
+    for r in rows:
+        for u, d in candidates:
+            if m.reproject(registers, u, r, d)[0] != m.reproject(moved, u, r, d)[0]:
+                yield r, u, d
+                break
+
+
+def tolerance():
+    rng = random.Random(1616)
+    case = Case("tolerance")
+    config = Config()
+    case.extend("a", config.packet(tolerance_geometry(), flat_grids()))
+    registers = config.registers
+    limit = registers["TOLERANCE"]
+    assert registers["HX3"] & 1 == 0
+
+    # Rows 0 to 31 hold one pair each, in slot 0 and so in lane 0 whenever
+    # LANES divides 64, with its prediction at a step of the column. Its C
+    # peak lies exactly at the tolerance, below the prediction on even rows
+    # and above it on odd rows.
+    scene = Scene(config, rng, ordered=True)
+    for r, u, d in rounding_pairs(registers, range(32)):
+        directed_point(scene, registers, r, u, d, -limit if r % 2 == 0 else limit)
+
+    # Rows 32 to 63 put pairs into both lanes: slot 1 of B follows a B peak
+    # right of the A peak, whose negative disparity gives no pair. Their C
+    # peaks lie at the tolerance or one beyond it, on either side.
+    offsets = [limit, -limit, limit + 1, -(limit + 1)]
+    for r in range(32, LAST + 1):
+        u = rng.randint(600, 3400) * PX
+        if r % 2 == 1:
+            scene.add("b", r, u + 100 * PX, r, u + 100 * PX)
+        directed_point(scene, registers, r, u, rng.randint(30, 300) * PX, offsets[(r // 2) % 4])
+    case.add_scene(scene)
+
+    # the same rows once more, with every C peak one step further out
+    for camera in m.CAMERAS:
+        case.extend(camera, farther(scene, registers, camera))
+    return case
+
+
+def farther(scene, registers, camera):
+    """Beats of scene with each C peak one step further from its prediction."""
+    if camera != "c":
+        return scene.beats(camera)
+    rows = [[] for _ in range(scene.last + 1)]
+    for r in range(scene.last + 1):
+        for c in scene.rows("c")[r]:
+            predictions = [m.reproject(registers, u, r, u - v)[0]
+                           for u in scene.rows("a")[r] for v in scene.rows("b")[r]
+                           if registers["DISP_MIN"] <= u - v <= registers["DISP_MAX"]]
+            xc = min(predictions, key=lambda x: abs(x - c))
+            rows[r].append(c + (1 if c >= xc else -1))
+    return m.profile_beats(rows, scene.last)
+
+
 BUILDERS = [workload, mixed, conflicts, boundaries, config_mid, backpressure, malformed,
-            rectify, reset_peak, reset_core, cut_packet, random_traffic]
+            rectify, reset_peak, reset_core, cut_packet, random_traffic,
+            saturated, saturated_abort, saturated_reset, tolerance]
 
 
 def main(names):
