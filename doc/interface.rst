@@ -202,7 +202,9 @@ Every profile that reaches the core ends with an end record, which has
      - camera C flags
    * - 31:24
      - global flags
-   * - 47:32
+   * - 39:32
+     - revision of the block, 8'h01 (8'h00 in releases 1.0 and 1.1)
+   * - 47:40
      - zero
    * - 71:48
      - number of point records of the profile, saturating at 2^24 - 1
@@ -262,12 +264,19 @@ Every profile that reaches the core ends with an end record, which has
      - ``discarded``
      - configuration beats outside a packet were discarded since the previous
        end record
-   * - 7:3
+   * - 3
+     - ``saturated``
+     - a point record of the profile carried the saturated residual 4094
+   * - 7:4
      - zero
      -
 
 An aborted profile's end record carries only the flags that the core had
-collected, bits 6 and 7 of each camera and the global flags.
+collected, bits 6 and 7 of each camera and the global flags. Its
+``saturated`` flag covers the point records that entered the output queue
+before it. Flags ``discarded`` and ``saturated`` are cleared as the end
+record enters the output queue, aborted or not, and by a reset of
+``clk_core``.
 
 Configuration
 -------------
@@ -424,6 +433,11 @@ Requests that meet
      - only one is at the head of the stream; the table of outcomes applies
    * - ``pt_tready`` low for a long time
      - the engine stalls back to the stream inputs without losing data
+   * - point record with residual 4094 and the end record of its profile
+     - records enter the output queue one per cycle and leave in that order,
+       so an end record's ``saturated`` flag is set exactly when such a point
+       record left before it and after the previous end record or the last
+       reset of ``clk_core``
    * - reset of ``clk_peak`` alone
      - the open profile is aborted (see the specification's reset section);
        queued records and the ``pt_*`` handshake continue

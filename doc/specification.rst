@@ -125,15 +125,19 @@ least-squares step with a configured gain. For each survivor:
 * ``X = sat24((xn * Z) >>> 12)`` and ``Y = sat24((yn * Z) >>> 12)``
 * ``residual = min(e, 4094)``
 
-The point record carries ``X``, ``Y``, ``Z``, ``residual`` and row ``r``.
+The point record carries ``X``, ``Y``, ``Z``, ``residual`` and row ``r``. A
+residual of 4094 is saturated, and any point record that carries it sets the
+global flag ``saturated`` in its profile's end record.
 
 Output order
 ~~~~~~~~~~~~
 
 Points leave in row order, and within a row in A slot order. After the last
-point of a profile comes its end record. The output is a pure function of the
-three input streams and the configuration: back-pressure, bank conflicts and
-the phase of the two clocks change its timing, never its content.
+point of a profile comes its end record, which carries the profile's flags,
+its point count and the block's revision (8'h01 from release 1.2 on). The
+output is a pure function of the three input streams and the configuration:
+back-pressure, bank conflicts and the phase of the two clocks change its
+timing, never its content.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -310,10 +314,11 @@ triangulator in reset. This aborts the open profile: rows in flight are
 discarded, the window is emptied and the sequence count restarts. Records
 already in the output queue are still sent, and ``pt_tvalid`` keeps its
 AXI4-Stream behaviour throughout. If a profile was open in the core, the
-output queue then receives an end record with flag ``aborted`` set. The
-configuration registers and the grids are kept. A configuration packet that
-was open in the core when the reset came sets ``cfg_incomplete``, which stays
-set until a whole packet has been applied.
+output queue then receives an end record with flag ``aborted`` set, and with
+flag ``saturated`` if a saturated point record of that profile entered the
+queue before it. The configuration registers and the grids are kept. A
+configuration packet that was open in the core when the reset came sets
+``cfg_incomplete``, which stays set until a whole packet has been applied.
 
 A reset of ``clk_core`` takes effect in the core only after ``clk_peak`` has
 seen ``rst_core_n`` through its own synchronizer and lowered every
