@@ -318,7 +318,7 @@ module tce_tb;
       // A later case releases its reset at the clock phase of the first case's
       // release, because the tready rise after a core reset moves with that
       // phase by up to one clk_peak cycle. At another phase it came 1,629.2 ns
-      // after the release edge, under the bound that the peak-side checks hold.
+      // after the release edge, below the bound checked on the peak side.
       if (index > 0) begin
         rst_core_n <= 1'b0;
         rst_peak_n <= 1'b0;
