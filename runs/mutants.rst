@@ -285,7 +285,9 @@ run (``+test=conflicts,tolerance``). ``signoff run signoff/tce.toml -j 4
    control  80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
 
 The lock check gave N/A from the work tree, which has no ``../shared/lock``
-beside it. ``signoff/tce.limits.toml`` is unchanged.
+beside it. On an export of commit 9dbf10f placed beside a copy of the lock,
+``--only lock`` passed (2 of 2 items). ``signoff/tce.limits.toml`` is
+unchanged.
 
 The former mutant 7 is now mutant 8, and ``tolerance`` catches it. Its
 condition is the rounding step, not the tolerance alone. With bit 0 of
