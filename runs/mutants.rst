@@ -284,8 +284,8 @@ run (``+test=conflicts,tolerance``). ``signoff run signoff/tce.toml -j 4
    all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
    control  80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
 
-The lock check gave N/A from the work tree, which has no ``../shared/lock``
-beside it. On an export of commit 9dbf10f placed beside a copy of the lock,
+The lock check gave N/A from the work tree, which has no copy of the locked
+files beside it. On an export of commit 9dbf10f placed beside such a copy,
 ``--only lock`` passed (2 of 2 items). ``signoff/tce.limits.toml`` is
 unchanged.
 
