@@ -103,7 +103,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views of each revision from its routed
-database into a folder of its own, ``build/views/tce`` and
+database, with the metal change of release 1.2, into a folder of its own, ``build/views/tce`` and
 ``build/views/tce_eco``; nothing built is committed. Each folder holds:
 
 - ``tce.gds``, the routed layout merged with the kit's cell and SRAM
@@ -194,8 +194,16 @@ and the rows of the spine at the height of the channels. Each cluster holds
 Every spare output is open. The spare flops are plain flops, on no scan
 chain and on no clock tree, so they never change state. ``tce_spares.csv``
 lists one cell a line: instance, cell, cluster, lower-left corner in um,
-orientation, and for each input the tie cell that drives it. All spare names
+orientation, for each input the cell that drives it, and the role of the
+spares that release 1.2 put to use (empty for a free spare). All spare names
 begin with ``spare_``, the cluster number follows, then the cell.
+
+Release 1.2 uses 23 spares of clusters 22, 23, 35, 36 and 47 on both
+revisions for the revision field and the ``saturated`` flag of the end
+record (``runs/metal_change.rst``). The flag is ``spare_22_dfrbpq_1_1`` on
+chain 11, which is 1,848 flops long in 1.2. Its layers below Metal1, its
+TopMetal1 and TopMetal2 and their vias are those of release 1.1; Metal1 to
+Metal5 and Via1 to Via4 differ.
 
 A metal-only change touches Metal1 to Metal5 and Via1 to Via4 outside the
 cells, and leaves every base layer and the TopMetal1 supply grid as they

@@ -68,10 +68,12 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan, and the test enables of the clock gates that synthesis infers are connected to test_mode there"
 
 # 1.1's routed pin-move revision is the start, and the change keeps its
-# base layers. The pin move itself is held to its share of changed cells
-# against the base by the project's own count.
+# base layers. The layers listed are held as well, with their wires, vias
+# and fill, so the change may touch Metal1 to Metal5 and Via1 to Via4 alone.
+# The pin move itself is held to its share of changed cells against the base
+# by the project's own count.
 [frozen]
 start = "$build/layout/eco/tce.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "the end record's revision field and saturated flag are wired from 1.1's spare cells, so the masks below Metal1 and the top metals stay 1.1's"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the end record's revision field and saturated flag are wired from 1.1's spare cells, so the masks below Metal1 and the top metals stay those of 1.1"
