@@ -5,7 +5,7 @@ tce,bench_lanes,2
 tce,bench_mixed_row_cycles,38.09
 tce,bench_profiles_per_s,2442
 tce,bench_row_cycles,32
-tce,cell_area_um2,3.26817e+06
+tce,cell_area_um2,3.2682e+06
 tce,core_area_um2,5.34807e+06
 tce,die_area_um2,5.55663e+06
 tce,excepted_endpoints,888
@@ -14,12 +14,12 @@ tce,hold_slack_ns,0.07455
 tce,max_delays_ns,6.25
 tce,outline_ratio,1.60005
 tce,period_ns,6.25
-tce,power_mw,129.247
+tce,power_mw,129.263
 tce,row_issue_ratio,1
 tce,setup_slack_ns,0.034344
-tce,synth_cells,147377
-tce,timed_endpoints,119195
-tce,wire_length_um,9.88881e+06
+tce,synth_cells,146856
+tce,timed_endpoints,119197
+tce,wire_length_um,9.89048e+06
 tce_eco,bench_beats_in_reset,0
 tce_eco,bench_cycles,18981
 tce_eco,bench_lanes,2
