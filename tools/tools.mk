@@ -32,12 +32,14 @@ SIMULATE_CELLS := $(SIMULATE) -nospecify --threads $(THREADS)
 # equivalence
 # $(EQUIVALENCE) JOB.yaml proves the job's two netlists equal; only exit 0 passes.
 # $(call prove_equivalence,OUT,NETLIST,HINTS) writes the reference of the RTL
-# and the job into OUT and proves NETLIST against it.
+# and the job into OUT and proves NETLIST against it, on EQUIVALENCE_THREADS.
+# THREADS stays the build's, since the synthesis stamp holds it.
+EQUIVALENCE_THREADS ?= $(THREADS)
 EQUIVALENCE := eqcheck --config
 define prove_equivalence
 	@EQUIVALENCE='$(EQUIVALENCE)' $(PYTHON) tools/equivalence.py --out $(1) --netlist $(2) --hints $(3) \
 	  --remove $(EQUIVALENCE_REMOVED) --hold $(EQUIVALENCE_HELD) \
-	  --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET)
+	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
 endef
 
 # installed tools
