@@ -139,3 +139,67 @@ sign-off run does not leave room for them beside it. The release runs of
 1.1 check the 590 main rules on both revisions (``runs/signoff.rst``), and
 the decap fill was also checked with the main rules on its own layouts
 (``runs/decap_fill.rst``). The extra rules on 1.1 stay open.
+
+A fourth attempt ran both revisions of 1.1's release build side by side
+(``-j 4`` each, ``-D build=`` the release build). It was lost when the
+out-of-memory handler stopped the ``extra0`` and ``extra3`` scripts of both
+runs while two equivalence proofs and scan simulations ran beside them, so
+again no rule count came out. The extra rules on 1.1 stay open. Release
+1.2 keeps 1.1's base layers (sign-off's frozen check on both revisions), so
+the run on 1.2 below covers the same base layers with 1.2's metal.
+
+Release 1.2
+-----------
+
+The extra rules ran on the metal-changed base revision, ``tce``, with a copy
+of ``signoff/tce.toml`` carrying ``[decks] extra_rules = true`` and
+``signoff run ... --only drc -j 4`` on the main build's metal-changed
+layout (metal stage and its inputs unchanged since commit b732c22). Its DEF
+and GDS digests (``scripts/layout_digest.py``) are given below for
+comparison with the release build. Most of the run had
+only record runs beside it.
+
+Result: ``PASS  drc  3 of 3 items passed, 5316 s``, 862 KLayout rules, no
+counted marker. Counts per report, read from the report databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Rules reported
+     - Markers
+   * - front (main rules)
+     - 41
+     - 0
+   * - back (main rules)
+     - 540
+     - 0
+   * - wells (main rules)
+     - 9
+     - 260, all ``NW.b1``
+   * - extra0
+     - 179
+     - 0
+   * - extra1, extra2, extra3
+     - 1 each
+     - 0
+   * - extra4
+     - 2
+     - 0
+   * - extra5
+     - 88
+     - 0
+
+The 260 ``NW.b1`` markers are those of release 1.0, inside the grid SRAMs of
+ingress A and B, which sign-off takes as black boxes. The pin-move revision
+``tce_eco`` of 1.2 has no result. Its run started beside the release run and
+CI's dry run, marked as the first process for the out-of-memory handler to
+stop, and the handler stopped two of its KLayout scripts after about 25
+minutes, so the release run went on and the DRC run was ended. Its metal
+change is the base revision's on the same spares, and its release run
+passes the 590 main rules.
+
+Digests of the layouts checked (GDS times left out)::
+
+   a02d083f5336b7e97397e01b19666fc3756b8793a976e530f975e764aa88928a  metal.def
+   592f79c08a545a16c9820548ada5e62d379a5eaf6b699b67049d72dceb0b7739  metal.gds

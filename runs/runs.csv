@@ -48,3 +48,8 @@ signoff_slack,0.204,0.000,0.080,,,,6190108,2026-12-22
 signoff_slack_eco,0.158,0.000,0.081,,,,a50dc6e,2026-12-22
 signoff_release_1.1,0.034,0.000,0.075,,0,,190ad30,2026-12-23
 signoff_release_1.1_eco,0.126,0.000,0.075,,0,,190ad30,2026-12-23
+metal_change,0.088,0.000,0.092,,0,,b732c22,2026-12-23
+metal_change_eco,0.166,0.000,0.092,,0,,b732c22,2026-12-23
+signoff_record_1.2,0.034,0.000,0.075,,0,,933be3f,2026-12-23
+signoff_record_1.2_eco,0.126,0.000,0.075,,0,,94827e6,2026-12-23
+drc_extra_1.2,,,,,0,,b732c22,2026-12-23

@@ -288,3 +288,44 @@ on tce and tce_eco`` and exit 0.
 
 The release leaves out the kit deck's extra rules and density, as its notes
 say (``runs/drc_full.rst``).
+
+Release 1.2
+-----------
+
+Whole run. ``signoff run signoff/tce.toml -j 8`` on the build of commit
+b732c22 (the metal change, with the first frozen table) passed 30 checks
+and failed ``frozen`` alone. The table listed Metal1 to Metal5 and Via1 to
+Via4 as the layers the change may touch, but the check compares the layers
+it lists and found the change's nets on each of them (``layer/Metal2: 55
+changes``, ``layer/Metal5: 19 changes``). Commit 9ce5498 lists the layers
+that must stay, TopVia1 to TopMetal2, beside the kept base layers, pins, pin
+order and outline; ``--only frozen`` then passed 8 of 8 items on both
+revisions, and the whole run of ``tce_eco`` on that build passed every check
+that it reached before it was lost to the out-of-memory handler beside the
+record run of ``tce``.
+
+Record. ``signoff run signoff/tce.toml -j 6 --only
+bench,size,placement,routing,power,slack,exceptions,constrained,goals,frozen
+--record`` on the build of commit 9ce5498, and the same for
+``signoff/tce_eco.toml`` on the same layouts (commit 8460dc3 changes only CI
+and the proof threads), each passed every check it ran and wrote its
+figures (commits 933be3f and 94827e6):
+
+.. list-table:: Figures of the record runs
+   :header-rows: 1
+
+   * - Figure
+     - ``tce``
+     - ``tce_eco``
+   * - power at the workload
+     - 129.26 mW
+     - 129.28 mW
+   * - setup, hold (worst)
+     - +0.034 ns, +0.075 ns
+     - +0.126 ns, +0.075 ns
+   * - cells added, removed, resized, moved against 1.1
+     - 0, 0, 0, 0 (57 nets routed again)
+     - 0, 0, 0, 0
+   * - synthesized cells (``rtl/``)
+     - 146,856
+     - the same
