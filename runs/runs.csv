@@ -53,3 +53,5 @@ metal_change_eco,0.166,0.000,0.092,,0,,b732c22,2026-12-23
 signoff_record_1.2,0.034,0.000,0.075,,0,,933be3f,2026-12-23
 signoff_record_1.2_eco,0.126,0.000,0.075,,0,,94827e6,2026-12-23
 drc_extra_1.2,,,,,0,,b732c22,2026-12-23
+signoff_release_1.2,0.034,0.000,0.075,,0,,94827e6,2026-12-23
+signoff_release_1.2_eco,0.126,0.000,0.075,,0,,94827e6,2026-12-23
