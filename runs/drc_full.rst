@@ -203,3 +203,6 @@ Digests of the layouts checked (GDS times left out)::
 
    a02d083f5336b7e97397e01b19666fc3756b8793a976e530f975e764aa88928a  metal.def
    592f79c08a545a16c9820548ada5e62d379a5eaf6b699b67049d72dceb0b7739  metal.gds
+
+The release clone of commit 94827e6 rebuilt both metal-changed revisions
+with the same DEF and GDS digests as the main build, so the layout checked is the release's.
