@@ -103,7 +103,8 @@ linked to an empty folder.
      - none
      - 0 markers of 862 rules (260 ``NW.b1`` inside the kit's grid SRAMs,
        as in 1.0)
-     - not run to the end (``runs/drc_full.rst``)
+     - 0 markers of 862 rules (the same 260 ``NW.b1``), run alone after
+       the release
      - ``runs/drc_full.rst``
    * - Cells added or moved by the pin move, against the base
      - at most 3% of the base's placed cells
@@ -185,10 +186,11 @@ What the sign-off runs did not judge, and what stays open:
   difference needs a whole profile through the pipeline. CI therefore runs
   the inverted flop of ``make equivalence_bad`` (refuted in frame 11) as the
   proof's bad input, and ``make signoff`` runs both.
-- The kit deck's extra rules ran on the base revision of 1.2 (0 markers of
-  862 rules). The run on the pin-move revision was stopped by the
-  out-of-memory handler beside the release run, by design ahead of the
-  release run's processes. On release 1.1 they were not run to the end on
+- The kit deck's extra rules ran on both revisions of 1.2 (0 markers of
+  862 rules each). The first run on the pin-move revision was stopped by
+  the out-of-memory handler beside the release run, by design ahead of the
+  release run's processes, and a later run alone on the machine passed
+  (``runs/drc_full.rst``). On release 1.1 they were not run to the end on
   either revision. Four attempts were stopped or lost, the last two to the
   disk and to the out-of-memory handler (``runs/drc_full.rst``). 1.2 keeps
   1.1's base layers, so the run on 1.2 covers them.

@@ -191,18 +191,30 @@ counted marker. Counts per report, read from the report databases:
      - 0
 
 The 260 ``NW.b1`` markers are those of release 1.0, inside the grid SRAMs of
-ingress A and B, which sign-off takes as black boxes. The pin-move revision
-``tce_eco`` of 1.2 has no result. Its run started beside the release run and
-CI's dry run, marked as the first process for the out-of-memory handler to
-stop, and the handler stopped two of its KLayout scripts after about 25
-minutes, so the release run went on and the DRC run was ended. Its metal
-change is the base revision's on the same spares, and its release run
-passes the 590 main rules.
+ingress A and B, which sign-off takes as black boxes.
+
+A first run on the pin-move revision ``tce_eco`` of 1.2 started beside the
+release run and CI's dry run, marked as the first process for the
+out-of-memory handler to stop, and the handler stopped two of its KLayout
+scripts after about 25 minutes. A second run, with nothing else on the
+machine, used a copy of ``signoff/tce_eco.toml`` with ``[decks] extra_rules
+= true``, ``signoff run ... --only drc -j 4`` and a snapshot of the main
+build's metal-changed pin-move layout (digests below). Result: ``PASS  drc
+3 of 3 items passed, 5412 s``, with the same counts per report as the base
+revision: 862 KLayout rules, no counted marker, and the 260 ``NW.b1``
+markers inside the grid SRAMs.
+
+The count of every rule of both runs, read from their report databases by
+``scripts/drc_rule_counts.py``, is in ``runs/drc_rules_1_2_tce.csv`` and
+``runs/drc_rules_1_2_tce_eco.csv``. ``NW.b1`` in ``wells`` is the only rule
+with markers in either.
 
 Digests of the layouts checked (GDS times left out)::
 
    a02d083f5336b7e97397e01b19666fc3756b8793a976e530f975e764aa88928a  metal.def
    592f79c08a545a16c9820548ada5e62d379a5eaf6b699b67049d72dceb0b7739  metal.gds
+   90ecf0b40629d1d40e6d72d698a0797cc62e423ca4c3368c58a0c0d5e453b342  eco_metal.def
+   2cdc701a1b4c260f195d3cdf94c863918722286ddf3266bdeb0e0b9fd4fef619  eco_metal.gds
 
 The release clone of commit 94827e6 rebuilt both metal-changed revisions
 with the same DEF and GDS digests as the main build, so the layout checked is the release's.
