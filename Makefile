@@ -165,6 +165,34 @@ xcheck: $(SYNTH_NETLIST) $(RTL_SYNTH_NETLIST)
 	$(call xcheck_run,synth,$(SYNTH_NETLIST))
 	$(call xcheck_run,synth_rtl,$(RTL_SYNTH_NETLIST))
 
+# tready after a core reset
+# The RTL takes releases of rst_core_n at every phase against both clocks, and
+# each rise of cam_*_tready must lie within the specification's bound. The
+# bad run narrows the bound by one clk_peak cycle and must see it missed.
+RESET_PHASE_DIR := build/reset_phase
+RESET_PHASE_BENCH := tests/reset_phase/tready_rise_tb.sv
+
+# $(call reset_phase_run,NAME,PLUSARGS) leaves its log in RESET_PHASE_DIR/NAME.log
+define reset_phase_run
+	@mkdir -p $(RESET_PHASE_DIR)
+	@$(SIMULATE_CELLS) --top tready_rise_tb $(RESET_PHASE_BENCH) $(RTL_FILES) $(KIT_MODELS) $(2) \
+	  > $(RESET_PHASE_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(RESET_PHASE_DIR)/$(1).log
+	@grep '^tready_rise:' $(RESET_PHASE_DIR)/$(1).log | grep -v ' FAIL release' || true
+endef
+
+.PHONY: reset_phase reset_phase_bad
+reset_phase: $(RESET_PHASE_BENCH) $(RTL_FILES)
+	$(call reset_phase_run,bound)
+	@grep -q '^tready_rise: PASS' $(RESET_PHASE_DIR)/bound.log && grep -q '^exit 0' $(RESET_PHASE_DIR)/bound.log
+
+reset_phase_bad: $(RESET_PHASE_BENCH) $(RTL_FILES)
+	$(call reset_phase_run,narrowed,+peak_high=2)
+	@if grep -q '^tready_rise: FAIL, [0-9]* releases outside' $(RESET_PHASE_DIR)/narrowed.log; then \
+	  echo "reset_phase_bad: the narrowed bound is missed, as it must be"; \
+	else \
+	  echo "reset_phase_bad: the narrowed bound was not seen missed"; exit 1; \
+	fi
+
 # scan shift simulation
 # The placed netlist shifts two pseudo-random patterns through every chain in
 # shift mode. Each chain must delay its pattern by the length that the chain

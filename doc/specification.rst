@@ -332,14 +332,28 @@ a core reset needs ``clk_peak`` running.
 After either reset the stream inputs drop row beats until a first-row beat,
 and accept configuration on camera A. After a reset of ``clk_peak`` alone,
 ``cam_x_tready`` rises two to three ``clk_peak`` cycles after the reset pin is
-released. After a reset of ``clk_core`` it rises once the core has left its
-reset and cleared the grids. That takes two cycles in the core's reset
-synchronizer and 256 cycles of grid clear from the first ``clk_core`` edge at
-which ``rst_core_n`` is high, and then two ``clk_peak`` cycles in the
-synchronizer that returns the core's readiness to ``clk_peak``. The
-``cam_x_tready`` rise therefore comes later than 258 ``clk_core`` cycles and
-two ``clk_peak`` cycles after that edge (about 262 ``clk_core`` cycles), and
-later still when the core reset outlasts the pin.
+released.
+
+After a reset of ``clk_core``, the rise of ``cam_x_tready`` is counted from
+edge E, the first ``clk_core`` edge at which the first stage of the core's
+reset synchronizer takes ``rst_core_n`` high. The core leaves its reset one
+cycle after E, clears the grids in 256 cycles and raises its readiness at
+edge E + 258. The first ``clk_peak`` edge after that takes the readiness into
+the first stage of its synchronizer, the second stage releases the stream
+inputs from reset, and the third edge raises ``cam_x_tready``. With Tc = 6.25
+ns and Tp = 10 ns, the rise therefore comes more than 258 Tc + 2 Tp and at
+most 258 Tc + 3 Tp after E, that is after more than 1,632.5 ns and at most
+1,642.5 ns, at every phase of the two clocks.
+A first synchronizer stage that resolves late adds one cycle of its clock:
+one ``clk_peak`` cycle at the upper end (1,652.5 ns), and, for the core's
+synchronizer, one ``clk_core`` cycle between the release and E. Edge E
+follows the release of the pin by at most one ``clk_core`` cycle, so the
+rise comes 1,632.5 ns to 1,648.75 ns after the release, and at most
+1,665.0 ns with both synchronizers late. The bound holds when
+``rst_core_n`` was low for at least four ``clk_peak`` and eleven ``clk_core``
+cycles (109 ns), so that the core had acknowledged the reset before the
+release. After a shorter pulse the core's reset is stretched to eight cycles
+after the acknowledgement, and the rise comes later.
 A beat offered in the first cycle after the release is held by its source
 until then, and is then taken as the first beat after the reset.
 

@@ -379,3 +379,13 @@ synchronizer, by phase, so the bound holds at the phase of every run's first
 release (1,634.2 ns) but not at every phase. Later cases now release their
 reset at the first case's phase. The bound itself was left as it is, and the
 RTL was not read to confirm the count.
+
+The specification now derives the rise from the RTL (edge E, the grid clear
+and the readiness synchronizer) as more than 258 ``clk_core`` and two
+``clk_peak`` cycles and at most 258 and three after edge E. ``make
+reset_phase`` releases ``rst_core_n`` at 136 phases against both clocks,
+0.37 ns apart, on the RTL with the kit's cell models, and measured every
+rise between 1,633.0 and 1,641.7 ns after E (1,633.0 to 1,647.9 ns after
+the release). The 1,629.2 ns reading above was not reproduced there.
+``make reset_phase_bad`` narrows the upper end by one ``clk_peak`` cycle
+and sees all 136 releases fail it.
