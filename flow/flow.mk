@@ -42,10 +42,10 @@ PDN_SETTINGS := PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET 
   PDN_SRAM_STRAP_PITCH PDN_SRAM_STRAP_OFFSET
 PLACE_SETTINGS := PLACE_DENSITY PLACE_SEED ECO_PORT_GROUP ECO_FLOP_REGION CAPTURE_ROWS TIE_LOW_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS
 SPARE_SETTINGS := SPARE_PREFIX SPARE_CELLS SPARE_TIES SPARE_HIGH_PINS SPARE_TIE_FANOUT SPARE_PITCH \
-  SPARE_ROW_WIDTH SPARE_WINDOW SPARE_DENSITY SPARE_MACRO_SPACE SPARE_PASSAGE SPARE_MOUTH
+  SPARE_ROW_WIDTH SPARE_WINDOW SPARE_MACRO_SPACE SPARE_PASSAGE SPARE_MOUTH
 
 CTS_SETTINGS := MACRO_HALO CLOCK_ROOT_BUFFER DEEP_GATED_ROOT_BUFFER CTS_BUFFERS \
-  CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFERS SRAM_TAP_REACH HOLD_MARGIN
+  CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_MAX SRAM_CAPTURE_SLACK BALANCED_GATES SRAM_CLOCK_BUFFERS SRAM_TAP_REACH HOLD_MARGIN
 ROUTE_SETTINGS := HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN \
   ROUTE_CAP_MARGIN ROUTE_SLEW_MARGIN RCX_RULES
 
@@ -233,6 +233,24 @@ check_spares_bad: $(SPARE_BAD_DIR)/broken.odb
 	  echo "check_spares_bad: the check failed, but not on both spoiled spares"; exit 1; \
 	fi
 
+# The check must fail on a copy of the routed database with one cluster gone.
+$(SPARE_BAD_DIR)/missing.odb: $(ROUTE_DIR)/$(TOP).odb tests/spares/missing_cluster.tcl
+	@mkdir -p $(@D)
+	@LAYOUT_INPUT='$<' LAYOUT_OUTPUT='$@' $(LAYOUT) tests/spares/missing_cluster.tcl > $(@D)/missing_cluster.log 2>&1 \
+	  || { tail -n 20 $(@D)/missing_cluster.log; echo "missing cluster copy not written"; exit 1; }
+	@grep '^missing cluster:' $(@D)/missing_cluster.log
+
+.PHONY: check_spares_missing
+check_spares_missing: $(SPARE_BAD_DIR)/missing.odb
+	@if $(MAKE) --no-print-directory check_spares SPARE_CHECK_INPUT=$< SPARE_REPAIR=0 \
+	     SPARE_CHECK_LOG=$(SPARE_BAD_DIR)/check_spares_missing.log; then \
+	  echo "check_spares_missing: the check passed a design with a cluster missing"; exit 1; \
+	elif grep -q '^FAIL .*spare clusters, [0-9]* wanted' $(SPARE_BAD_DIR)/check_spares_missing.log; then \
+	  echo "check_spares_missing: the check fails on the cluster count, as it must"; \
+	else \
+	  echo "check_spares_missing: the check failed, but not on the cluster count"; exit 1; \
+	fi
+
 # GDS
 # The open layout viewer's Python module merges the routed DEF with the
 # drawn cells and macros.
@@ -275,6 +293,17 @@ runs/layout_eco.png: $(LAYOUT_DIR)/eco/$(TOP).gds flow/layout_picture.py
 # the routed base with its spare clusters marked, for their run record
 runs/spare_cells.png: $(ROUTE_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv flow/layout_picture.py
 	@$(PYTHON_EXE) $(LAYOUT_PICTURE) --gds $< --spares $(VIEWS_DIR)/$(TOP)/$(TOP)_spares.csv --out $@
+
+# supply feed points of sign-off's drop analysis
+# The committed file is renewed from the placed DEF, whose straps follow the
+# core.
+.PHONY: power_sources
+power_sources: signoff/tce_power.toml
+all: signoff/tce_power.toml
+
+signoff/tce_power.toml: $(PLACE_DIR)/$(TOP).def scripts/power_sources.py
+	@$(PYTHON) scripts/power_sources.py $< $@.new && mv $@.new $@
+	@head -n 1 $@
 
 # floorplan targets on the placed design
 # The chains are held to the lengths of the chain report. FLOORPLAN_DEF,
@@ -319,9 +348,8 @@ define write_views
 	@ls -l $(@D) $(addprefix $(@D)/,$(sort $(dir $(4))))
 endef
 
-# Both revisions hand off the metal-changed layouts of release 1.2.
-VIEWS_LAYOUT := $(LAYOUT_DIR)/metal/$(TOP)
-VIEWS_ECO_LAYOUT := $(LAYOUT_DIR)/metal/$(TOP)_eco
+VIEWS_LAYOUT := $(ROUTE_DIR)
+VIEWS_ECO_LAYOUT := $(LAYOUT_DIR)/eco
 
 .PHONY: views views_base views_eco
 views: views_base views_eco
@@ -332,7 +360,7 @@ views_eco: $(VIEWS_DIR)/$(TOP)_eco/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)_eco/$(TOP
 # $(call write_spares,LAYOUT FOLDER) writes the target and its log
 define write_spares
 	@mkdir -p $(@D)
-	@LAYOUT_INPUT='$(1)/$(TOP).odb' SPARE_REPAIR=0 SPARE_LIST='$@' SPARE_USED='$(1)/spares_used.tsv' \
+	@LAYOUT_INPUT='$(1)/$(TOP).odb' SPARE_REPAIR=0 SPARE_LIST='$@' SPARE_USED='$(wildcard $(1)/spares_used.tsv)' \
 	  $(LAYOUT) scripts/check_spares.tcl > $(@D)/spares.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(@D)/spares.log; rm -f $@; echo "spare list failed: see $(@D)/spares.log"; exit 1; }
 	@grep '^info' $(@D)/spares.log

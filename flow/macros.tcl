@@ -198,11 +198,16 @@ proc partial_blockage {box density} {
     -max_density $density
   puts "macros: blockage at $density% over ([microns $x0], [microns $y0]) to ([microns $x1], [microns $y1])"
 }
-foreach bank {0 1 2 3} {
-  partial_blockage $channel_box($bank) $::env(CHANNEL_DENSITY)
+# CHANNEL_DENSITY gives a cap for each bank in bank order, GAP_DENSITY one
+# for each strip gap from the west.
+if {[llength $::env(CHANNEL_DENSITY)] != 4 || [llength $::env(GAP_DENSITY)] != [llength $gap_boxes]} {
+  error "macros: CHANNEL_DENSITY needs 4 caps and GAP_DENSITY [llength $gap_boxes]"
 }
-foreach box $gap_boxes {
-  partial_blockage $box $::env(GAP_DENSITY)
+foreach bank {0 1 2 3} {
+  partial_blockage $channel_box($bank) [lindex $::env(CHANNEL_DENSITY) $bank]
+}
+foreach box $gap_boxes density $::env(GAP_DENSITY) {
+  partial_blockage $box $density
 }
 partial_blockage [list [expr {$west_x + $window_width}] $window_bottom $east_x $core_y1] $::env(SPINE_DENSITY)
 

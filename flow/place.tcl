@@ -127,27 +127,23 @@ puts "place: $captures sram read capture flops fixed beside their macro pins"
 # the RTL ties low, ended up 17 cells behind their tie cell.
 repair_tie_fanout $::env(TIE_LOW_PORT) -separation 1
 
+# spare cells
+# Their flops have no scan input, so no chain takes them.
+source [file join [file dirname [info script]] spares.tcl]
+
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 puts "place: global placement done after [elapsed] s"
 
 # The legalizer treats a partial blockage as a hard one and would empty the
 # channels and the spine, so the blockages are removed once global placement
-# has spread the cells by them. Their boxes and caps are kept for the spare
-# cells.
-set partial_blockages {}
+# has spread the cells by them.
 foreach blockage [[ord::get_db_block] getBlockages] {
-  set box [$blockage getBBox]
-  lappend partial_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
   odb::dbBlockage_destroy $blockage
 }
 
 # scan chains
 source [file join [file dirname [info script]] stitch.tcl]
-
-# spare cells
-# They come after stitching, so that no chain takes them.
-source [file join [file dirname [info script]] spares.tcl]
 
 # port buffers
 # Every input and output port meets a buffer, and a port path then times the

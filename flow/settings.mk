@@ -23,10 +23,9 @@ export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
 # floorplan
-# 1.0's core, sized from its netlist at 62% starting utilization and a
-# width of 1.6 times the height
-export CORE_ROWS = 481
-export CORE_SITES = 6128
+# core of release 2.0, the largest of 1.6:1 whose die stays within 5.2 mm2
+export CORE_ROWS = 464
+export CORE_SITES = 5913
 export CORE_MARGIN = 20
 export PLACE_SITE = CoreSite
 export TRACK_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
@@ -64,8 +63,8 @@ export STRIP_GAP = 60
 export STRIP_WEST_GAP = 120
 export STRIP_BAND = 150
 export STRIP_STACK_GAP = 2
-export CHANNEL_DENSITY = 50
-export GAP_DENSITY = 40
+export CHANNEL_DENSITY = 60 60 40 60
+export GAP_DENSITY = 30 50
 export SPINE_DENSITY = 50
 
 # pins
@@ -86,7 +85,7 @@ export PDN_SRAM_STRAP_PITCH = 16
 export PDN_SRAM_STRAP_OFFSET = 4
 
 # placement
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.82
 export PLACE_SEED = 1
 export ECO_PORT_GROUP = pt_
 export ECO_FLOP_REGION = 240 60
@@ -102,9 +101,9 @@ export SPARE_TIES = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
 export SPARE_HIGH_PINS = RESET_B
 export SPARE_TIE_FANOUT = 8
 export SPARE_PITCH = 210 180
+export SPARE_CLUSTERS = 62
 export SPARE_ROW_WIDTH = 18
 export SPARE_WINDOW = 40
-export SPARE_DENSITY = 0.8
 export SPARE_MACRO_SPACE = 20
 export SPARE_PASSAGE = 130
 export SPARE_MOUTH = 230
@@ -115,6 +114,9 @@ export DEEP_GATED_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export SRAM_CLOCK_LEAD = 0.2
+export SRAM_CLOCK_LEAD_MAX = 0.3
+export SRAM_CAPTURE_SLACK = 0.25
+export BALANCED_GATES = *u_window*u_wdata_gate*
 export SRAM_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SRAM_TAP_REACH = 600
 export HOLD_MARGIN = 0.1
@@ -128,8 +130,3 @@ export ROUTE_HOLD_MARGIN = 0.05
 export ROUTE_CAP_MARGIN = 15
 export ROUTE_SLEW_MARGIN = 10
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-
-# metal change of release 1.2
-export METAL_CLOCK_LEAVES = clknet_leaf_*_clk_core
-export METAL_CLOCK_FANOUT = 8
-export METAL_CLOCK_MARGIN = 0.15

@@ -20,9 +20,8 @@ proc spare_box_hits {boxes x y} {
 # narrower than SPARE_PASSAGE (a window channel, a strip gap) is kept clear
 # whole, and so are SPARE_MOUTH um in front of both its ends, where its wires
 # fan out. At half the spine's width that takes the spine's rows at the
-# height of the window channels, which carry the return crossbar. The rest
-# of the spine is judged by its density below. Placement regions (the point
-# output flops) stay free as well.
+# height of the window channels, which carry the return crossbar. Placement
+# regions (the point output flops) stay free as well.
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set space [expr {int(($::env(MACRO_HALO) + $::env(SPARE_MACRO_SPACE)) * $dbu)}]
 set passage [expr {int($::env(SPARE_PASSAGE) * $dbu)}]
@@ -64,27 +63,10 @@ set lines [expr {[$core dy] / $pitch_y}]
 set grid_x0 [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch_x) / 2}]
 set grid_y0 [expr {[$core yMin] + ([$core dy] - ($lines - 1) * $pitch_y) / 2}]
 
-# density around each grid point
-# Cell area with its centre within SPARE_WINDOW / 2 of the point, from the
-# global placement. The limit is SPARE_DENSITY, or the cap of a partial
-# blockage that covered the point, so that in the spine only its densest rows
-# are left out.
+# A point is used when the square of SPARE_WINDOW round it meets no keep-out.
 set half [expr {int($::env(SPARE_WINDOW) * $dbu / 2)}]
-set area [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set i [expr {int(round(double($x - $grid_x0) / $pitch_x))}]
-  set j [expr {int(round(double($y - $grid_y0) / $pitch_y))}]
-  if {abs($x - $grid_x0 - $i * $pitch_x) > $half || abs($y - $grid_y0 - $j * $pitch_y) > $half} continue
-  dict incr area "$i $j" [expr {[$master getWidth] * [$master getHeight]}]
-}
-
 set points {}
-set skipped [dict create macro 0 density 0]
+set skipped 0
 for {set j 0} {$j < $lines} {incr j} {
   for {set i 0} {$i < $columns} {incr i} {
     set x [expr {$grid_x0 + $i * $pitch_x}]
@@ -96,21 +78,7 @@ for {set j 0} {$j < $lines} {incr j} {
       incr blocked [spare_box_hits $keep_outs {*}$corner]
     }
     if {$blocked} {
-      dict incr skipped macro
-      continue
-    }
-    set limit $::env(SPARE_DENSITY)
-    foreach blockage $::partial_blockages {
-      lassign $blockage x0 y0 x1 y1 cap
-      if {[spare_box_hits [list [list $x0 $y0 $x1 $y1]] $x $y]} {
-        set limit [expr {min($limit, $cap / 100.0)}]
-      }
-    }
-    set density [expr {([dict exists $area "$i $j"] ? [dict get $area "$i $j"] : 0) / (4.0 * $half * $half)}]
-    if {$density > $limit} {
-      dict incr skipped density
-      puts [format "spares: grid point at (%.1f, %.1f) um left out, density %.2f over %.2f" \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $density $limit]
+      incr skipped
       continue
     }
     lappend points [list $x $y]
@@ -119,8 +87,9 @@ for {set j 0} {$j < $lines} {incr j} {
 
 # clusters
 # The cells of a cluster are laid side by side in rows of about
-# SPARE_ROW_WIDTH um around the grid point and fixed (FIRM), and legalization
-# moves the logic off them. Every input is tied through tie cells of the
+# SPARE_ROW_WIDTH um around the grid point and fixed (FIRM) before global
+# placement, which places the logic round them, so that their number does not
+# depend on how densely the logic is placed. Every input is tied through tie cells of the
 # cluster with at most SPARE_TIE_FANOUT loads each, low unless its pin is
 # named in SPARE_HIGH_PINS, and every output is left open. Gates and tie
 # cells are dont_touch. Flops are not, because the tree builder stops on a
@@ -221,9 +190,8 @@ dict for {name count} $counts {
   set spare_area [expr {$spare_area + $count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   puts "spares: $count $name"
 }
-puts [format "spares: %d clusters of %d cells, %d cells and %.0f um2 in all; %d grid points left out by macros and passages, %d by density" \
-  $cluster [expr {[llength $::spare_cells] / max($cluster, 1)}] [llength $::spare_cells] $spare_area \
-  [dict get $skipped macro] [dict get $skipped density]]
+puts [format "spares: %d clusters of %d cells, %d cells and %.0f um2 in all; %d grid points left out by macros, passages and regions" \
+  $cluster [expr {[llength $::spare_cells] / max($cluster, 1)}] [llength $::spare_cells] $spare_area $skipped]
 if {!$cluster} {
   error "spares: no grid point is free for a cluster"
 }

@@ -13,10 +13,10 @@ import tomllib
 from collections import defaultdict
 
 # specification targets
-RELEASE_DIE = (2981.76, 1863.54)
-CORE_ROWS = 481
-CORE_SITES = 6128
-UTILIZATION_MAX = 62.6
+RELEASE_DIE = (2878.56, 1799.28)
+CORE_ROWS = 464
+CORE_SITES = 5913
+UTILIZATION_MAX = 67.3
 ASPECT_RATIO = 1.6
 MARGIN = 20.0
 STREAM_ORDER = ["cam_a_", "cam_b_", "cam_c_", "pt_"]
@@ -249,7 +249,7 @@ def check_outline(design, netlist_area, macros):
     if not close(ratio, ASPECT_RATIO, 0.005 * ASPECT_RATIO):
         fail(f"die {width:.2f} x {height:.2f} um has ratio {ratio:.4f}, {ASPECT_RATIO} wanted")
     elif not (close(width, RELEASE_DIE[0], 1e-3) and close(height, RELEASE_DIE[1], 1e-3)):
-        fail(f"die {width:.2f} x {height:.2f} um, release 1.0's {RELEASE_DIE[0]} x {RELEASE_DIE[1]} um wanted")
+        fail(f"die {width:.2f} x {height:.2f} um, release 2.0's {RELEASE_DIE[0]} x {RELEASE_DIE[1]} um wanted")
     elif width <= height:
         fail("the long edge of the die is not south")
     note(f"die {width:.2f} x {height:.2f} um, ratio {ratio:.4f}, long edge south", start)
@@ -390,13 +390,18 @@ def check_macros(design, macros, settings, core, routed=False):
                 max(0.0, min(cell[3], box[3]) - max(cell[1], box[1]))
         return 100.0 * area / ((box[2] - box[0]) * (box[3] - box[1]))
 
+    channel_caps = [float(value) for value in settings["CHANNEL_DENSITY"].split()]
+    gap_caps = [float(value) for value in settings["GAP_DENSITY"].split()]
+    if len(channel_caps) != 4 or len(gap_caps) != len(boxes) - 1:
+        fail(f"CHANNEL_DENSITY needs 4 caps and GAP_DENSITY {len(boxes) - 1}")
+        return
     limited = [(f"channel {bank}", [channel[0], channel[1] + halo, channel[2], channel[3] - halo],
-                float(settings["CHANNEL_DENSITY"])) for bank, channel in channels]
+                channel_caps[int(bank)]) for bank, channel in channels]
     limited.append(("spine", [west[2] + halo, min(box[1] for _, box in channels) - halo,
                               east[0] - halo, core[3]], float(settings["SPINE_DENSITY"])))
     limited += [(f"strip gap {index}", [left[2] + halo, left[1], right[0] - halo,
                                         left[1] + min(left[3] - left[1], right[3] - right[1])],
-                 float(settings["GAP_DENSITY"])) for index, (left, right) in enumerate(zip(boxes, boxes[1:]))]
+                 gap_caps[index]) for index, (left, right) in enumerate(zip(boxes, boxes[1:]))]
     figures = []
     for what, box, limit in limited:
         value = density(box)

@@ -106,6 +106,8 @@ dict for {cluster members} $clusters {
 }
 result [expr {[dict size $clusters] > 0 && ![llength $short]}] \
   "[dict size $clusters] clusters of $prefix*, [llength $spares] cells, each with the cells of SPARE_CELLS and its ties[first_of $short]"
+result [expr {[dict size $clusters] == $::env(SPARE_CLUSTERS)}] \
+  "[dict size $clusters] spare clusters, $::env(SPARE_CLUSTERS) wanted"
 
 # ties, open outputs, clocks
 set untied {}
