@@ -29,33 +29,18 @@ define content_stamp
 endef
 
 # synthesis
-# The layouts of release 1.2 are 1.1's, changed in the metal layers only, so
-# the base stages take the 1.1 RTL, which differs from rtl/ in the egress
-# alone and is kept in base/rtl. The synthesis of rtl/ is the reference of
-# sign-off's netlist checks and of the proofs of the metal-changed layouts.
-BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-RTL_SYNTH_DIR := build/synth_rtl
-RTL_SYNTH_NETLIST := $(RTL_SYNTH_DIR)/$(TOP).v
 
-synth: $(SYNTH_NETLIST) $(RTL_SYNTH_NETLIST)
+synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: design.json $(BASE_RTL_FILES) $(CONSTRAINTS) $(SIGNOFF_HELPER) \
+$(SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(CONSTRAINTS) $(SIGNOFF_HELPER) \
                             $(SYNTHESIS_SCRIPT) tools/tools.mk FORCE
 	$(call content_stamp,$(SYNTHESIS_VERSION) threads=$(THREADS) macros=$(MACROS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	$(call synthesize,$(SYNTH_DIR),constraints/tce_func.sdc,$(BASE_RTL_FILES))
+	$(call synthesize,$(SYNTH_DIR),constraints/tce_func.sdc,$(RTL_FILES))
 	@cat $(SYNTH_DIR)/$(TOP).counts
-
-$(RTL_SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(CONSTRAINTS) $(SIGNOFF_HELPER) \
-                                $(SYNTHESIS_SCRIPT) tools/tools.mk FORCE
-	$(call content_stamp,$(SYNTHESIS_VERSION) threads=$(THREADS) macros=$(MACROS))
-
-$(RTL_SYNTH_NETLIST): $(RTL_SYNTH_DIR)/inputs.sha256
-	$(call synthesize,$(RTL_SYNTH_DIR),constraints/tce_func.sdc,$(RTL_FILES))
-	@cat $(RTL_SYNTH_DIR)/$(TOP).counts
 
 # layout
 # The layout stages (floorplan to routing and the hand-off views) are defined
@@ -69,28 +54,25 @@ endif
 else
 include flow/flow.mk
 include eco/eco.mk
-include base/base.mk
-include eco/metal.mk
 endif
 
 all: synth
 
 # equivalence
-# The synthesis of rtl/ is proved against the RTL first, then the netlist of
-# the last layout database, the metal-changed routed base, which holds the
-# scan flops, the chains, the repair buffers and the spares in use. Scan is
-# held off, and scan_out, which the RTL ties low, is compared on neither
-# side.
+# The synthesis netlist is proved against the RTL first, then the netlist of
+# the routed base, which holds the scan flops, the chains, the repair buffers
+# and the spares. Scan is held off, and scan_out, which the RTL ties low, is
+# compared on neither side.
 EQUIVALENCE_DIR := build/equivalence
-LAST_DATABASE ?= $(METAL_DIR)/$(TOP)/$(TOP).odb
+LAST_DATABASE ?= $(ROUTE_DIR)/$(TOP).odb
 LAST_NETLIST := $(EQUIVALENCE_DIR)/$(TOP)_last.v
-EQUIVALENCE_HINTS := $(RTL_SYNTH_DIR)/hints
+EQUIVALENCE_HINTS := $(SYNTH_DIR)/hints
 EQUIVALENCE_REMOVED := scan_out
 EQUIVALENCE_HELD := scan_en=0 test_mode=0
 EQUIVALENCE_BUDGET ?= 1800
 .PHONY: equivalence
-equivalence: $(RTL_SYNTH_NETLIST) $(LAST_DATABASE)
-	$(call prove_equivalence,$(EQUIVALENCE_DIR)/synth,$(RTL_SYNTH_NETLIST),$(EQUIVALENCE_HINTS))
+equivalence: $(SYNTH_NETLIST) $(LAST_DATABASE)
+	$(call prove_equivalence,$(EQUIVALENCE_DIR)/synth,$(SYNTH_NETLIST),$(EQUIVALENCE_HINTS))
 	@mkdir -p $(EQUIVALENCE_DIR)
 	@LAYOUT_INPUT='$(LAST_DATABASE)' LAYOUT_OUTPUT='$(LAST_NETLIST)' \
 	  $(LAYOUT) scripts/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1 \
@@ -124,18 +106,6 @@ equivalence_changed:
 equivalence_bad:
 	$(call expect_refuted,equivalence_changed,$(EQUIVALENCE_DIR)/changed,a netlist with an inverted flop input)
 
-# 1.1's routed base, whose end records lack the revision and the flag, must
-# be refuted against the RTL of 1.2. The first difference needs a profile
-# through the whole pipeline: the release run refuted it in frame 2330 after
-# 420 s, while CI's dry run, beside the release run, ended undecided after
-# 210 s, so CI leaves it out.
-.PHONY: equivalence_base equivalence_base_bad
-equivalence_base: $(ROUTE_DIR)/$(TOP).v
-	$(call prove_equivalence,$(EQUIVALENCE_DIR)/base,$(ROUTE_DIR)/$(TOP).v,$(EQUIVALENCE_HINTS))
-
-equivalence_base_bad:
-	$(call expect_refuted,equivalence_base,$(EQUIVALENCE_DIR)/base,1.1's routed netlist)
-
 # four-state reset check
 # Every control output must be 0 or 1 from the time the resets have acted,
 # on the RTL and on the synthesis netlist. Both runs use the kit's models of
@@ -160,10 +130,9 @@ define xcheck_run
 endef
 
 .PHONY: xcheck
-xcheck: $(SYNTH_NETLIST) $(RTL_SYNTH_NETLIST)
+xcheck: $(SYNTH_NETLIST)
 	$(call xcheck_run,rtl,$(XCHECK_RTL))
 	$(call xcheck_run,synth,$(SYNTH_NETLIST))
-	$(call xcheck_run,synth_rtl,$(RTL_SYNTH_NETLIST))
 
 # tready after a core reset
 # The RTL takes releases of rst_core_n at every phase against both clocks, and
@@ -256,6 +225,25 @@ check_floorplan_bad: $(PLAIN_FLOP_DIR)/$(TOP).def
 	  echo "check_floorplan_bad: the check failed, but not on the plain flop alone"; exit 1; \
 	fi
 
+# The floorplan check must fail on the start of a netlist grown by about one
+# point of the core's area.
+START_BAD_DIR := build/start_bad
+.PHONY: check_floorplan_start_bad
+$(START_BAD_DIR)/$(TOP).v: $(NETLIST) tests/floorplan/grow_netlist.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/floorplan/grow_netlist.py --netlist $(NETLIST) --out $@ --master sg13g2_buf_16 --count 1000
+
+check_floorplan_start_bad: $(START_BAD_DIR)/$(TOP).v $(PLACE_DIR)/$(TOP).def
+	@if $(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def --report $(PLACE_DIR)/$(TOP).log \
+	     --settings flow/settings.mk --netlist $< > $(START_BAD_DIR)/check_floorplan.log; then \
+	  echo "check_floorplan_start_bad: the check passed a start above its bound"; exit 1; \
+	elif grep '^FAIL starting utilization' $(START_BAD_DIR)/check_floorplan.log; then \
+	  echo "check_floorplan_start_bad: the check fails on the starting utilization, as it must"; \
+	else \
+	  grep '^FAIL' $(START_BAD_DIR)/check_floorplan.log; \
+	  echo "check_floorplan_start_bad: the check failed, but not on the starting utilization"; exit 1; \
+	fi
+
 scan_sim_bad: $(PLAIN_FLOP_DIR)/$(TOP).def
 	@if $(MAKE) --no-print-directory scan_sim SCAN_DIR=$(PLAIN_FLOP_DIR)/sim SCAN_NETLIST=$(PLAIN_FLOP_DIR)/$(TOP).v \
 	     SCAN_REPORT=$(PLAIN_FLOP_DIR)/$(TOP).log; then \
@@ -343,17 +331,16 @@ ci:
 # seen, and the target fails at the end. SIGNOFF_FLAGS passes flags such as
 # --release or --record to both sign-off runs. The views are compared with
 # sign-off's parasitics once its runs have written them.
-OWN_CHECKS := xcheck scan_sim scan_sim_routed check_floorplan check_floorplan_routed check_clock_tree check_clock_tree_bad \
-  check_route equivalence equivalence_bad check_spares check_spares_bad check_floorplan_bad scan_sim_bad \
+OWN_CHECKS := xcheck reset_phase reset_phase_bad scan_sim scan_sim_routed check_floorplan check_floorplan_routed \
+  check_floorplan_start_bad check_clock_tree check_clock_tree_bad check_route equivalence equivalence_bad \
+  check_spares check_spares_bad check_spares_missing check_floorplan_bad scan_sim_bad \
   check_floorplan_spare scan_sim_spare check_floorplan_spare_bad scan_sim_spare_bad
 ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco \
   check_spares_eco
-METAL_CHECKS := check_base_layouts check_base_layouts_bad check_metal_route check_metal_changes check_metal_spares \
-  check_metal_clock_tree scan_sim_metal check_floorplan_metal scan_metal_bad equivalence_base_bad
 VIEW_CHECKS := compare_spef compare_spef_eco compare_port_arcs compare_port_arcs_eco
 SIGNOFF_FLAGS ?=
 signoff: all
-	@failed=; for check in $(OWN_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS); do \
+	@failed=; for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
 	done; \
 	for level in $(TOP) $(TOP)_eco; do \

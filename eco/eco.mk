@@ -73,3 +73,8 @@ check_spares_eco: $(ECO_DIR)/$(TOP).odb
 	  diff $(ROUTE_DIR)/check_spares.csv $(ECO_DIR)/check_spares.csv | head -n 10; \
 	  echo "FAIL  the ECO's spares differ from the base's"; exit 1; \
 	fi
+
+# The ECO netlist is proved against the RTL as the base's is.
+.PHONY: equivalence_eco
+equivalence_eco: $(ECO_DIR)/$(TOP).v
+	$(call prove_equivalence,$(EQUIVALENCE_DIR)/eco,$<,$(EQUIVALENCE_HINTS))

@@ -5,12 +5,10 @@ design = "design.json"
 [vars]
 build = "build"
 
-# Release 1.2 is 1.1's routed layout changed in the metal layers, so the
-# layout is the metal stage's and the reference is the synthesis of rtl/.
 [files]
-synth = "$build/synth_rtl/tce.v"
-def = "$build/layout/metal/tce/tce.def"
-gds = "$build/layout/metal/tce/tce.gds"
+synth = "$build/synth/tce.v"
+def = "$build/layout/route/tce.def"
+gds = "$build/layout/route/tce.gds"
 
 # The extra rules of the kit's deck take over an hour on this die, as they
 # do for a release run, which leaves them out above 10,000 cells.
@@ -65,12 +63,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan, and the test enables of the clock gates that synthesis infers are connected to test_mode there"
-
-# 1.1's routed layout is the start, and the change keeps its base layers.
-# The layers listed are held as well, with their wires, vias and fill, so
-# the change may touch Metal1 to Metal5 and Via1 to Via4 alone.
-[frozen]
-start = "$build/layout/route/tce.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the end record's revision field and saturated flag are wired from 1.1's spare cells, so the masks below Metal1 and the top metals stay those of 1.1"

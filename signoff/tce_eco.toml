@@ -5,13 +5,11 @@ design = "design.json"
 [vars]
 build = "build"
 
-# Release 1.2 is 1.1's routed pin-move revision changed in the metal layers,
-# so the layout is the metal stage's and the reference is the synthesis of
-# rtl/.
+# The ECO changes no logic, so the base's synthesis netlist is the reference.
 [files]
-synth = "$build/synth_rtl/tce.v"
-def = "$build/layout/metal/tce_eco/tce.def"
-gds = "$build/layout/metal/tce_eco/tce.gds"
+synth = "$build/synth/tce.v"
+def = "$build/layout/eco/tce.def"
+gds = "$build/layout/eco/tce.gds"
 
 # The extra rules of the kit's deck take over an hour on this die, as they
 # do for a release run, which leaves them out above 10,000 cells.
@@ -67,13 +65,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan, and the test enables of the clock gates that synthesis infers are connected to test_mode there"
 
-# 1.1's routed pin-move revision is the start, and the change keeps its
-# base layers. The layers listed are held as well, with their wires, vias
-# and fill, so the change may touch Metal1 to Metal5 and Via1 to Via4 alone.
-# The pin move itself is held to its share of changed cells against the base
-# by the project's own count.
+# The routed base is the start. The ECO moves the point output pins and
+# keeps the logic, the clock tree, the outline and every other pin.
 [frozen]
-start = "$build/layout/eco/tce.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the end record's revision field and saturated flag are wired from 1.1's spare cells, so the masks below Metal1 and the top metals stay those of 1.1"
+start = "$build/layout/route/tce.def"
+keep = ["logic", "clock_tree", "outline", "pins"]
+except = ["pt_*"]
+reason = "the revised floorplan of the stream hub moves the 99 point output pins into the east quarter of the south edge"
