@@ -408,3 +408,74 @@ shows it.
      - bench cases ``saturated``, ``saturated_abort``, ``saturated_reset``;
        proofs of both routed netlists; ``make check_metal_clock_tree``;
        sign-off hold at the fast corner
+   * - C1
+     - The 1.x outline rule is 62% starting utilization, and the floorplan
+       check failed above 62.6%. The same netlist in the die of release 2.0
+       starts at 66.5%, so the first 2.0 placement would have failed the
+       check, and nothing said which rule holds.
+     - serious
+     - The 62% start and the 5.557 mm2 die belong to 1.x. The specification
+       derives 2.0's outline from its die bound (464 rows, 5,913 sites) and
+       its start from the netlist (66.5%), and the check holds at most
+       67.3%.
+     - ``make check_floorplan``, ``check_floorplan_start_bad`` (the netlist
+       grown by 45,360 um2 starts at 67.39% and fails)
+   * - C2
+     - Macros with halos and the capped channel, spine and gap rows do not
+       shrink, so the whole cut falls on the open rows, and the cells of
+       global placement exceed the room that ``PLACE_DENSITY`` 0.70 gives,
+       so the placer raises the density to a uniform figure that ignores
+       the caps.
+     - serious
+     - Die bound 5.2 mm2. The specification derives the open-row area
+       (3.533 mm2) and ``PLACE_DENSITY`` (0.82), the caps follow the
+       congestion map of the first 2.0 placement, and a decision run at
+       placement and global route came before main's build moved.
+     - ``runs/compact_floorplan.rst``: tracks over capacity 2,409 against
+       1.x's 4,933 at global route, 86 gcells at the channel mouths against
+       147, no overflow, placed setup +0.195 ns
+   * - C3
+     - Spare clusters were dropped where placed cells filled more than 80%
+       of a 40 um window. At 2.0's density most grid points would have gone,
+       exactly where the logic is, and the spare check passed with any
+       number of clusters.
+     - moderate
+     - Clusters are placed and fixed on their grid before global placement.
+       The specification gives the count (62), and the spare check holds
+       it.
+     - ``make check_spares``, ``check_spares_eco``, ``check_spares_missing``
+       (a copy without cluster 0 fails on the count)
+   * - C4
+     - The skew of 1.x comes from the SRAM clock pins, led 0.2 ns ahead of
+       their captures, and from the gated write-data branches of the banks
+       along the 784 um window macros. Neither shrinks with the die, so a
+       smaller die gives no lower skew by itself.
+     - moderate
+     - The limits stay 3.0 ns and 0.6 ns. Each SRAM's lead is set from its
+       read capture slack (0 to 0.3 ns, 0.25 ns kept), and each bank's
+       write-data gate stands in the middle of its registers. The skew terms
+       are recorded with and without both on the 2.0 placement.
+     - ``make check_clock_tree``, ``runs/clock_tree.rst`` (0.484 ns, latest
+       flop 2.615 ns against 2.650 ns), sign-off timing of every read
+   * - C5
+     - Removing the metal stage breaks what hangs on it: CI's slack and
+       proof steps needed the metal step, ``equivalence_eco`` proved the
+       metal-changed netlist, the refutation of 1.1's netlist would pass
+       once the routed netlist is the 1.2 RTL's own synthesis, and
+       ``tce.toml`` named the metal stage with a frozen table against 1.1.
+     - moderate
+     - ``equivalence_eco`` proves the ECO netlist from the ECO stage's make
+       include, CI's slack and proof steps need the ECO step, the 1.1
+       digests and the refutation of 1.1's netlist leave main with the 1.2
+       line, ``tce.toml`` has no frozen table, and ``tce_eco.toml`` holds
+       logic, clock tree, outline and pins against the 2.0 base.
+     - CI dry run of the commit that switched the build; whole sign-off of
+       both revisions
+   * - C6
+     - ``signoff/tce_power.toml`` was output of the feed-point script run by
+       hand. Its feed points reached x = 2,903 um, outside the smaller die,
+       and nothing renewed it.
+     - minor
+     - ``make power_sources`` renews it from the placed DEF, and ``make``
+       runs that rule.
+     - sign-off IR check of both revisions

@@ -460,8 +460,8 @@ Every SRAM read uses the whole cycle for access and capture. The slow-corner
 access time is 5.13 to 5.57 ns over the Liberty tables, about 5.33 ns for the
 two-port macro at 0.19 ns clock slew and 6 fF. With 5% derate, 0.35 ns setup
 and 0.19 ns uncertainty the capture needs 6.14 ns before clock derates, so the
-SRAM clock pins are clocked about 0.25 ns ahead of their capture flops, within
-the 0.6 ns skew limit. Input hold at the slow corner is up to 1.05 ns on the
+SRAM clock pins may be clocked up to 0.3 ns ahead of their capture flops,
+within the 0.6 ns skew limit, as far as each read needs. Input hold at the slow corner is up to 1.05 ns on the
 data and mask pins, so every driven SRAM input needs hold delay, and the early
 SRAM clock reduces it. The kit's SRAM fast views are characterized at -55 C
 and the standard cells at -40 C; sign-off times both at the fast corner.
@@ -527,24 +527,42 @@ which is a ceiling against gross growth and not the planned size.
 Floorplan
 ---------
 
-The die is a rectangle of 1.6:1 with the long edge south, sized in release
-1.0 for 62% starting utilization (cells and macros over the core) with a
-20 um margin. Later releases keep that core of 481 rows and 6,128 sites, so
-that the outline, rows, macro places and pins stay where the top's floorplan
-has them, and their synthesized cells may bring the starting utilization to
-at most 62.6%.
-The macros take 0.745 mm2: three 256x32 grids (416.6 x 118.8 um), two
-two-port 256x32 delays (702.8 x 137.0 um) and eight 64x64 window macros
-(784.5 x 64.4 um). At two lanes the synthesized cells take 2.572 mm2, so the
-core is (2.572 + 0.745) / 0.62 = 5.35 mm2, 2,941.4 x 1,818.2 um, and the die
-2,981.8 x 1,863.5 um (floorplan stage of commit e3e9924). Scan, repair and
-the clock trees bring the routed utilization to 74.4% (release run of
-commit 827a330). The netlist of release 1.1 starts at 62.09%.
+The die is a rectangle of 1.6:1 (1.59 to 1.61) with the long edge south and
+a margin of about 20 um round the core. Releases 1.0 to 1.2 sized it for 62%
+starting utilization (cells and macros over the core), a core of 481 rows and
+6,128 sites and a die of 5,556,629 um2. Release 2.0 takes the largest 1.6:1
+die within 5.2 mm2 on the kit's grids: 464 rows of 3.78 um and 5,913 sites
+of 0.48 um give a core of 2,838.24 x 1,753.92 um (4,978,046 um2), and the
+margins of 20.16 and 22.68 um (whole sites and rows) a die of 2,878.56 x
+1,799.28 um, 5,179,336 um2, ratio 1.5998. A 465th row would take the die to
+5.20 mm2 at 1.6:1. The netlist of release 1.2, 2.565 mm2 of cells and
+0.745 mm2 of macros, starts at 66.5% of this core, and the floorplan check
+holds a later netlist to at most 67.3%.
+
+The macros with their 10 um halos and the cut rows take 0.946 mm2 of the
+core, and the rows left hold 4.032 mm2. Of these, 0.499 mm2 lie under the
+partial blockages of the channels, the spine and the strip gaps, which do
+not shrink with the die, so the whole cut falls on the 3.533 mm2 of open
+rows (1.x: about 3.93 mm2). Global placement places 2.895 mm2 of movable
+cells (after scan, ties and the fixed spare cells) in a free room of
+3.737 mm2 (the open rows, the capped rows at their caps, less the fixed
+cells), and timing-driven repair adds about 4.4%. ``PLACE_DENSITY`` is
+therefore 2.895 x 1.044 / 3.737 = 0.809, rounded up to 0.82, so that the
+placer keeps the target it is given. At 1.x's 0.70 it raised the target to
+a uniform 0.78 and ignored the caps. The caps follow the congestion map of
+the first 2.0 placement (``runs/compact_floorplan.rst``): 60% in the
+channels of banks 0, 1 and 3, 40% in bank 2's channel, where the read data
+of bank 2 and the lanes' compare rows meet the return multiplexers, 50% in
+the spine, and 30% and 50% in the gaps of the south strip from the west.
+Scan, repair and the clock trees bring the routed utilization to about 81%.
 
 Every pin is on the south edge. From the west corner they are in the stream
 hub's order: camera A, camera B, camera C, then the point output. The east
-quarter carries only clock, reset and scan pins (38) and keeps 99 free slots
-for the point output of the later pin move, 137 slots in all.
+quarter, from 2,158.92 um on the 2,878.56 um south edge, is cut into 164
+slots of 4.32 um. It carries only clock, reset and scan pins (38) in its
+eastern slots and keeps the other 126 free, at least 99 of them for the
+point output of the later pin move. The 342 stream pins spread over the west
+three quarters at 6.24 um (13 tracks).
 
 The window is two columns of two banks each, flush with the north edge on
 either side of a 460 um spine. Each bank is a pair of 64x64 macros facing a
@@ -566,24 +584,24 @@ Spare cells let a small logic fix be made by a change of the metal layers
 alone. A cluster holds three NAND2, three NOR2, two inverters, two buffers, a
 multiplexer, an AND-OR-invert and an OR-AND-invert gate and two plain flops
 with reset, and five tie cells for their inputs, 20 cells and 243 um2 in
-all. Clusters stand on a grid of 210 by 180 um over the core, 14 by 10
-points. A point is left out where its cluster would lie within 30 um of a
-macro (the 10 um halo and the capture rows), in a passage narrower than
-130 um between two macros or within 230 um of its ends, in a placement
-region, or where the cells already placed within 20 um of it fill more than
-80% of the area, or more than the cap of a partial blockage there. The
-passage rule keeps clear the window channels, the strip gaps and, at half
-the spine's width from the channel mouths, the rows of the spine that
-carry the return crossbar.
+all. Clusters stand on a grid of 210 by 180 um over the core, 13 by 9 points
+on the core of release 2.0. A point is left out where its cluster would lie
+within 30 um of a macro (the 10 um halo and the capture rows), in a passage
+narrower than 130 um between two macros or within 230 um of its ends, or in
+a placement region. The passage rule keeps clear the window channels, the
+strip gaps and, at half the spine's width from the channel mouths, the rows
+of the spine that carry the return crossbar.
 
-On the layout of release 1.1 (commit 57b118a), 40 points fall to the macro
-and passage rules and 15 to density, which leaves 85 clusters: 1,700 cells
-and 20,666 um2, 1.0% of the 178,643 placed cells and 0.4% of the core. The clusters are inserted after the scan chains are
-stitched and fixed in place before legalization, so the chains, the outline
-and the netlist of synthesis do not change. Gates and tie cells are
-dont_touch. The flops are not, because the tree builder stops on a
-dont_touch flop, and their clock pin is tied low, so that no tree reaches
-them. The integration notes say how a fix uses them.
+The clusters are placed and fixed on their grid before global placement,
+which places the logic round them, so their number does not depend on the
+placement density. On the core of release 2.0, 55 of the 117 points fall to
+these rules, which leaves 62 clusters: 1,240 cells and 15,074 um2, 0.3% of
+the core. The spare check holds that count. Releases 1.1 and 1.2 dropped
+points by the density that placement left round them and had 85 clusters
+on their larger core. Spare flops have no scan input, so no chain takes
+them. Gates and tie cells are dont_touch. The flops are not, because the
+tree builder stops on a dont_touch flop, and their clock pin is tied low, so
+that no tree reaches them. The integration notes say how a fix uses them.
 
 Clock tree and power
 --------------------
@@ -593,9 +611,15 @@ middle of the die and is balanced from there over flops and SRAM clock pins,
 with at most 3.0 ns insertion delay and 0.6 ns skew. Skew is the spread of
 the clock's arrival at the sinks that launch and capture data, the clock
 pins of flops and SRAMs, at the slow corner on the routed and extracted
-layout. The SRAM clock pins are clocked about 0.25 ns ahead of the mean
-arrival at their capture flops, each through its own buffer beside the pin,
-fed from the tree at the point that gives that lead. ``clk_peak`` serves the
+layout. Each SRAM clock pin is clocked ahead of the mean arrival at its
+capture flops through its own buffer beside the pin, fed from the tree at
+the point that gives its lead. The lead is set from the read capture slack
+that a first lead of 0.2 ns gives: the read keeps 0.25 ns, with a lead of 0
+to 0.3 ns, so that an SRAM whose read has time to spare is not clocked early
+and does not widen the skew.
+The write-data registers of each window bank lie along its 784 um channel
+behind one clock gate, which stands in the middle of its registers so that
+its branch reaches both ends alike. ``clk_peak`` serves the
 south band and the delay write ports. Both trees keep the kit's fanout limit
 of 8.
 

@@ -311,3 +311,53 @@ ahead of their captures. That brought the write-data flops of bank 2 to
 2.725 ns and the earliest SRAM pin to 2.130 ns, and the skew to 0.596 ns,
 4 ps inside the limit. The margin is small, and a change of placement can
 take it away again.
+
+Release 2.0
+-----------
+
+The compact outline does not shorten the two terms that set 1.x's skew: the
+SRAM clock pins, led 0.2 ns ahead of their captures, were the earliest sinks,
+and the write-data flops of window bank 2, behind one gate along a 784 um
+channel, the latest. The tree stage now sets each SRAM's lead from its read
+capture slack (at most 0.3 ns, the read keeps 0.25 ns, no lead where the
+read has more) and moves each bank's write-data gate to the middle of its
+registers before the tree is built. The gates had stood 559 to 863 um from
+that middle, at their enable logic.
+
+Both builds below are the 2.0 placement of main's flow at 8 threads, routed,
+and measured by ``make check_clock_tree`` in functional mode. The first sets
+``SRAM_CLOCK_LEAD_MAX=0.2 SRAM_CAPTURE_SLACK=10 BALANCED_GATES=none``, which
+gives every SRAM the 0.2 ns lead of 1.x and leaves the gates where placement
+put them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Flops (ns)
+     - SRAMs (ns)
+     - Insertion (ns)
+     - Skew (ns)
+     - Routed setup (layout tool)
+   * - 1.x tree stage on the 2.0 placement
+     - 2.265 to 2.650
+     - 2.165 to 2.356
+     - 2.650
+     - 0.485
+     - +0.213 ns
+   * - per-SRAM leads, balanced write-data roots (main)
+     - 2.235 to 2.615
+     - 2.131 to 2.395
+     - 2.615
+     - 0.484
+     - +0.190 ns
+
+The latest flop moved from bank 2's address register (2.650 ns) to a lane
+register (2.615 ns), so the balanced roots took 35 ps off the late end. The
+leads followed the read slacks of the tree stage: 0 to 0.05 ns for ingress
+C's grid and bank 0's low macro, whose reads had 0.40 to 0.46 ns, and 0.28
+ns for delay B, whose read had 0.19 ns. Delay B's pin is now the earliest
+sink (2.131 ns), so the early end moved by about as much as the late end,
+and the skew stayed at 0.484 ns, 0.116 ns inside the limit against 1.x's
+4 ps. The clock gating checks pass with +0.652 ns of setup and +0.772 ns of
+hold in functional mode.
