@@ -5,40 +5,40 @@ tce,bench_lanes,2
 tce,bench_mixed_row_cycles,38.09
 tce,bench_profiles_per_s,2442
 tce,bench_row_cycles,32
-tce,cell_area_um2,3.2682e+06
-tce,core_area_um2,5.34807e+06
-tce,die_area_um2,5.55663e+06
-tce,excepted_endpoints,888
+tce,cell_area_um2,3.2775e+06
+tce,core_area_um2,4.97805e+06
+tce,die_area_um2,5.17934e+06
+tce,excepted_endpoints,880
 tce,exceptions,12
-tce,hold_slack_ns,0.07455
+tce,hold_slack_ns,0.096926
 tce,max_delays_ns,6.25
-tce,outline_ratio,1.60005
+tce,outline_ratio,1.59984
 tce,period_ns,6.25
-tce,power_mw,129.263
+tce,power_mw,131.348
 tce,row_issue_ratio,1
-tce,setup_slack_ns,0.034344
+tce,setup_slack_ns,0.17308
 tce,synth_cells,146856
-tce,timed_endpoints,119197
-tce,wire_length_um,9.89048e+06
+tce,timed_endpoints,119195
+tce,wire_length_um,9.65668e+06
 tce_eco,bench_beats_in_reset,0
 tce_eco,bench_cycles,18981
 tce_eco,bench_lanes,2
 tce_eco,bench_mixed_row_cycles,38.09
 tce_eco,bench_profiles_per_s,2442
 tce_eco,bench_row_cycles,32
-tce_eco,cell_area_um2,3.2698e+06
-tce_eco,changed_cells_pct,0
-tce_eco,core_area_um2,5.34807e+06
-tce_eco,die_area_um2,5.55663e+06
-tce_eco,excepted_endpoints,888
+tce_eco,cell_area_um2,3.27913e+06
+tce_eco,changed_cells_pct,0.127135
+tce_eco,core_area_um2,4.97805e+06
+tce_eco,die_area_um2,5.17934e+06
+tce_eco,excepted_endpoints,880
 tce_eco,exceptions,12
-tce_eco,hold_slack_ns,0.074648
+tce_eco,hold_slack_ns,0.096787
 tce_eco,max_delays_ns,6.25
-tce_eco,outline_ratio,1.60005
+tce_eco,outline_ratio,1.59984
 tce_eco,period_ns,6.25
-tce_eco,power_mw,129.281
+tce_eco,power_mw,131.358
 tce_eco,row_issue_ratio,1
-tce_eco,setup_slack_ns,0.126271
+tce_eco,setup_slack_ns,0.120751
 tce_eco,synth_cells,146856
-tce_eco,timed_endpoints,119197
-tce_eco,wire_length_um,9.90223e+06
+tce_eco,timed_endpoints,119195
+tce_eco,wire_length_um,9.65504e+06
