@@ -337,7 +337,7 @@ OWN_CHECKS := xcheck reset_phase reset_phase_bad scan_sim scan_sim_routed check_
   check_floorplan_spare scan_sim_spare check_floorplan_spare_bad scan_sim_spare_bad
 ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco \
   check_spares_eco
-VIEW_CHECKS := compare_spef compare_spef_eco compare_port_arcs compare_port_arcs_eco
+VIEW_CHECKS := compare_spef compare_spef_eco compare_port_arcs_corners compare_port_arcs_corners_eco
 SIGNOFF_FLAGS ?=
 signoff: all
 	@failed=; for check in $(OWN_CHECKS) $(ECO_CHECKS); do \

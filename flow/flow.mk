@@ -413,37 +413,43 @@ compare_spef_eco:
 	@$(MAKE) --no-print-directory compare_spef SPEF_VIEWS=$(VIEWS_DIR)/$(TOP)_eco \
 	  SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco/parasitics
 
-# port arcs of the slow timing model against the routed block
-# Both are timed with the revision's functional SDC, at the ports against
-# their own clocks and with no clock uncertainty, the block with sign-off's
-# slow SPEF. The SDC's derates act on the model's delay arcs as a top's do,
-# and the model must then lie within ARCS_LIMIT of the block. The model is
-# also timed without derates, for the record, with no limit.
+# port arcs of the timing models against the routed block
+# Both are timed at ARCS_CORNER with the revision's functional SDC, at the
+# ports against their own clocks and with no clock uncertainty, the block
+# with sign-off's SPEF of that corner. The SDC's derates act on the model's
+# delay arcs as a top's do, and the model must then lie within ARCS_LIMIT of
+# the block. The model is also timed without derates, for the record, with
+# no limit.
+ARCS_CORNER ?= slow
+ARCS_SPEF_CORNER = $(patsubst $(ARCS_CORNER):%,%,$(filter $(ARCS_CORNER):%,$(SPEF_CORNERS)))
 ARCS_VIEWS ?= $(VIEWS_DIR)/$(TOP)
 ARCS_DATABASE ?= $(VIEWS_LAYOUT)/$(TOP).odb
 ARCS_SDC ?= constraints/tce_func.sdc
-ARCS_SPEF ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+ARCS_PARASITICS ?= $(SIGNOFF_PARASITICS)
+ARCS_SPEF = $(ARCS_PARASITICS)/$(ARCS_SPEF_CORNER).spef
+ARCS_MODEL = $(ARCS_VIEWS)/$(TOP)_$(ARCS_CORNER).lib
 ARCS_LIMIT ?= 0.02
-ARCS_DIR = $(VIEWS_DIR)/port_arcs/$(notdir $(ARCS_VIEWS))
+ARCS_DIR = $(VIEWS_DIR)/port_arcs/$(notdir $(ARCS_VIEWS))/$(ARCS_CORNER)
 
 # $(call time_port_arcs,NAME,SETTINGS) writes ARCS_DIR/NAME.tsv
 define time_port_arcs
-	@PORT_ARCS_SDC='$(ARCS_SDC)' PORT_ARCS_OUT='$(ARCS_DIR)/$(1).tsv' $(2) \
+	@PORT_ARCS_SDC='$(ARCS_SDC)' PORT_ARCS_OUT='$(ARCS_DIR)/$(1).tsv' PORT_ARCS_CORNER='$(ARCS_CORNER)' $(2) \
 	  $(LAYOUT) scripts/port_arcs.tcl > $(ARCS_DIR)/$(1).log 2>&1 \
 	  || { tail -n 20 $(ARCS_DIR)/$(1).log; echo "compare_port_arcs: $(1) not timed, see $(ARCS_DIR)/$(1).log"; exit 1; }
 endef
 
-.PHONY: compare_port_arcs compare_port_arcs_eco
+.PHONY: compare_port_arcs compare_port_arcs_eco compare_port_arcs_corners compare_port_arcs_corners_eco
 compare_port_arcs:
-	@test -f $(ARCS_SPEF) -a -f $(ARCS_VIEWS)/$(TOP)_slow.lib -a -f $(ARCS_DATABASE) \
-	  || { echo "compare_port_arcs: $(ARCS_SPEF), $(ARCS_VIEWS)/$(TOP)_slow.lib or $(ARCS_DATABASE) is missing"; exit 1; }
+	@test -f $(ARCS_SPEF) -a -f $(ARCS_MODEL) -a -f $(ARCS_DATABASE) \
+	  || { echo "compare_port_arcs: $(ARCS_SPEF), $(ARCS_MODEL) or $(ARCS_DATABASE) is missing"; exit 1; }
 	@mkdir -p $(ARCS_DIR)
+	@echo "compare_port_arcs: $(notdir $(ARCS_VIEWS)) at the $(ARCS_CORNER) corner"
 	@$(PYTHON) scripts/compare_port_arcs.py wrapper --netlist $(ARCS_VIEWS)/$(TOP).v --cell $(TOP) \
 	  --top views_top --out $(ARCS_DIR)/wrapper.v
 	$(call time_port_arcs,block,LAYOUT_INPUT='$(ARCS_DATABASE)' PORT_ARCS_SPEF='$(ARCS_SPEF)')
-	$(call time_port_arcs,model,PORT_ARCS_MODEL='$(ARCS_VIEWS)/$(TOP)_slow.lib' \
+	$(call time_port_arcs,model,PORT_ARCS_MODEL='$(ARCS_MODEL)' \
 	  PORT_ARCS_WRAPPER='$(ARCS_DIR)/wrapper.v' PORT_ARCS_TOP=views_top)
-	$(call time_port_arcs,model_underated,PORT_ARCS_MODEL='$(ARCS_VIEWS)/$(TOP)_slow.lib' \
+	$(call time_port_arcs,model_underated,PORT_ARCS_MODEL='$(ARCS_MODEL)' \
 	  PORT_ARCS_WRAPPER='$(ARCS_DIR)/wrapper.v' PORT_ARCS_TOP=views_top PORT_ARCS_UNDERATED=1)
 	@echo "compare_port_arcs: model without derates"
 	@$(PYTHON) scripts/compare_port_arcs.py compare --block $(ARCS_DIR)/block.tsv --model $(ARCS_DIR)/model_underated.tsv
@@ -454,4 +460,15 @@ compare_port_arcs:
 compare_port_arcs_eco:
 	@$(MAKE) --no-print-directory compare_port_arcs ARCS_VIEWS=$(VIEWS_DIR)/$(TOP)_eco \
 	  ARCS_DATABASE=$(VIEWS_ECO_LAYOUT)/$(TOP).odb ARCS_SDC=eco/tce_eco_func.sdc \
-	  ARCS_SPEF=build/signoff/$(TOP)_eco/parasitics/slow_1p08V_125C.spef
+	  ARCS_PARASITICS=build/signoff/$(TOP)_eco/parasitics
+
+# every corner of the views
+compare_port_arcs_corners:
+	@for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) --no-print-directory compare_port_arcs ARCS_CORNER=$$corner || exit 1; \
+	done
+
+compare_port_arcs_corners_eco:
+	@for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) --no-print-directory compare_port_arcs_eco ARCS_CORNER=$$corner || exit 1; \
+	done

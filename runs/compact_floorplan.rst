@@ -22,6 +22,11 @@ stage's worst slack at the slow corner with ideal clocks.
 Runs
 ----
 
+Both runs were builds of the working tree at 8 threads before commit
+b54f152. Run 2 has that commit's floorplan and placement settings, and its
+clock tree stage was still 1.x's. Run 1 differs from run 2 only in the caps
+and the density target.
+
 Run 1 took 1.x's caps (50% in the channels and the spine, 40% in the strip
 gaps) and 1.x's ``PLACE_DENSITY`` of 0.70. The placer found the target below
 the free room (``GPL-0302``) and raised it to a uniform 0.78, and its

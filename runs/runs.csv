@@ -55,3 +55,12 @@ signoff_record_1.2_eco,0.126,0.000,0.075,,0,,94827e6,2026-12-23
 drc_extra_1.2,,,,,0,,b732c22,2026-12-23
 signoff_release_1.2,0.034,0.000,0.075,,0,,94827e6,2026-12-23
 signoff_release_1.2_eco,0.126,0.000,0.075,,0,,94827e6,2026-12-23
+drc_extra_1.2_eco,,,,,0,,b732c22,2026-12-23
+place_2.0_run1,0.195,0.000,-0.689,2295,,3844406,b54f152,2026-12-23
+place_2.0_run2,0.195,0.000,-0.703,1109,,3840772,b54f152,2026-12-23
+global_route_2.0_run2,-0.009,-0.009,0.083,2409,,,b54f152,2026-12-23
+cts_2.0,0.203,0.000,0.100,,,3996081,367a3e1,2026-12-23
+global_route_2.0,0.141,0.000,0.088,2506,,,367a3e1,2026-12-23
+route_2.0,0.190,0.000,0.101,,0,4022409,367a3e1,2026-12-23
+record_2.0,0.173,,0.097,,,,367a3e1,2026-12-23
+record_2.0_eco,0.121,,0.097,,,,367a3e1,2026-12-23

@@ -1,6 +1,11 @@
 set model [expr {[info exists ::env(PORT_ARCS_MODEL)] && $::env(PORT_ARCS_MODEL) ne ""}]
 
-foreach lib $::env(SLOW_LIB_FILES) {
+# cell and SRAM views of the corner, slow unless PORT_ARCS_CORNER names another
+set corner slow
+if {[info exists ::env(PORT_ARCS_CORNER)] && $::env(PORT_ARCS_CORNER) ne ""} {
+  set corner $::env(PORT_ARCS_CORNER)
+}
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 if {$model} {
