@@ -3,8 +3,40 @@ Release history
 
 Every release of Huetel-TCE holds both revisions, ``tce`` and ``tce_eco``,
 with their hand-off views, built from one commit. A release is rebuilt from
-a clone of its commit with build/ linked to an empty folder. The newest
-release comes first.
+a clone of its commit with build/ linked to an empty folder, and signed off
+against the limits of its own commit: the lock of release 2.0 bounds the
+die at 5,200,000 um2, which 1.0 to 1.2 exceed, as 1.0 exceeds the later
+power goal. The newest release comes first.
+
+Release 2.0
+-----------
+
+Release 2.0 is the logic of release 1.2 (end record revision 8'h01 and the
+``saturated`` flag included) laid out again as a new mask set in a die of
+2,878.56 x 1,799.28 um, 5,179,336 um2, 6.8% less than the 5,556,629 um2 of
+releases 1.0 to 1.2. The units, the 13 macros, the clocks, modes, budgets,
+pin order and pin edge are those of 1.2. The outline and the placement
+settings are derived in the specification (section "Floorplan") and were
+decided by the run of ``runs/compact_floorplan.rst``. The spare clusters
+are fixed on their grid before placement (62), each SRAM's clock lead
+follows its read slack, and the bank write-data gates stand in the middle of
+their registers (``runs/clock_tree.rst``).
+
+Build
+~~~~~
+
+Release 2.0 is built by ``make THREADS=8`` on a clone of its commit with
+build/ linked to an empty folder, as the README says.
+
+Figures
+~~~~~~~
+
+The README gives the targets against the results of the record and release
+runs. The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on
+a clean clone of commit 27436fd, gave ``SIGNOFF PASS`` for ``tce`` (30
+checks) and ``tce_eco`` (31 checks) after every own check
+(``runs/signoff.rst``, section "Release 2.0"). The kit deck's extra DRC
+rules were not run on 2.0.
 
 Release 1.2
 -----------

@@ -64,3 +64,5 @@ global_route_2.0,0.141,0.000,0.088,2506,,,367a3e1,2026-12-23
 route_2.0,0.190,0.000,0.101,,0,4022409,367a3e1,2026-12-23
 record_2.0,0.173,,0.097,,,,367a3e1,2026-12-23
 record_2.0_eco,0.121,,0.097,,,,367a3e1,2026-12-23
+signoff_release_2.0,0.173,0.000,0.097,,0,,27436fd,2026-12-23
+signoff_release_2.0_eco,0.121,0.000,0.097,,0,,27436fd,2026-12-23

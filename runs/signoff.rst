@@ -329,3 +329,55 @@ figures (commits 933be3f and 94827e6):
    * - synthesized cells (``rtl/``)
      - 146,856
      - the same
+
+Release 2.0
+-----------
+
+Record. ``signoff run signoff/tce.toml -j 6 --only
+bench,size,placement,routing,power,slack,exceptions,constrained,goals,frozen
+--record`` on the build of commit 367a3e1, and the same for
+``signoff/tce_eco.toml`` beside it, passed every check they ran and wrote
+their figures to ``runs/signoff.csv`` (commit 27436fd): ``tce`` 131.35 mW,
+setup +0.173 ns, hold +0.097 ns; ``tce_eco`` 131.36 mW, setup +0.121 ns,
+hold +0.097 ns, 0.127% of cells changed, and its frozen table (logic, clock
+tree, outline and pins against the routed base, ``pt_*`` excepted) passed
+5 of 5 items.
+
+Release. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone
+of commit 27436fd with build/ linked to an empty folder, from 18:34 UTC.
+It rebuilt both revisions from the synthesis, and every own check passed:
+the four-state reset check on the RTL and the synthesis, the bound of
+``cam_*_tready`` after a core reset and its narrowed copy, the scan shift of
+the placed, routed and ECO netlists (16 chains, 28,048 flops), the floorplan
+check of the placed and routed base and of the ECO with the bad inputs of a
+plain flop, a tied spare-mux select and a start above 67.3%, the clock tree
+(insertion 2.615 ns, skew 0.484 ns) and its early-flop copy, router DRC 0 on
+the base and the ECO, 0.127% of cells changed by the ECO, the spare check on
+both (62 clusters) with its spoiled and missing-cluster copies, and the
+proofs of the synthesis (33 s), the routed base (31 s) and the ECO netlist
+(29 s) against the RTL with the inverted flop input refuted in frame 11.
+
+``tce``: ``SIGNOFF PASS`` with 30 checks (frozen, rebuilt, levels and faults
+not applicable). Power 131.35 mW, setup +0.173 ns, hold +0.097 ns, DRC 0 of
+the 590 main rules (the extra rules are left out above 10,000 cells), LVS
+passes, static drop 0.115% (1.38 mV at the 667 and 684 feed points of
+``signoff/tce_power.toml``), lines 97.5% and branches 96.5%, mutants 29 of
+30 and 16 of 20, the record within 2% (23 of 23 figures).
+
+``tce_eco``: ``SIGNOFF PASS`` with 31 checks (frozen included: logic,
+clock tree, outline and pins against the routed base, 99 ``pt_*`` pins
+excepted). Power 131.36 mW, setup +0.121 ns, hold +0.097 ns, 0.127% of cells
+changed, DRC 0, LVS passes, static drop 0.115%, the same coverage and
+mutants. Its clock tree check reads 2.621 ns and 0.490 ns. The run ended at
+20:31 UTC with ``signoff: every own check and the sign-off command passed
+on tce and tce_eco`` and exit 0.
+
+The views of both revisions passed the release commit's comparisons:
+parasitics equal to sign-off's at the median at all three corners, and the
+slow models within 0.007 ns of the routed block with the SDC's derates
+(0.193 ns without). ``make compare_port_arcs_corners`` and its ``_eco``
+twin, added after the release commit, were then run on the release build:
+with derates the models lie within 0.005 ns (typical), 0.007 ns (slow) and
+0.004 ns (fast) of the block for ``tce``, and within 0.005, 0.006 and
+0.004 ns for ``tce_eco``; without derates the largest differences are
+0.119, 0.193 and 0.079 ns.
