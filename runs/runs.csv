@@ -66,3 +66,4 @@ record_2.0,0.173,,0.097,,,,367a3e1,2026-12-23
 record_2.0_eco,0.121,,0.097,,,,367a3e1,2026-12-23
 signoff_release_2.0,0.173,0.000,0.097,,0,,27436fd,2026-12-23
 signoff_release_2.0_eco,0.121,0.000,0.097,,0,,27436fd,2026-12-23
+ci_dry_2.0,,,,,,,41dff2b,2026-12-23
