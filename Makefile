@@ -140,11 +140,12 @@ xcheck: $(SYNTH_NETLIST)
 # bad run narrows the bound by one clk_peak cycle and must see it missed.
 RESET_PHASE_DIR := build/reset_phase
 RESET_PHASE_BENCH := tests/reset_phase/tready_rise_tb.sv
+CORE_PERIOD ?= $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
 
 # $(call reset_phase_run,NAME,PLUSARGS) leaves its log in RESET_PHASE_DIR/NAME.log
 define reset_phase_run
 	@mkdir -p $(RESET_PHASE_DIR)
-	@$(SIMULATE_CELLS) --top tready_rise_tb $(RESET_PHASE_BENCH) $(RTL_FILES) $(KIT_MODELS) $(2) \
+	@$(SIMULATE_CELLS) --top tready_rise_tb $(RESET_PHASE_BENCH) $(RTL_FILES) $(KIT_MODELS) +core_period=$(CORE_PERIOD) $(2) \
 	  > $(RESET_PHASE_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(RESET_PHASE_DIR)/$(1).log
 	@grep '^tready_rise:' $(RESET_PHASE_DIR)/$(1).log | grep -v ' FAIL release' || true
 endef
@@ -161,6 +162,35 @@ reset_phase_bad: $(RESET_PHASE_BENCH) $(RTL_FILES)
 	else \
 	  echo "reset_phase_bad: the narrowed bound was not seen missed"; exit 1; \
 	fi
+
+# timing of both revisions at the 170 MHz grade
+# Each revision's routed database is timed with sign-off's slow-corner SPEF,
+# from a run of its slack check, and with its constraints at the grade, every
+# 6.25 ns bound at 5.882 ns. The endpoints are then grouped by class, and
+# those that the pin move made slower are listed (runs/grade_170.rst).
+GRADE_DIR := build/grade
+GRADE_SPEF_BASE ?= build/signoff/tce/parasitics/slow_1p08V_125C.spef
+GRADE_SPEF_ECO ?= build/signoff/tce_eco/parasitics/slow_1p08V_125C.spef
+GRADE_LOSS_BELOW := 0.3
+
+# $(call grade_timing_run,NAME,DATABASE,SPEF,SDC)
+define grade_timing_run
+	@LAYOUT_INPUT='$(2)' TIMING_SPEF='$(3)' TIMING_SDC='$(4)' TIMING_OUT=$(GRADE_DIR)/$(1).tsv \
+	  TIMING_PATHS=$(GRADE_DIR)/$(1)_paths.rpt $(LAYOUT) scripts/timing_classes.tcl > $(GRADE_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(GRADE_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: grade_timing
+grade_timing: $(ROUTE_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).odb
+	@mkdir -p $(GRADE_DIR)/constraints $(GRADE_DIR)/eco
+	@for sdc in constraints/*.sdc eco/*.sdc; do sed 's/6\.25/5.882/g' $$sdc > $(GRADE_DIR)/$$sdc; done
+	$(call grade_timing_run,base_func,$(ROUTE_DIR)/$(TOP).odb,$(GRADE_SPEF_BASE),$(GRADE_DIR)/constraints/tce_func.sdc)
+	$(call grade_timing_run,base_shift,$(ROUTE_DIR)/$(TOP).odb,$(GRADE_SPEF_BASE),$(GRADE_DIR)/constraints/tce_shift.sdc)
+	$(call grade_timing_run,eco_func,$(ECO_DIR)/$(TOP).odb,$(GRADE_SPEF_ECO),$(GRADE_DIR)/eco/tce_eco_func.sdc)
+	$(call grade_timing_run,eco_shift,$(ECO_DIR)/$(TOP).odb,$(GRADE_SPEF_ECO),$(GRADE_DIR)/eco/tce_eco_shift.sdc)
+	$(PYTHON) scripts/timing_classes.py $(GRADE_DIR)/base_shift.tsv $(GRADE_DIR)/eco_shift.tsv
+	$(PYTHON) scripts/timing_classes.py $(GRADE_DIR)/base_func.tsv $(GRADE_DIR)/eco_func.tsv \
+	  --below $(GRADE_LOSS_BELOW) --losses $(GRADE_DIR)/losses.tsv
 
 # scan shift simulation
 # The placed netlist shifts two pseudo-random patterns through every chain in

@@ -2,10 +2,11 @@
 
 module tready_rise_tb;
 
-  // The clocks repeat their relative phase every 50 ns. The releases step
-  // through that window by RELEASE_STEP, which meets no clock edge, so that
-  // every phase of the release against both clocks is taken.
-  localparam real CORE_PERIOD = 6.25;
+  // The releases step through 50 ns, five clk_peak cycles and more than
+  // eight clk_core cycles, by RELEASE_STEP, which meets no clock edge, so that
+  // every phase of the release against each clock is taken. The clk_core
+  // period is the design's (+core_period).
+  real core_period = 6.25;
   localparam real PEAK_PERIOD = 10.0;
   localparam real RELEASE_STEP = 0.37;
   localparam int RELEASES = 136;
@@ -21,7 +22,10 @@ module tready_rise_tb;
   logic clk_core = 1'b0;
   logic clk_peak = 1'b0;
 
-  always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+  initial begin
+    void'($value$plusargs("core_period=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
 
   initial begin
     #2.371;
@@ -88,11 +92,12 @@ module tready_rise_tb;
   int misses = 0;
 
   initial begin
+    void'($value$plusargs("core_period=%f", core_period));
     void'($value$plusargs("core_cycles=%d", core_cycles));
     void'($value$plusargs("peak_low=%d", peak_low));
     void'($value$plusargs("peak_high=%d", peak_high));
-    low_bound = core_cycles * CORE_PERIOD + peak_low * PEAK_PERIOD;
-    high_bound = core_cycles * CORE_PERIOD + peak_high * PEAK_PERIOD;
+    low_bound = core_cycles * core_period + peak_low * PEAK_PERIOD;
+    high_bound = core_cycles * core_period + peak_high * PEAK_PERIOD;
 
     // power-on reset of both clocks
     repeat (LOW_CYCLES) @(posedge clk_core);
