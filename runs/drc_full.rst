@@ -218,3 +218,34 @@ Digests of the layouts checked (GDS times left out)::
 
 The release clone of commit 94827e6 rebuilt both metal-changed revisions
 with the same DEF and GDS digests as the main build, so the layout checked is the release's.
+
+Release 2.0
+-----------
+
+The main build of commit 2ac8a41 was rebuilt on a new machine, and its
+routed base and pin-move layouts were copied to a snapshot folder (digests
+below). Each revision then ran with a copy of its configuration with
+``[decks] extra_rules = true``, ``signoff run ... --only drc -j 4`` and its
+own ``--out``, one after the other. The sign-off's slack checks of both
+revisions and the layout stages of the 170 MHz grade's decision run
+(``runs/grade_170.rst``, each stage a minute or two at 8 threads) ran on the
+machine beside the base revision's run, which took 94 minutes, against 89
+for 1.2's base revision. Release 2.0's release run recorded no layout
+digests, so that these are the released layouts rests on the rebuild of the
+same commit at the same thread count, whose layout pictures equal the
+committed ones.
+
+Result on the base revision, ``tce``: ``PASS  drc  3 of 3 items passed,
+5656 s``, 862 KLayout rules, no counted marker. The 260 ``NW.b1`` markers lie
+inside the grid SRAMs of ingress A and B (130 each, both placed ``FS``), as
+in every earlier release.
+
+The count of every rule is in ``runs/drc_rules_2_0_tce.csv``, written by
+``scripts/drc_rule_counts.py`` from the run's report databases.
+
+Digests of the layouts checked (GDS times left out)::
+
+   a24346905207b123d876a382745bef7184289ce81e6cb2fe3aaf33bafe66314b  base.def
+   0f12befef3dad3a62e10998917f34247c4d3ece179ab62005eeb767864f0fbce  base.gds
+   42047e9217fc99537bc248de712eb4b33c6efc42797ae8782ed3b465351438a8  eco.def
+   b82cf5d9240e3410af780dea6bebc36c4b457fc27a8a9ee10596dca9c0ee7784  eco.gds
