@@ -158,7 +158,9 @@ Implementation review
 
 A reading of the routed base and its records after the fifth whole
 sign-off found the faults I1 to I7 below. I8 to I10 were found by the runs
-that closed them, and I11 onwards by the work on release 1.1. Each row
+that closed them, and I11 onwards by the work on release 1.1. C1 to C6
+are faults in the plan of release 2.0, and G1 to G5 in the plan of the
+170 MHz grade. Each row
 gives the failing case as found, the fix, and the check or run record that
 shows it.
 
@@ -479,3 +481,55 @@ shows it.
      - ``make power_sources`` renews it from the placed DEF, and ``make``
        runs that rule.
      - sign-off IR check of both revisions
+   * - G1
+     - The decision run's bar for the 170 MHz grade, placed setup within 5%
+       of the period, passes 2.0's own netlist unchanged: its worst placed
+       path is a read capture, which places at -0.173 ns with ideal clocks
+       and routes at about -0.195 ns. With ideal clocks every read capture
+       fails and hides the logic stages.
+     - serious
+     - Placed setup is judged with each SRAM clock pin at its planned lead,
+       and the run goes through the tree (skew at most 0.55 ns, every read
+       capture at 0 or better) and global route (setup at least 0,
+       congestion no worse than 2.0's).
+     - ``runs/grade_170.rst``: three attempts, best -0.024 ns after global
+       route; the grade is not built
+   * - G2
+     - 2.0 synthesizes to 146,856 cells against about 150,000 that one level
+       fits on this machine, and a register row across the lanes' split
+       products would take about 1,760 scan flops.
+     - serious
+     - Each RTL change states its cells and cell-free fixes come first. The
+       trial synthesis at 5.882 ns gave 148,612 cells (1,743 more, mostly
+       buffers) for no placed gain, so the grade synthesized at 6.25 ns; its
+       two RTL changes took 386 cells off.
+     - ``runs/grade_170.rst``, trial synthesis
+   * - G3
+     - 2.0's 131.35 mW scales to about 139.6 mW at 5.882 ns, 2.4 mW under
+       the grade's 142 mW, and at the old 134 mW the grade fails before any
+       change.
+     - serious
+     - The lock gives 142 mW with its reason, the margin is derived in the
+       specification and the slot delay is the named saving.
+     - Not measured: the power check needs a routed layout, and its
+       workload run fails the locked bench's reset check at 5.882 ns
+       (``runs/grade_170.rst``)
+   * - G4
+     - The plan assessed only the base. The pin move signs off 52 ps below
+       its base, and the ECO keeps the tree and at most 3% of the cells.
+     - serious
+     - Both 2.0 revisions are timed at 5.882 ns and the endpoints that the
+       pin move made slower are listed: 96 paths from ``pt_tready`` to the
+       output register lost 0.34 to 0.71 ns. The egress output register
+       takes ``pt_tready`` only on its data select in the grade's RTL.
+     - ``make grade_timing``, ``runs/grade_170_losses.tsv``
+   * - G5
+     - The delays' lead was sized from the ideal-clock arrival. At 0.19 ns
+       of clock slew the two-port read needs 6.14 ns, a lead of 0.26 ns and
+       about 0.35 ns with its branch derate, the whole planned cap.
+     - minor
+     - Leads are set from the read slack after the tree, the skew bound of
+       0.55 ns limits them in place of a cap, and the specification states
+       the SRAM pin slew (0.03 to 0.05 ns behind each tap).
+     - ``runs/grade_170.rst``: the bound, not the cap, held every SRAM in
+       attempts 1 and 3

@@ -687,3 +687,66 @@ the worst setup slack to the point outputs is +1.559 ns and from
 ``pt_tready`` +0.233 ns at the slow corner, against +1.329 ns and
 +0.205 ns with the pins in the base's place (layout tool, extracted wires);
 sign-off's figures are in the README.
+
+Speed grade of 170 MHz
+----------------------
+
+A faster grade would close the same function at clk_core 5.882 ns on the
+outline, pins, macro placement and power grid of release 2.0, so that only
+the timing views change. Clocks, modes, corners, uncertainties, port budgets
+in ns, the insertion and skew limits and the die bound stay. Release 2.0
+meets the 160 MHz target and is not signed off at 5.882 ns. The decision run
+of the grade missed its bars three times (``runs/grade_170.rst``), so the
+grade is not built.
+
+The budgets of the grade are derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - 160 MHz (6.25 ns)
+     - 170 MHz (5.882 ns)
+   * - logic and wire per stage
+     - about 4.8 ns
+     - about 4.45 ns
+   * - read capture of a grid, window and delay SRAM
+     - 5.94, 5.97 and 6.14 ns
+     - the same, so a lead of 0.06, 0.09 and 0.26 ns
+   * - planned SRAM lead, with branch derate and margin
+     - up to 0.3 ns
+     - 0.15, 0.2 and 0.35 ns
+   * - earliest SRAM clock pin before the latest flop
+     - within 0.6 ns
+     - within 0.55 ns
+   * - point output in the pin-move revision
+     - 3.06 ns
+     - 2.69 ns
+   * - power at the workload
+     - 131.35 mW, limit 134 mW
+     - about 139.6 mW, limit 142 mW
+   * - ``cam_x_tready`` after E
+     - 1,632.5 to 1,642.5 ns
+     - 1,537.6 to 1,547.6 ns
+
+The stage budget is the period less 0.19 ns of uncertainty, 0.41 ns of
+scan-flop clock-to-output, 0.35 ns of setup and 5% derate on the data path
+and on about 1.9 ns of unshared clock tree. A read capture needs the derated
+slow-corner access at 0.19 ns of clock slew (about 5.40, 5.43 and 5.60 ns),
+setup and uncertainty, and the SRAM clock pin leads its capture flops by the
+excess over the period. Each SRAM clock pin has a buffer beside it, which
+gives it 0.03 to 0.05 ns of slew in the grade's layouts, so the access at
+0.19 ns is an upper figure. The skew limit counts SRAM pins, and 0.05 ns of
+it is kept as margin. The point output in the pin-move revision has the
+period less 3.0 ns outside and the uncertainty. Power scales with the clock
+at the same energy per clk_core cycle, leaving about 2.4 mW for repair, the
+tree and any added flop. The lanes' slot delay (about 9 mW while the lanes
+are busy) is the saving in reserve.
+
+The rise of ``cam_x_tready`` after a core reset follows the section on
+resets with Tc = 5.882 ns. It comes more than 258 Tc + 2 Tp and at most
+258 Tc + 3 Tp after edge E, 1,557.6 ns with a late first stage of the
+readiness synchronizer, and 1,537.6 to 1,553.4 ns after the release of the
+pin (1,569.3 ns with both synchronizers late), when ``rst_core_n`` was low
+for at least four ``clk_peak`` and eleven ``clk_core`` cycles (104.7 ns).
+``make reset_phase CORE_PERIOD=5.882`` holds the RTL to it.
