@@ -8,6 +8,17 @@ against the limits of its own commit: the lock of release 2.0 bounds the
 die at 5,200,000 um2, which 1.0 to 1.2 exceed, as 1.0 exceeds the later
 power goal. The newest release comes first.
 
+The 170 MHz grade
+-----------------
+
+A grade of release 2.0 at clk_core 5.882 ns was assessed and taken through
+three decision runs through placement, the clock tree and global route. The
+best came within 0.024 ns of setup after global route but left the skew
+over the SRAM pins at 0.557 ns against the planned 0.55 ns, and no run met
+the congestion bar, so the grade was not built (``runs/grade_170.rst``,
+specification section "Speed grade of 170 MHz"). The locked bench cannot
+pass at that period (README, open items).
+
 Release 2.0
 -----------
 
@@ -36,7 +47,13 @@ runs. The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on
 a clean clone of commit 27436fd, gave ``SIGNOFF PASS`` for ``tce`` (30
 checks) and ``tce_eco`` (31 checks) after every own check
 (``runs/signoff.rst``, section "Release 2.0"). The kit deck's extra DRC
-rules were not run on 2.0.
+rules ran later on the rebuilt layouts of the same commit
+(``runs/drc_full.rst``, section "Release 2.0").
+
+From the commit that locked the limits of the 170 MHz grade, a sign-off of
+2.0's layouts fails the SDC check on the 6.25 ns period and crossing bound,
+and ``tb/pending`` lists these. A sign-off of commit 27436fd against that
+commit's own limits passes as above.
 
 Release 1.2
 -----------
