@@ -240,8 +240,15 @@ Result on the base revision, ``tce``: ``PASS  drc  3 of 3 items passed,
 inside the grid SRAMs of ingress A and B (130 each, both placed ``FS``), as
 in every earlier release.
 
-The count of every rule is in ``runs/drc_rules_2_0_tce.csv``, written by
-``scripts/drc_rule_counts.py`` from the run's report databases.
+Result on the pin-move revision, ``tce_eco``, run with nothing else heavy on
+the machine (00:21 to 01:53 UTC; sign-off's SDC check of ``tce_eco`` at two
+threads and light analyses ran beside it): ``PASS  drc  3 of 3 items
+passed, 5514 s``, 862 rules, no counted marker, and the same 260 ``NW.b1``
+markers inside the grid SRAMs of ingress A and B.
+
+The count of every rule is in ``runs/drc_rules_2_0_tce.csv`` and
+``runs/drc_rules_2_0_tce_eco.csv``, written by ``scripts/drc_rule_counts.py``
+from the runs' report databases.
 
 Digests of the layouts checked (GDS times left out)::
 
