@@ -75,3 +75,4 @@ grade_170_attempt2_global_route,-0.209,-18.887,0.087,0,,,2ac8a41,2026-12-23
 grade_170_attempt3_global_route,-0.024,-0.418,0.097,0,,,4c4a732,2026-12-24
 drc_extra_rules_2.0,,,,,0,,2ac8a41,2026-12-24
 drc_extra_rules_2.0_eco,,,,,0,,2ac8a41,2026-12-24
+ci_dry_2.0_grade,,,,,,,34f1a75,2026-12-24
