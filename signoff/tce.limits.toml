@@ -14,14 +14,14 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 [timing]
-# every clock-domain crossing and asynchronous input within one clk_core period of the 170 MHz grade
-max_delay_ns = 5.882
+# every clock-domain crossing and asynchronous input within one clk_core period
+max_delay_ns = 6.25
 
-# clocks, functional mode; clk_core at the 170 MHz grade of release 3.0, which also meets the 160 MHz target
+# clocks, functional mode
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
-period_ns = 5.882
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.19]
 
 [[timing.clock]]
@@ -90,7 +90,7 @@ value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
 
-# power at the workload, typical corner, at 170 MHz: the 134 mW of release 1.1 at 160 MHz (10% below release 1.0's 149.0 mW) at the same energy per clk_core cycle
+# power at the workload, typical corner: 10% below release 1.0 (149.0 mW)
 [[goal]]
 figure = "power_mw"
-max = 142
+max = 134
