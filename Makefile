@@ -137,10 +137,13 @@ xcheck: $(SYNTH_NETLIST)
 # tready after a core reset
 # The RTL takes releases of rst_core_n at every phase against both clocks, and
 # each rise of cam_*_tready must lie within the specification's bound. The
-# bad run narrows the bound by one clk_peak cycle and must see it missed.
+# releases fall on as many phases against clk_peak as the two periods allow,
+# PHASE_SPACING apart (1.25 ns at 6.25 ns). Each bad run moves one end of the
+# bound by that spacing and must see it missed by some releases, not all.
 RESET_PHASE_DIR := build/reset_phase
 RESET_PHASE_BENCH := tests/reset_phase/tready_rise_tb.sv
 CORE_PERIOD ?= $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
+PHASE_SPACING := $(shell $(PYTHON) -c 'import math; print(math.gcd(round($(CORE_PERIOD) * 1000), 10000) / 1000)')
 
 # $(call reset_phase_run,NAME,PLUSARGS) leaves its log in RESET_PHASE_DIR/NAME.log
 define reset_phase_run
@@ -150,18 +153,55 @@ define reset_phase_run
 	@grep '^tready_rise:' $(RESET_PHASE_DIR)/$(1).log | grep -v ' FAIL release' || true
 endef
 
+# $(call reset_phase_narrowed,NAME,PLUSARGS) passes when some releases miss the narrowed bound and others meet it
+define reset_phase_narrowed
+	$(call reset_phase_run,$(1),$(2))
+	@misses=$$(sed -n 's/^tready_rise: FAIL, \([0-9]*\) releases outside.*/\1/p' $(RESET_PHASE_DIR)/$(1).log); \
+	if [ -n "$$misses" ] && [ "$$misses" -lt 136 ]; then \
+	  echo "reset_phase_bad: $(1) bound missed by $$misses of 136 releases, as it must be"; \
+	else \
+	  echo "reset_phase_bad: $(1) bound not missed by some releases only ($${misses:-none})"; exit 1; \
+	fi
+endef
+
 .PHONY: reset_phase reset_phase_bad
 reset_phase: $(RESET_PHASE_BENCH) $(RTL_FILES)
 	$(call reset_phase_run,bound)
 	@grep -q '^tready_rise: PASS' $(RESET_PHASE_DIR)/bound.log && grep -q '^exit 0' $(RESET_PHASE_DIR)/bound.log
 
 reset_phase_bad: $(RESET_PHASE_BENCH) $(RTL_FILES)
-	$(call reset_phase_run,narrowed,+peak_high=2)
-	@if grep -q '^tready_rise: FAIL, [0-9]* releases outside' $(RESET_PHASE_DIR)/narrowed.log; then \
-	  echo "reset_phase_bad: the narrowed bound is missed, as it must be"; \
+	$(call reset_phase_narrowed,lower_raised,+low_raise_ns=$(PHASE_SPACING))
+	$(call reset_phase_narrowed,upper_lowered,+high_cut_ns=$(PHASE_SPACING))
+
+# bad inputs of the testbench's reset checks
+# Each run of the testbench on the RTL moves one end of a bound, or edge E,
+# and must fail on that check. At 6.25 ns the rectify run releases the core
+# at the phase of the lowest tready reading and malformed at the highest, and
+# the readings after a clk_peak reset sit 6 ns above the lower end and 4 ns
+# below the upper end, so those ends move by 6.5 and 4.5 ns.
+BENCH_BAD_DIR := build/bench_bad
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+COMMA := ,
+
+# $(call bench_bad_run,NAME,PLUSARGS,MESSAGE) passes when the run fails with MESSAGE
+define bench_bad_run
+	@mkdir -p $(BENCH_BAD_DIR)
+	@$(SIMULATE_CELLS) --top tce_tb $(BENCH_FILES) $(RTL_FILES) $(KIT_MODELS) $(2) +period_ns=$(CORE_PERIOD) \
+	  > $(BENCH_BAD_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(BENCH_BAD_DIR)/$(1).log
+	@if grep -q '^BENCH FAIL' $(BENCH_BAD_DIR)/$(1).log && grep -q '$(3)' $(BENCH_BAD_DIR)/$(1).log; then \
+	  echo "bench_bad: $(1) fails as it must: $$(grep -m 1 '$(3)' $(BENCH_BAD_DIR)/$(1).log)"; \
 	else \
-	  echo "reset_phase_bad: the narrowed bound was not seen missed"; exit 1; \
+	  echo "bench_bad: $(1) did not fail on its check, see $(BENCH_BAD_DIR)/$(1).log"; exit 1; \
 	fi
+endef
+
+.PHONY: bench_bad
+bench_bad: $(BENCH_FILES) $(RTL_FILES)
+	$(call bench_bad_run,lower_raised,+test=rectify +core_phase=1 +lower_raise_ns=$(PHASE_SPACING),after edge E$(COMMA) not more than)
+	$(call bench_bad_run,upper_lowered,+test=malformed +core_phase=2 +upper_cut_ns=$(PHASE_SPACING),after edge E$(COMMA) more than)
+	$(call bench_bad_run,edge_late,+test=rectify +core_phase=1 +e_late_cycles=1,after edge E$(COMMA) not more than)
+	$(call bench_bad_run,peak_lower_raised,+test=cut_packet +core_phase=6 +peak_lower_raise_ns=6.5,after the release of rst_peak_n$(COMMA) outside)
+	$(call bench_bad_run,peak_upper_lowered,+test=cut_packet +core_phase=6 +peak_upper_cut_ns=4.5,after the release of rst_peak_n$(COMMA) outside)
 
 # timing of both revisions at the 170 MHz grade
 # Each revision's routed database is timed with sign-off's slow-corner SPEF,
@@ -361,7 +401,7 @@ ci:
 # seen, and the target fails at the end. SIGNOFF_FLAGS passes flags such as
 # --release or --record to both sign-off runs. The views are compared with
 # sign-off's parasitics once its runs have written them.
-OWN_CHECKS := xcheck reset_phase reset_phase_bad scan_sim scan_sim_routed check_floorplan check_floorplan_routed \
+OWN_CHECKS := xcheck reset_phase reset_phase_bad bench_bad scan_sim scan_sim_routed check_floorplan check_floorplan_routed \
   check_floorplan_start_bad check_clock_tree check_clock_tree_bad check_route equivalence equivalence_bad \
   check_spares check_spares_bad check_spares_missing check_floorplan_bad scan_sim_bad \
   check_floorplan_spare scan_sim_spare check_floorplan_spare_bad scan_sim_spare_bad

@@ -63,17 +63,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
-      "+test=conflicts,tolerance",
-      "+test=boundaries",
-      "+test=config_mid",
-      "+test=backpressure,saturated",
-      "+test=malformed",
-      "+test=rectify",
-      "+test=reset_peak,saturated_abort",
-      "+test=reset_core,saturated_reset",
-      "+test=cut_packet",
-      "+test=random +seed=1"
+      "+test=mixed +core_phase=3",
+      "+test=conflicts,tolerance +core_phase=4",
+      "+test=boundaries +core_phase=5",
+      "+test=config_mid +core_phase=6",
+      "+test=backpressure,saturated +core_phase=7",
+      "+test=malformed +core_phase=2",
+      "+test=rectify +core_phase=1",
+      "+test=reset_peak,saturated_abort +core_phase=1",
+      "+test=reset_core,saturated_reset,reset_core_long +core_phase=2",
+      "+test=cut_packet +core_phase=6",
+      "+test=random +seed=1 +core_phase=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -685,7 +685,16 @@ def range_peak(scene, camera, rows):
 
 
 def reset_core():
-    case, config, rng = basic_case("reset_core", 1010, 2, 3, 1)
+    return core_reset_case("reset_core", 1010, 4)
+
+
+def reset_core_long():
+    """A core reset long enough for the upper end of the tready bound."""
+    return core_reset_case("reset_core_long", 1717, 18)
+
+
+def core_reset_case(name, seed, length):
+    case, config, rng = basic_case(name, seed, 2, 3, 1)
     setup = first_row_beats(case.beats["a"])[0]
     resume_a = case.mark("a")
     case.extend("a", case.beats["a"][:setup])
@@ -702,7 +711,7 @@ def reset_core():
     case.control[RESUME_A] = resume_a
     case.control[RESUME_B] = starts["b"]
     case.control[RESUME_C] = starts["c"]
-    case.control[RESET_LENGTH] = 4
+    case.control[RESET_LENGTH] = length
     case.expected = m.run(case.beats["a"][resume_a:], case.beats["b"][starts["b"]:],
                           case.beats["c"][starts["c"]:])
     return case
@@ -1020,7 +1029,7 @@ def farther(scene, registers, camera):
 
 BUILDERS = [workload, mixed, conflicts, boundaries, config_mid, backpressure, malformed,
             rectify, reset_peak, reset_core, cut_packet, random_traffic,
-            saturated, saturated_abort, saturated_reset, tolerance]
+            saturated, saturated_abort, saturated_reset, tolerance, reset_core_long]
 
 
 def main(names):

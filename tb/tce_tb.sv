@@ -17,6 +17,11 @@ module tce_tb;
   localparam int CORE_SYNC_CYCLES = 2;
   localparam int READY_SYNC_CYCLES = 2;
   localparam real PEAK_PERIOD = 10.0;
+  localparam real PEAK_OFFSET = 2.371;
+  localparam real DRIVE_FRACTION = 0.4;
+  localparam int  PHASE_SLOTS = 8;
+  localparam int  PULSE_PEAK_CYCLES = 4;
+  localparam int  PULSE_CORE_CYCLES = 11;
   localparam real ROW_RATE_LIMIT = 1.015;
   localparam int DELAY_ROWS = 64;
   localparam int INPUT_BEATS = 3;
@@ -38,7 +43,7 @@ module tce_tb;
 
   // the peak clock starts at an odd offset so that its edges never meet the core's
   initial begin
-    #2.371;
+    #(PEAK_OFFSET);
     forever #(PEAK_PERIOD / 2.0) clk_peak = ~clk_peak;
   end
 
@@ -63,30 +68,77 @@ module tce_tb;
   logic        pt_tready = 1'b0;
   logic [15:0] scan_out;
 
+  // input pins
+  // Each input reaches its pin DRIVE_FRACTION of its clock's period after the
+  // edge at which the bench sets it. The RTL and the netlists then take it at
+  // the next edge alike, whatever deltas their clock paths add.
+  logic        rst_core_pin = 1'b0;
+  logic        rst_peak_pin = 1'b0;
+  logic [63:0] cam_tdata_pin  [CAMERAS];
+  logic [13:0] cam_tuser_pin  [CAMERAS];
+  logic        cam_tlast_pin  [CAMERAS];
+  logic        cam_tvalid_pin [CAMERAS];
+  logic        pt_tready_pin = 1'b0;
+  realtime     core_pin_fall = 0.0;
+  realtime     core_pin_release = 0.0;
+  realtime     peak_pin_release = 0.0;
+
+  // rst_core_n is also sampled by clk_peak, so its pin must never move at a clk_peak edge
+  function automatic logic at_peak_edge(realtime t);
+    longint offset_ps;
+    offset_ps = longint'((t - PEAK_OFFSET) * 1000.0) % longint'(PEAK_PERIOD * 500.0);
+    return offset_ps == 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    #(core_period * DRIVE_FRACTION);
+    if (rst_core_n !== rst_core_pin) begin
+      if (at_peak_edge($realtime))
+        fail($sformatf("rst_core_n pin moves at %0t, at a clk_peak edge", $time));
+      if (rst_core_n)
+        core_pin_release = $realtime;
+      else
+        core_pin_fall = $realtime;
+    end
+    rst_core_pin = rst_core_n;
+    pt_tready_pin = pt_tready;
+  end
+
+  always @(posedge clk_peak) begin
+    #(PEAK_PERIOD * DRIVE_FRACTION);
+    if (rst_peak_n && !rst_peak_pin)
+      peak_pin_release = $realtime;
+    rst_peak_pin = rst_peak_n;
+    cam_tdata_pin = cam_tdata;
+    cam_tuser_pin = cam_tuser;
+    cam_tlast_pin = cam_tlast;
+    cam_tvalid_pin = cam_tvalid;
+  end
+
   tce dut (
     .clk_core     (clk_core),
     .clk_peak     (clk_peak),
-    .rst_core_n   (rst_core_n),
-    .rst_peak_n   (rst_peak_n),
-    .cam_a_tdata  (cam_tdata[0]),
-    .cam_a_tuser  (cam_tuser[0]),
-    .cam_a_tlast  (cam_tlast[0]),
-    .cam_a_tvalid (cam_tvalid[0]),
+    .rst_core_n   (rst_core_pin),
+    .rst_peak_n   (rst_peak_pin),
+    .cam_a_tdata  (cam_tdata_pin[0]),
+    .cam_a_tuser  (cam_tuser_pin[0]),
+    .cam_a_tlast  (cam_tlast_pin[0]),
+    .cam_a_tvalid (cam_tvalid_pin[0]),
     .cam_a_tready (cam_tready[0]),
-    .cam_b_tdata  (cam_tdata[1]),
-    .cam_b_tuser  (cam_tuser[1]),
-    .cam_b_tlast  (cam_tlast[1]),
-    .cam_b_tvalid (cam_tvalid[1]),
+    .cam_b_tdata  (cam_tdata_pin[1]),
+    .cam_b_tuser  (cam_tuser_pin[1]),
+    .cam_b_tlast  (cam_tlast_pin[1]),
+    .cam_b_tvalid (cam_tvalid_pin[1]),
     .cam_b_tready (cam_tready[1]),
-    .cam_c_tdata  (cam_tdata[2]),
-    .cam_c_tuser  (cam_tuser[2]),
-    .cam_c_tlast  (cam_tlast[2]),
-    .cam_c_tvalid (cam_tvalid[2]),
+    .cam_c_tdata  (cam_tdata_pin[2]),
+    .cam_c_tuser  (cam_tuser_pin[2]),
+    .cam_c_tlast  (cam_tlast_pin[2]),
+    .cam_c_tvalid (cam_tvalid_pin[2]),
     .cam_c_tready (cam_tready[2]),
     .pt_tdata     (pt_tdata),
     .pt_tlast     (pt_tlast),
     .pt_tvalid    (pt_tvalid),
-    .pt_tready    (pt_tready),
+    .pt_tready    (pt_tready_pin),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
     .scan_in      (16'h0000),
@@ -277,33 +329,93 @@ module tce_tb;
   logic started = 1'b0;
   logic comparing;
 
-  // time of the first clk_core edge that sees rst_core_n released, and the
-  // state of the tready rise that has to follow it
+  // edge E of a core reset and the tready rise that has to follow it
+  // rst_core_n is set high at a clk_core edge and reaches its pin within the
+  // cycle, so E is the next clk_core edge. The bounds may be moved by
+  // plusargs, to show that each end is checked (runs of make bench_bad).
   realtime core_release_edge;
+  realtime core_pulse;
   logic    ready_fall_wait;
   logic    ready_rise_wait;
+  logic    peak_rise_wait;
+  int      core_phase;
+  int      e_late_cycles;
+  real     lower_raise_ns;
+  real     upper_cut_ns;
+  real     peak_lower_raise_ns;
+  real     peak_upper_cut_ns;
+
+  initial begin
+    if (!$value$plusargs("core_phase=%d", core_phase))
+      core_phase = -1;
+    if (!$value$plusargs("e_late_cycles=%d", e_late_cycles))
+      e_late_cycles = 0;
+    if (!$value$plusargs("lower_raise_ns=%f", lower_raise_ns))
+      lower_raise_ns = 0.0;
+    if (!$value$plusargs("upper_cut_ns=%f", upper_cut_ns))
+      upper_cut_ns = 0.0;
+    if (!$value$plusargs("peak_lower_raise_ns=%f", peak_lower_raise_ns))
+      peak_lower_raise_ns = 0.0;
+    if (!$value$plusargs("peak_upper_cut_ns=%f", peak_upper_cut_ns))
+      peak_upper_cut_ns = 0.0;
+  end
 
   task automatic note_core_release();
-    core_release_edge = $realtime + core_period;
+    core_release_edge = $realtime + (1 + e_late_cycles) * core_period;
+    core_pulse = $realtime + DRIVE_FRACTION * core_period - core_pin_fall;
     ready_fall_wait = 1'b1;
     ready_rise_wait = 1'b0;
   endtask
 
+  // The upper end holds only when the core had acknowledged the reset before
+  // the release, which a pulse of PULSE_PEAK_CYCLES clk_peak and
+  // PULSE_CORE_CYCLES clk_core cycles ensures. A shorter pulse stretches the
+  // core's reset, and only the lower end applies.
+  task automatic check_core_rise(realtime rise);
+    real   after_e;
+    real   lower;
+    real   upper;
+    logic  long_pulse;
+    string pulse_note;
+
+    after_e = rise - core_release_edge;
+    lower = (CORE_SYNC_CYCLES + GRID_CLEAR_CYCLES) * core_period + READY_SYNC_CYCLES * PEAK_PERIOD + lower_raise_ns;
+    upper = (CORE_SYNC_CYCLES + GRID_CLEAR_CYCLES) * core_period + (READY_SYNC_CYCLES + 1) * PEAK_PERIOD - upper_cut_ns;
+    long_pulse = core_pulse >= PULSE_PEAK_CYCLES * PEAK_PERIOD + PULSE_CORE_CYCLES * core_period;
+    pulse_note = long_pulse ? "" : ", too short a pulse for the upper end";
+    $display("tready rose %0.3f ns after edge E at %0.3f ns, slot %0d of clk_peak, after rst_core_n was low for %0.3f ns%s",
+             after_e, core_release_edge, peak_slot(core_release_edge), core_pulse, pulse_note);
+    if (after_e <= lower)
+      fail($sformatf("tready rose %0.3f ns after edge E, not more than %0.3f ns", after_e, lower));
+    if (long_pulse && after_e > upper)
+      fail($sformatf("tready rose %0.3f ns after edge E, more than %0.3f ns", after_e, upper));
+  endtask
+
+  // after a clk_peak reset alone, counted from the release at the pin
+  task automatic check_peak_rise(realtime rise);
+    real after_release;
+    real lower;
+    real upper;
+
+    after_release = rise - peak_pin_release;
+    lower = 2.0 * PEAK_PERIOD + peak_lower_raise_ns;
+    upper = 3.0 * PEAK_PERIOD - peak_upper_cut_ns;
+    $display("tready rose %0.3f ns after the release of rst_peak_n", after_release);
+    if (after_release <= lower || after_release > upper)
+      fail($sformatf("tready rose %0.3f ns after the release of rst_peak_n, outside %0.3f to %0.3f ns",
+                     after_release, lower, upper));
+  endtask
+
+  // slot of an edge against clk_peak, counted in eighths of its period from a rising edge
+  function automatic int peak_slot(realtime t);
+    real offset;
+    offset = t - PEAK_OFFSET;
+    offset -= PEAK_PERIOD * $floor(offset / PEAK_PERIOD);
+    return int'($floor(offset * PHASE_SLOTS / PEAK_PERIOD));
+  endfunction
+
   logic case_passed = 1'b0;
   logic last_case;
-
-  // clk_core cycles after which both clocks are back at their phase of time 0
-  function automatic int common_cycles();
-    longint core_ps;
-    longint peak_ps;
-
-    core_ps = longint'(core_period * 1000.0);
-    peak_ps = longint'(PEAK_PERIOD * 1000.0);
-    for (int cycles = 1; cycles <= 64; cycles++)
-      if (cycles * core_ps % peak_ps == 0)
-        return cycles;
-    return 1;
-  endfunction
 
   initial begin
     foreach (cam_tvalid[i]) begin
@@ -311,27 +423,33 @@ module tce_tb;
       cam_tdata[i] = '0;
       cam_tuser[i] = '0;
       cam_tlast[i] = 1'b0;
+      cam_tvalid_pin[i] = 1'b0;
+      cam_tdata_pin[i] = '0;
+      cam_tuser_pin[i] = '0;
+      cam_tlast_pin[i] = 1'b0;
     end
     #0.1;
     read_case_names();
     foreach (case_names[index]) begin
-      // A later case releases its reset at the clock phase of the first case's
-      // release, because the tready rise after a core reset moves with that
-      // phase by up to one clk_peak cycle. At another phase it came 1,629.2 ns
-      // after the release edge, below the bound checked on the peak side.
       if (index > 0) begin
         rst_core_n <= 1'b0;
         rst_peak_n <= 1'b0;
         foreach (cam_tvalid[i])
           cam_tvalid[i] <= 1'b0;
         repeat (INITIAL_RESET_CYCLES) @(posedge clk_core);
-        while ((core_cycle + 1) % common_cycles() != 0)
-          @(posedge clk_core);
       end
       clear_case();
       load_case(case_names[index]);
       last_case = (index == case_names.size() - 1);
       repeat (INITIAL_RESET_CYCLES) @(posedge clk_core);
+
+      // +core_phase=N puts edge E into slot N against clk_peak
+      if (core_phase >= 0)
+        for (int wait_cycles = 0; peak_slot($realtime + core_period) != core_phase; wait_cycles++) begin
+          if (wait_cycles == 64)
+            fail($sformatf("no clk_core edge in slot %0d of clk_peak within 64 cycles", core_phase));
+          @(posedge clk_core);
+        end
       rst_core_n <= 1'b1;
       note_core_release();
       @(posedge clk_peak);
@@ -505,20 +623,18 @@ module tce_tb;
         end
       end
 
-      // tready after a clk_core reset: the rise is seen one clk_peak edge
-      // after the edge that made it
+      // tready after a reset: the rise is seen one clk_peak edge after the
+      // edge that made it
       if (ready_fall_wait && !cam_tready[0] && !cam_tready[1] && !cam_tready[2]) begin
         ready_fall_wait = 1'b0;
         ready_rise_wait = 1'b1;
       end else if (ready_rise_wait && (cam_tready[0] || cam_tready[1] || cam_tready[2])) begin
         ready_rise_wait = 1'b0;
-        $display("tready rose %0.1f ns after the first clk_core edge with rst_core_n high",
-                 $realtime - PEAK_PERIOD - core_release_edge);
-        if ($realtime - PEAK_PERIOD <= core_release_edge
-                                      + (CORE_SYNC_CYCLES + GRID_CLEAR_CYCLES) * core_period
-                                      + READY_SYNC_CYCLES * PEAK_PERIOD)
-          fail($sformatf("tready rose at %0t, less than %0d clk_core and %0d clk_peak cycles after the clk_core reset",
-                         $time - PEAK_PERIOD, CORE_SYNC_CYCLES + GRID_CLEAR_CYCLES, READY_SYNC_CYCLES));
+        check_core_rise($realtime - PEAK_PERIOD);
+      end
+      if (peak_rise_wait && (cam_tready[0] || cam_tready[1] || cam_tready[2])) begin
+        peak_rise_wait = 1'b0;
+        check_peak_rise($realtime - PEAK_PERIOD);
       end
 
       // lead over camera C, checked up to the first case reset
@@ -605,6 +721,7 @@ module tce_tb;
             next_reset_point = accepted[0] + repeat_point[peak_resets_done - 1];
           end
           restart_now = 1'b1;
+          peak_rise_wait = 1'b1;
           $display("rst_peak_n released at %0t", $time);
         end
       end
@@ -935,6 +1052,7 @@ module tce_tb;
     core_release_edge = 0.0;
     ready_fall_wait = 1'b0;
     ready_rise_wait = 1'b0;
+    peak_rise_wait = 1'b0;
 
     peak_reset_fallen = 1'b0;
     peak_reset_risen = 1'b0;

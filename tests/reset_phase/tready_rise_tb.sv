@@ -14,10 +14,12 @@ module tready_rise_tb;
 
   // bound of the specification, from the first clk_core edge after the
   // release: more than CORE_CYCLES clk_core and PEAK_LOW clk_peak cycles, at
-  // most CORE_CYCLES and PEAK_HIGH
+  // most CORE_CYCLES and PEAK_HIGH; +low_raise_ns and +high_cut_ns narrow it
   int core_cycles = 258;
   int peak_low = 2;
   int peak_high = 3;
+  real low_raise_ns = 0.0;
+  real high_cut_ns = 0.0;
 
   logic clk_core = 1'b0;
   logic clk_peak = 1'b0;
@@ -96,8 +98,10 @@ module tready_rise_tb;
     void'($value$plusargs("core_cycles=%d", core_cycles));
     void'($value$plusargs("peak_low=%d", peak_low));
     void'($value$plusargs("peak_high=%d", peak_high));
-    low_bound = core_cycles * core_period + peak_low * PEAK_PERIOD;
-    high_bound = core_cycles * core_period + peak_high * PEAK_PERIOD;
+    void'($value$plusargs("low_raise_ns=%f", low_raise_ns));
+    void'($value$plusargs("high_cut_ns=%f", high_cut_ns));
+    low_bound = core_cycles * core_period + peak_low * PEAK_PERIOD + low_raise_ns;
+    high_bound = core_cycles * core_period + peak_high * PEAK_PERIOD - high_cut_ns;
 
     // power-on reset of both clocks
     repeat (LOW_CYCLES) @(posedge clk_core);
