@@ -279,18 +279,25 @@ trunk from the east quarter and the branches behind the lanes' result gates),
 size the capture delays to the room under the latest flop, and judge
 congestion against several placements of 2.0 rather than one.
 
-The locked bench cannot pass at 5.882 ns. It takes edge E, from which it
-counts the rise of ``cam_x_tready`` after a core reset, as one clk_core
-period after the release, not as the first clk_core edge after it. At its
-reset phase and 5.882 ns the release lies 0.365 ns before an edge, so its E
-is 5.517 ns late, and the rise, 1,541.7 ns after the true E and inside the
-specification's bound of 1,537.6 to 1,547.6 ns, reads as 1,536.2 ns and
-fails every one of its 12 runs. ``make reset_phase`` at 5.882 ns
-(``CORE_PERIOD=5.882``) holds the RTL to the bound at 136 release phases:
-every rise came 1,537.626 to 1,547.494 ns after E, and the bound narrowed by
-one clk_peak cycle failed at all 136. Coverage and mutants need passing
-bench runs, so no sign-off of the grade can pass until the bench's count of
-E changes.
+The bench of release 2.0 cannot pass at 5.882 ns. It releases
+``rst_core_n`` by a nonblocking assignment at a clk_core edge t and counts
+the rise of ``cam_x_tready`` from t + Tc, as if the design took the release
+at the next edge. The design takes it at t itself, because its clock reaches
+the first stage of the core's reset synchronizer through gate models a delta
+after the bench's own clock. At 5.882 ns and the bench's reset phase,
+t = 185.283 ns and the rise at 1,727.371 ns comes 1,542.1 ns after t, inside
+the specification's bound of 1,537.6 to 1,547.6 ns, but reads 1,536.2 ns
+from t + Tc, so every one of the 12 runs fails. (This record first gave the
+cause as a release 0.365 ns before an edge; the release is at the edge.) At
+6.25 ns the same count reads 1,634.2 ns, which still lies inside the bound.
+``make reset_phase`` at 5.882 ns (``CORE_PERIOD=5.882``), whose releases
+fall between edges, holds the RTL to the bound at 136 release phases:
+every rise came 1,537.626 to 1,547.494 ns after E. Coverage and mutants
+need passing bench runs, so no sign-off of the grade could pass with that
+bench. Release 2.1 drives every bench input 0.4 of a period after its
+clock's edge, so that E is the next clk_core edge after the release, and
+that bench passes every run at 5.882 ns on the RTL
+(``runs/testbench_2_1.rst``).
 
 Not run
 -------
