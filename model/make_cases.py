@@ -1027,9 +1027,58 @@ def farther(scene, registers, camera):
     return m.profile_beats(rows, scene.last)
 
 
+# latency on an idle engine
+
+LATENCY_REACH = 63
+LATENCY_GRID_LAST = 316
+
+
+def latency_profile(name, seed, last, pause):
+    """One profile in which camera C stops before its last row.
+
+    The last C row completes C rows last - 3 to last, and the write of the
+    first of them releases A and B sensor row last - 60, which completes
+    rectified row last - 63. The pause lets the engine finish every row
+    before it, so that this row crosses an idle engine. The rows that
+    complete it carry no peak, and the row itself has a point in A slot 0.
+    The grids keep the zeros of the reset, so no packet loads them.
+    """
+    rng = random.Random(seed)
+    case = Case(name)
+    config = Config()
+    registers = midpoint_geometry()
+    registers["LAST_ROW"] = last
+    case.extend("a", config.packet(registers))
+    registers = config.registers
+    measured = last - LATENCY_REACH
+    completing = {measured + m.ROW_OFFSET_MAX, last}
+
+    scene = Scene(config, rng, last=last, ordered=True)
+    rows = [r for r in range(0, last + 1, 5) if r not in completing] + [measured]
+    ordinary_rows(scene, registers, rng, sorted(set(rows)))
+    case.add_scene(scene)
+
+    case.control[PAUSE_POINT] = next(index for index, beat in enumerate(case.beats["c"])
+                                     if beat[1] & 0xFFF == last)
+    case.control[PAUSE_LENGTH] = pause
+    case.control[MEASURED_LAST_ROW] = last
+    return case
+
+
+def latency():
+    return latency_profile("latency", 1717, LAST, 300)
+
+
+def latency_grid():
+    # Sensor row 256 is the first of grid row 1, so ingress B crosses into
+    # the next grid row on the row that completes the measured one.
+    return latency_profile("latency_grid", 1818, LATENCY_GRID_LAST, 1000)
+
+
 BUILDERS = [workload, mixed, conflicts, boundaries, config_mid, backpressure, malformed,
             rectify, reset_peak, reset_core, cut_packet, random_traffic,
-            saturated, saturated_abort, saturated_reset, tolerance, reset_core_long]
+            saturated, saturated_abort, saturated_reset, tolerance, reset_core_long,
+            latency, latency_grid]
 
 
 def main(names):
