@@ -980,6 +980,80 @@ module tce_tb;
     end
   end
 
+  // latency on an idle engine
+  // Camera C's last beat is taken at clk_peak edge P, the camera C FIFO's
+  // write pointer changes at P + 2, and edge X is the first clk_core edge
+  // after that. The first record taken after X must be one of rectified
+  // row last - 63, exactly LATENCY_CYCLES clk_core edges after X.
+  localparam int LATENCY_CYCLES = 77;
+  localparam int LATENCY_PEAK_CYCLES = 2;
+  localparam int LATENCY_REACH = 63;
+
+  logic            latency_beat_taken;
+  realtime         latency_beat_time;
+  realtime         latency_pointer_time;
+  int              latency_row;
+  logic            latency_edge_found;
+  logic            latency_measured;
+  realtime         latency_edge_time;
+  longint unsigned latency_edge_cycle;
+  longint unsigned latency_last_record;
+  logic            latency_earlier_record;
+
+  function automatic logic latency_case();
+    return test_name == "latency" || test_name == "latency_grid";
+  endfunction
+
+  always @(posedge clk_peak) begin
+    if (!started) begin
+      latency_beat_taken = 1'b0;
+    end else if (!done && latency_case() && !latency_beat_taken && cam_tvalid[2] && cam_tready[2]
+                 && cam_tlast[2] && cam_tuser[2][13:12] == tce_pkg::TYPE_LAST) begin
+      latency_beat_taken = 1'b1;
+      latency_beat_time = $realtime;
+      latency_pointer_time = $realtime + LATENCY_PEAK_CYCLES * PEAK_PERIOD;
+      latency_row = int'(cam_tuser[2][11:0]) - LATENCY_REACH;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    longint unsigned cycles;
+
+    if (!started) begin
+      latency_edge_found = 1'b0;
+      latency_measured = 1'b0;
+      latency_earlier_record = 1'b0;
+    end else if (!done && latency_case() && !latency_measured) begin
+      if (pt_tvalid && pt_tready && !latency_edge_found) begin
+        latency_earlier_record = 1'b1;
+        latency_last_record = core_cycle;
+      end else if (pt_tvalid && pt_tready) begin
+        latency_measured = 1'b1;
+        cycles = core_cycle - latency_edge_cycle;
+        $display("latency of rectified row %0d: %0d clk_core cycles after edge X at %0.3f ns (camera C beat taken at %0.3f ns), %0s",
+                 latency_row, cycles, latency_edge_time, latency_beat_time,
+                 latency_earlier_record ? $sformatf("last earlier record %0d cycles before X", latency_edge_cycle - latency_last_record)
+                                        : "no earlier record");
+        if (pt_tlast || int'(pt_tdata[95:84]) != latency_row)
+          fail($sformatf("first record after edge X at %0.3f ns is %h last %b, not one of rectified row %0d, so the engine was not idle",
+                         latency_edge_time, pt_tdata, pt_tlast, latency_row));
+        else if (cycles != LATENCY_CYCLES)
+          fail($sformatf("first record of rectified row %0d taken %0d clk_core cycles after edge X at %0.3f ns, not %0d",
+                         latency_row, cycles, latency_edge_time, LATENCY_CYCLES));
+      end
+      if (!latency_edge_found && latency_beat_taken && $realtime > latency_pointer_time) begin
+        latency_edge_found = 1'b1;
+        latency_edge_time = $realtime;
+        latency_edge_cycle = core_cycle;
+      end
+    end
+  end
+
+  task automatic latency_finish();
+    if (latency_case() && !latency_measured)
+      fail("no record was taken after camera C's last row, so the latency was not measured");
+  endtask
+
   // final checks and figures
   task automatic finish_run();
     real row_cycles;
@@ -1008,6 +1082,7 @@ module tce_tb;
       if (position[camera] < beat_count[camera])
         $display("camera %0d: %0d of %0d beats sent at the end", camera, position[camera], beat_count[camera]);
     end
+    latency_finish();
     if (done)
       return;
 
