@@ -274,6 +274,152 @@ group. Every other unit is sized for six lanes: ingress corrects one peak per
 cycle (at most eight cycles per row), and the triangulator takes one survivor
 per cycle.
 
+Latency
+~~~~~~~
+
+The latency of a row is given for an idle engine, one that has sent every
+record of the earlier rows and holds no other row in flight. Rectified row
+``r`` of cameras A and B is complete once sensor row ``r + 3`` has been
+corrected, and that sensor row leaves its delay once the C rows up to
+``r + 60`` have been written. While cameras A and B run ahead of camera C, as
+the port bound allows, the last input that row ``r`` waits for is therefore
+camera C's beat that ends C sensor row ``r + 63``, which completes C row
+``r + 60``. For ``r`` = ``LAST_ROW`` - 63 this is the profile's last C
+beat, which completes C rows ``r + 60`` to ``LAST_ROW`` at once, and C row
+``r + 60`` is still the first of them to be written. The rows after
+``LAST_ROW`` - 63 leave their delays only with the whole C profile, behind
+that row, so none of them can meet an idle engine.
+
+The latency is counted from edge X. Camera C's input takes the beat into its
+port buffer at the ``clk_peak`` edge P at which ``cam_c_tvalid`` and
+``cam_c_tready`` are high, moves it into its output register at P + 1 and
+writes it into the camera C FIFO at P + 2 (``clk_peak`` edges), where the
+FIFO's Gray write pointer changes. Edge X is the first ``clk_core`` edge after
+P + 2, at which the first stage of the pointer's synchronizer takes the new
+pointer. The port buffer holds no earlier beat and the FIFO has room, because
+the engine is idle.
+
+The table gives the edge after X at which each register on the row's path
+loads, at two lanes. A unit that works on several items gives the edge of
+the item that the row waits for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after X
+     - Unit
+     - Register
+   * - 1
+     - camera C FIFO
+     - second synchronizer stage
+   * - 2
+     - camera C FIFO
+     - read register
+   * - 3
+     - ingress C
+     - beat register
+   * - 4 to 8
+     - ingress C
+     - stages 1 to 5
+   * - 9
+     - ingress C
+     - output, row end of C sensor row ``r + 63``
+   * - 10
+     - rectifier C
+     - row count, C row ``r + 60`` complete
+   * - 11
+     - rectifier C
+     - output register
+   * - 12
+     - window
+     - write pending
+   * - 13
+     - window
+     - C row write, written count past C row ``r + 60``
+   * - 14
+     - delays A and B
+     - written count
+   * - 15
+     - delays A and B
+     - release of sensor row ``r + 3``
+   * - 16 to 19
+     - delays A and B
+     - reads of words 0 to 3 of the row
+   * - 19 and 21
+     - delays A and B
+     - output buffer, first beat and second beat with the row end
+   * - 22
+     - ingress A and B
+     - beat register, second beat
+   * - 23 to 27
+     - ingress A and B
+     - stages 1 to 5
+   * - 28
+     - ingress A and B
+     - output, row end of sensor row ``r + 3``
+   * - 29
+     - rectifiers A and B
+     - row count, row ``r`` complete
+   * - 30
+     - rectifiers A and B
+     - output register
+   * - 31
+     - candidates
+     - row buffer
+   * - 32 to 35
+     - candidates
+     - issue register, groups 0 to 3 (slots 0 to 7)
+   * - 36 to 49
+     - lanes
+     - 14 front stages of group 3 (products, sum, range, eight divide
+       stages, projection, prediction, window check)
+   * - 50
+     - lanes
+     - issue register of group 3
+   * - 51 to 56
+     - window and lanes
+     - verify of group 3, from grant and address to the result register
+   * - 57
+     - select
+     - segment register
+   * - 58
+     - select
+     - survivor queue, survivor of A slot 0
+   * - 59 to 74
+     - triangulator
+     - stages 1 to 16
+   * - 75
+     - egress
+     - output queue
+   * - 76
+     - egress
+     - output register, ``pt_tvalid`` high
+   * - 77
+     -
+     - record taken with ``pt_tready`` high
+
+Group 3 holds slot 7 (A slot 0 and B slot 7), the last pair of A slot 0. With
+``LANES`` lanes that is group floor(7 / ``LANES``), and the first record of
+row ``r`` is taken at edge X + 74 + floor(7 / ``LANES``), that is X + 77 at
+two lanes. The figure holds when A slot 0 of row ``r`` has a survivor, C
+sensor row ``r + 63`` has at most one peak, sensor row ``r + 3`` of cameras
+A and B has at most two, and that row has been written into both delays
+before the C beat is taken. More peaks in those rows add cycles in the
+ingress units. A first synchronizer stage that resolves late takes the
+pointer one ``clk_core`` edge after X, which adds one cycle.
+
+Edge X follows P + 2 by at most one ``clk_core`` cycle, so at 6.25 ns the
+record is taken more than 501.25 ns and at most 507.5 ns after edge P
+(472.9 to 478.8 ns at 5.882 ns).
+
+The row whose sensor row ``r + 3`` is the first of a grid row (``r + 3`` a
+multiple of 256, such as rectified row 253) takes the same 77 cycles. Its
+first issue in each ingress unit shifts the band and waits for the next grid
+row, but on an idle engine that row was prefetched long before, after the
+previous crossing or the band fetch at the start of the profile. The later
+issues of that sensor row do not wait for the fetch of the following grid
+row, which takes about 20 cycles from the crossing.
+
 Clocks, resets and modes
 ------------------------
 
