@@ -159,8 +159,8 @@ Implementation review
 A reading of the routed base and its records after the fifth whole
 sign-off found the faults I1 to I7 below. I8 to I10 were found by the runs
 that closed them, and I11 onwards by the work on release 1.1. C1 to C6
-are faults in the plan of release 2.0, and G1 to G5 in the plan of the
-170 MHz grade. Each row
+are faults in the plan of release 2.0, G1 to G5 in the plan of the
+170 MHz grade, and H1 to H5 in the plan of release 2.1. Each row
 gives the failing case as found, the fix, and the check or run record that
 shows it.
 
@@ -533,3 +533,41 @@ shows it.
        the SRAM pin slew (0.03 to 0.05 ns behind each tap).
      - ``runs/grade_170.rst``: the bound, not the cap, held every SRAM in
        attempts 1 and 3
+   * - H1
+     - The bench released ``rst_core_n`` by a nonblocking assignment at a
+       clk_core edge t and took E as t + Tc, but the design samples the
+       release at t, since its clock passes gate models a delta later. At
+       5.882 ns: t = 185.283 ns, rise 1,542.1 ns after t (inside 1,537.6 to
+       1,547.6 ns) but 1,536.2 ns after t + Tc. Taking E as the next edge
+       without moving the release changes nothing, and releases at more
+       phases at 6.25 ns fail the lower end at five of eight.
+     - serious
+     - Every bench input, resets included, reaches its pin 0.4 of its
+       clock's period after the edge, clear of the other clock's rising
+       edges, and E is the next clk_core edge. ``+core_phase`` puts E on
+       each of the eight phases at 6.25 ns.
+     - ``runs/testbench_2_1.rst``: 1,632.996 to 1,641.746 ns on the RTL and
+       both netlists; every run passes on the RTL at 5.882 ns
+   * - H2
+     - ``reset_core`` and ``saturated_reset`` hold ``rst_core_n`` low for
+       four clk_core cycles (25 ns), below the 108.75 ns for which the upper
+       end holds. The core's reset is stretched, and the rise comes about
+       1,686 ns after E against at most 1,642.5 ns, so both ends after every
+       reset would fail those runs.
+     - serious
+     - Lower end after every core reset, upper end after a measured pulse of
+       at least four clk_peak and eleven clk_core cycles; the new case
+       ``reset_core_long`` has an 18-cycle core reset in mid-traffic, in the
+       ``reset_core`` run.
+     - Bench runs with ``reset_core_long`` (1,637.996 ns after its reset);
+       ``make bench_bad``, upper end lowered
+   * - H3
+     - The bound is one clk_peak cycle wide, so narrowing it by one cycle
+       leaves it empty and fails any bench. E one clk_core cycle late still
+       passes three of the eight phases at 6.25 ns.
+     - moderate
+     - Each end moves by the phase spacing (1.25 ns at 6.25 ns) in a run at
+       the lowest or highest phase, and each bad input names its run; the
+       same for ``make reset_phase_bad`` and the clk_peak reset's bound.
+     - ``make bench_bad`` (five inputs, each failing on its run),
+       ``make reset_phase_bad`` (14 and 16 of 136 releases miss)

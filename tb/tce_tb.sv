@@ -985,7 +985,7 @@ module tce_tb;
   // write pointer changes at P + 2, and edge X is the first clk_core edge
   // after that. The first record taken after X must be one of rectified
   // row last - 63, exactly LATENCY_CYCLES clk_core edges after X.
-  localparam int LATENCY_CYCLES = 77;
+  localparam int LATENCY_CYCLES = 74 + 7 / tce_pkg::LANES;
   localparam int LATENCY_PEAK_CYCLES = 2;
   localparam int LATENCY_REACH = 63;
 
@@ -999,6 +999,11 @@ module tce_tb;
   longint unsigned latency_edge_cycle;
   longint unsigned latency_last_record;
   logic            latency_earlier_record;
+  int              latency_extra_cycles;
+
+  initial
+    if (!$value$plusargs("latency_extra_cycles=%d", latency_extra_cycles))
+      latency_extra_cycles = 0;
 
   function automatic logic latency_case();
     return test_name == "latency" || test_name == "latency_grid";
@@ -1037,9 +1042,9 @@ module tce_tb;
         if (pt_tlast || int'(pt_tdata[95:84]) != latency_row)
           fail($sformatf("first record after edge X at %0.3f ns is %h last %b, not one of rectified row %0d, so the engine was not idle",
                          latency_edge_time, pt_tdata, pt_tlast, latency_row));
-        else if (cycles != LATENCY_CYCLES)
+        else if (cycles != LATENCY_CYCLES + latency_extra_cycles)
           fail($sformatf("first record of rectified row %0d taken %0d clk_core cycles after edge X at %0.3f ns, not %0d",
-                         latency_row, cycles, latency_edge_time, LATENCY_CYCLES));
+                         latency_row, cycles, latency_edge_time, LATENCY_CYCLES + latency_extra_cycles));
       end
       if (!latency_edge_found && latency_beat_taken && $realtime > latency_pointer_time) begin
         latency_edge_found = 1'b1;
