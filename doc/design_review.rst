@@ -571,3 +571,28 @@ shows it.
        same for ``make reset_phase_bad`` and the clk_peak reset's bound.
      - ``make bench_bad`` (five inputs, each failing on its run),
        ``make reset_phase_bad`` (14 and 16 of 136 releases miss)
+   * - H4
+     - Mutant 92 adds about 20 cycles once per grid-row crossing to ingress
+       B, which needs at most 8 cycles per row, while the lanes take 32
+       cycles per row at two lanes. No traffic lets ingress B set the rate,
+       so a rate case cannot catch it, nor mutant 19, which moves every
+       group one cycle earlier.
+     - moderate
+     - The specification states the latency on an idle engine, 74 +
+       floor(7 / ``LANES``) clk_core cycles from edge X to a row's first
+       record, from a table of the registers on the path, and the cases
+       ``latency`` and ``latency_grid`` measure it on rectified row 0 and
+       on row 253 after a grid-row crossing.
+     - Mutants check: 19 (76 cycles) and 92 (95 cycles) caught, 30 of 30
+       and 17 of 20; ``make bench_bad``, one cycle more and one less
+       (``runs/mutants.rst``)
+   * - H5
+     - Mutant 111 is argued away only with ``test_mode`` low, and a proof
+       with ``test_mode`` free refutes it. The mutants check already tries a
+       proof of every survivor, so a project proof would copy a sign-off
+       step.
+     - moderate
+     - No project proof. 111 is recorded as differing only with
+       ``test_mode`` high, where the specification defines no function, and
+       96 and 102 keep their arguments and stay listed.
+     - ``runs/mutants.rst``, section "Release 2.1"

@@ -463,10 +463,13 @@ row 0, which crosses no grid row, and fails on rectified row 253::
    mutant 19: first record of rectified row 0 taken 76 clk_core cycles after edge X at 62403.125 ns, not 77
    mutant 92: first record of rectified row 253 taken 95 clk_core cycles after edge X at 162459.375 ns, not 77
 
-A copy of the testbench in the build folder with the figure set to 78
-failed the latency run once on the RTL::
+The testbench then took the figure from ``LANES`` as the specification
+gives it, and ``make bench_bad`` gained two runs that expect one cycle more
+on ``latency`` and one less on ``latency_grid``. Both failed on the RTL
+(commit 9c3fdbc)::
 
-   first record of rectified row 0 taken 77 clk_core cycles after edge X at 62403.125 ns, not 78
+   bench_bad: latency_late fails as it must: first record of rectified row 0 taken 77 clk_core cycles after edge X at 5859.375 ns, not 78
+   bench_bad: latency_grid_early fails as it must: first record of rectified row 253 taken 77 clk_core cycles after edge X at 58471.875 ns, not 76
 
 .. list-table::
    :header-rows: 1
