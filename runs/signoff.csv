@@ -14,7 +14,7 @@ tce,hold_slack_ns,0.096926
 tce,max_delays_ns,6.25
 tce,outline_ratio,1.59984
 tce,period_ns,6.25
-tce,power_mw,131.348
+tce,power_mw,131.349
 tce,row_issue_ratio,1
 tce,setup_slack_ns,0.17308
 tce,synth_cells,146856
@@ -36,7 +36,7 @@ tce_eco,hold_slack_ns,0.096787
 tce_eco,max_delays_ns,6.25
 tce_eco,outline_ratio,1.59984
 tce_eco,period_ns,6.25
-tce_eco,power_mw,131.358
+tce_eco,power_mw,131.359
 tce_eco,row_issue_ratio,1
 tce_eco,setup_slack_ns,0.120751
 tce_eco,synth_cells,146856

@@ -381,3 +381,17 @@ with derates the models lie within 0.005 ns (typical), 0.007 ns (slow) and
 0.004 ns (fast) of the block for ``tce``, and within 0.005, 0.006 and
 0.004 ns for ``tce_eco``; without derates the largest differences are
 0.119, 0.193 and 0.079 ns.
+
+Release 2.1
+-----------
+
+Record. ``signoff run signoff/tce.toml -j 4 --only
+bench,size,placement,routing,power,slack,exceptions,constrained,goals
+--record`` on commit 7c86558 with the build of release 2.0's RTL, and the
+same for ``signoff/tce_eco.toml`` with ``frozen`` added on commit a30dc43
+in a clone with the same build, passed every check they ran. Of the
+figures, only the power at the workload moved, since the testbench now
+drives its inputs 0.4 of a period after the edge: ``tce`` 131.348 to
+131.349 mW, ``tce_eco`` 131.358 to 131.359 mW. Setup (+0.173 and
++0.121 ns), hold (+0.097 ns), cell counts, areas and the 0.127% of cells
+changed by the pin move are unchanged.
