@@ -8,6 +8,50 @@ against the limits of its own commit: the lock of release 2.0 bounds the
 die at 5,200,000 um2, which 1.0 to 1.2 exceed, as 1.0 exceeds the later
 power goal. The newest release comes first.
 
+Release 2.1
+-----------
+
+Release 2.1 is commit 1b6f9c9. Its RTL, flow and settings are release
+2.0's, so it rebuilds 2.0's layouts and uses 2.0's masks, and it is signed
+off again against the limits of release 2.0 (clk_core 6.25 ns, crossings
+within 6.25 ns, power at most 134 mW). What changed is the testbench:
+
+- Every input reaches its pin 0.4 of its clock's period after the edge at
+  which the bench sets it, so that the RTL and the netlists take it at the
+  next edge alike, and edge E of a core reset is the next clk_core edge
+  after the release at any period. The bench of 2.0 released
+  ``rst_core_n`` at an edge that the design already sampled, and read the
+  tready rise one clk_core cycle short.
+- ``+core_phase`` releases the core reset at each of the eight phases of E
+  against clk_peak at 6.25 ns. The lower end of the tready bound is checked
+  after every core reset and the upper end after every pulse long enough
+  for it, with the new case ``reset_core_long`` (18 cycles). The clk_peak
+  reset's bound is checked at both ends.
+- The specification states the latency of a row on an idle engine,
+  74 + floor(7 / ``LANES``) clk_core cycles, and the cases ``latency`` and
+  ``latency_grid`` check it, which catches mutants 19 and 92.
+- ``make bench_bad`` and ``make reset_phase_bad`` move each end of a bound
+  by the phase spacing, and each of their runs must fail.
+
+Build
+~~~~~
+
+Release 2.1 is built by ``make THREADS=8`` on a clone of its commit with
+build/ linked to an empty folder, as the README says.
+
+Figures
+~~~~~~~
+
+The README gives the targets against the results of the record and release
+runs (``runs/signoff.rst``, section "Release 2.1", and
+``runs/testbench_2_1.rst``). The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on
+a clean clone of commit 1b6f9c9 with build/ linked to an empty folder, gave
+``SIGNOFF PASS`` for ``tce`` (30 checks) and ``tce_eco`` (31 checks) after
+every own check, ``make bench_bad`` included. Its routed DEF and GDS of both
+revisions have the digests of the 2.0 rebuild on which the kit deck's extra
+DRC rules ran (``runs/drc_full.rst``, section "Release 2.0"), so those
+results stand for 2.1.
+
 The 170 MHz grade
 -----------------
 
@@ -16,8 +60,9 @@ three decision runs through placement, the clock tree and global route. The
 best came within 0.024 ns of setup after global route but left the skew
 over the SRAM pins at 0.557 ns against the planned 0.55 ns, and no run met
 the congestion bar, so the grade was not built (``runs/grade_170.rst``,
-specification section "Speed grade of 170 MHz"). The locked bench cannot
-pass at that period (README, open items).
+specification section "Speed grade of 170 MHz"). The bench of release 2.0
+could not pass at that period, and that of release 2.1 passes every run on
+the RTL there (``runs/testbench_2_1.rst``).
 
 Release 2.0
 -----------
@@ -50,10 +95,11 @@ checks) and ``tce_eco`` (31 checks) after every own check
 rules ran later on the rebuilt layouts of the same commit
 (``runs/drc_full.rst``, section "Release 2.0").
 
-From the commit that locked the limits of the 170 MHz grade, a sign-off of
-2.0's layouts fails the SDC check on the 6.25 ns period and crossing bound,
-and ``tb/pending`` lists these. A sign-off of commit 27436fd against that
-commit's own limits passes as above.
+From the commit that locked the limits of the 170 MHz grade until release
+2.1, which returned to 2.0's limits, a sign-off of 2.0's layouts failed the
+SDC check on the 6.25 ns period and crossing bound, and ``tb/pending``
+listed these. A sign-off of commit 27436fd against that commit's own limits
+passes as above.
 
 Release 1.2
 -----------

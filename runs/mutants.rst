@@ -495,5 +495,7 @@ Mutants 96, 102 and 111 stay survivors, with the arguments given above
 (mutant 111 is the former 110). Mutant 111 differs only with ``test_mode``
 high, where the specification defines no function. The mutants check tries
 a proof of every survivor, and its attempts on these three were still
-undecided at their limit in this run. The latency check was not run on the
-synthesized or routed netlists.
+undecided at their limit in this run. The release run of commit 1b6f9c9
+gave the same bars and survivors, and its gate-level runs measured 77 cycles
+on both rows on the synthesized and the routed netlists
+(``runs/signoff.rst``, section "Release 2.1").

@@ -395,3 +395,38 @@ drives its inputs 0.4 of a period after the edge: ``tce`` 131.348 to
 131.349 mW, ``tce_eco`` 131.358 to 131.359 mW. Setup (+0.173 and
 +0.121 ns), hold (+0.097 ns), cell counts, areas and the 0.127% of cells
 changed by the pin move are unchanged.
+
+Release run. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean
+clone of commit 1b6f9c9 with build/ linked to an empty folder ran from
+04:57 to 06:56 UTC and ended with ``signoff: every own check and the
+sign-off command passed on tce and tce_eco`` and exit 0. The own checks
+gave the figures of release 2.0 (xcheck, ``reset_phase`` 1,632.996 to
+1,641.746 ns at 136 phases, scan shift of 28,048 flops in 16 chains, router
+DRC 0 on both, 0.127% of cells changed, 62 spare clusters, clock tree
+2.615 / 0.484 ns and 2.621 / 0.490 ns, proofs of the synthesis 32 s, the
+routed base 31 s and the ECO netlist 32 s, the inverted flop refuted in
+frame 11), and every bad input failed as it must, the seven runs of ``make
+bench_bad`` and the two of ``make reset_phase_bad`` among them.
+
+``tce``: ``SIGNOFF PASS`` with 30 checks. Power 131.35 mW, setup
++0.173 ns, hold +0.097 ns, DRC 0 of the 590 main rules, LVS passes, static
+drop 0.115% (1.38 mV), lines 97.5% and branches 96.5%, mutants 30 of 30 and
+17 of 20 (survivors 96, 102 and 111), gatesim 24 of 24, the record within
+2% (23 of 23 figures).
+
+``tce_eco``: ``SIGNOFF PASS`` with 31 checks (frozen included). Power
+131.36 mW, setup +0.121 ns, hold +0.097 ns, 0.127% of cells changed, DRC 0,
+LVS passes, static drop 0.115%, the same coverage and mutants.
+
+The views passed their comparisons: parasitics equal to sign-off's at the
+median at all three corners, and the port arcs with the SDC's derates within
+0.005, 0.007 and 0.004 ns (typical, slow, fast) of the routed block for
+``tce`` and 0.005, 0.006 and 0.004 ns for ``tce_eco``.
+
+Digests of the routed layouts of this run (GDS times left out), equal to
+those of the 2.0 rebuild in ``runs/drc_full.rst``::
+
+   a24346905207b123d876a382745bef7184289ce81e6cb2fe3aaf33bafe66314b  base.def
+   0f12befef3dad3a62e10998917f34247c4d3ece179ab62005eeb767864f0fbce  base.gds
+   42047e9217fc99537bc248de712eb4b33c6efc42797ae8782ed3b465351438a8  eco.def
+   b82cf5d9240e3410af780dea6bebc36c4b457fc27a8a9ee10596dca9c0ee7784  eco.gds
