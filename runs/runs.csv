@@ -76,7 +76,7 @@ grade_170_attempt3_global_route,-0.024,-0.418,0.097,0,,,4c4a732,2026-12-24
 drc_extra_rules_2.0,,,,,0,,2ac8a41,2026-12-24
 drc_extra_rules_2.0_eco,,,,,0,,2ac8a41,2026-12-24
 ci_dry_2.0_grade,,,,,,,34f1a75,2026-12-24
-record_2.1,0.173,,0.097,,,,7c86558,2026-12-24
+record_2.1,0.173,,0.097,,,,2855c20,2026-12-24
 record_2.1_eco,0.121,,0.097,,,,a30dc43,2026-12-24
 signoff_release_2.1,0.173,0.000,0.097,,0,,1b6f9c9,2026-12-24
 signoff_release_2.1_eco,0.121,0.000,0.097,,0,,1b6f9c9,2026-12-24

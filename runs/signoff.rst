@@ -387,7 +387,7 @@ Release 2.1
 
 Record. ``signoff run signoff/tce.toml -j 4 --only
 bench,size,placement,routing,power,slack,exceptions,constrained,goals
---record`` on commit 7c86558 with the build of release 2.0's RTL, and the
+--record`` on commit 2855c20 with the build of release 2.0's RTL, and the
 same for ``signoff/tce_eco.toml`` with ``frozen`` added on commit a30dc43
 in a clone with the same build, passed every check they ran. Of the
 figures, only the power at the workload moved, since the testbench now
