@@ -79,10 +79,12 @@ max = 1.015
 [[goal]]
 figure = "bench_profiles_per_s"
 
-# outline of release 2.0: 6.4% below the die of releases 1.0 to 1.2 (5,556,629 um2), about 66.7% starting utilization, 1.6:1, long edge south
+# outline: 62% starting utilization of the frozen RTL's cells and macros, 1.6:1, long edge south; the die of releases
+# 1.0 to 1.2 (5,556,629 um2) started the same logic at 61.9%, and this band holds the start within 61.4% to 62.5%
 [[goal]]
 figure = "die_area_um2"
-max = 5200000
+min = 5500000
+max = 5600000
 
 [[goal]]
 figure = "outline_ratio"
