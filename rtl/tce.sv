@@ -421,6 +421,7 @@ module tce
   logic        c_row_ready;
   logic        pflags_valid [3];
   logic [1:0]  pflags [3];
+  logic [1:0]  held_flags [3];
 
   tce_rectify u_rectify_a (
     .clk            (clk_core),
@@ -437,7 +438,8 @@ module tce
     .out_ready      (a_row_ready),
     .out_row        (a_row),
     .pflags_valid   (pflags_valid[CAMERA_A]),
-    .pflags         (pflags[CAMERA_A])
+    .pflags         (pflags[CAMERA_A]),
+    .held_flags     (held_flags[CAMERA_A])
   );
 
   tce_rectify u_rectify_b (
@@ -455,7 +457,8 @@ module tce
     .out_ready      (b_row_ready),
     .out_row        (b_row),
     .pflags_valid   (pflags_valid[CAMERA_B]),
-    .pflags         (pflags[CAMERA_B])
+    .pflags         (pflags[CAMERA_B]),
+    .held_flags     (held_flags[CAMERA_B])
   );
 
   tce_rectify u_rectify_c (
@@ -473,7 +476,8 @@ module tce
     .out_ready      (c_row_ready),
     .out_row        (c_row),
     .pflags_valid   (pflags_valid[CAMERA_C]),
-    .pflags         (pflags[CAMERA_C])
+    .pflags         (pflags[CAMERA_C]),
+    .held_flags     (held_flags[CAMERA_C])
   );
 
   // window, candidates, lanes and select
@@ -542,6 +546,9 @@ module tce
     .pflags_b       (pflags[CAMERA_B]),
     .pflags_valid_c (pflags_valid[CAMERA_C]),
     .pflags_c       (pflags[CAMERA_C]),
+    .held_flags_a   (held_flags[CAMERA_A]),
+    .held_flags_b   (held_flags[CAMERA_B]),
+    .held_flags_c   (held_flags[CAMERA_C]),
     .profile_start  (profile_start),
     .cfg_incomplete (cfg_incomplete),
     .cfg_discarded  (cfg_discarded),

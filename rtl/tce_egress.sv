@@ -17,6 +17,9 @@ module tce_egress (
   input  logic [1:0]  pflags_b,
   input  logic        pflags_valid_c,
   input  logic [1:0]  pflags_c,
+  input  logic [1:0]  held_flags_a,
+  input  logic [1:0]  held_flags_b,
+  input  logic [1:0]  held_flags_c,
   input  logic        profile_start,
   input  logic        cfg_incomplete,
   input  logic        cfg_discarded,
@@ -33,10 +36,14 @@ module tce_egress (
   localparam logic [11:0] RESIDUAL_SATURATED = 12'd4094;
 
   // per-camera core flags, two profiles deep
+  logic       skip_owed;
+
   logic [1:0] pflags_in [CAMERAS];
   logic       pflags_push [CAMERAS];
   logic [1:0] pflags_head [CAMERAS];
   logic       pflags_present [CAMERAS];
+  logic [1:0] pflags_open [CAMERAS];
+  logic [1:0] held_flags [CAMERAS];
   logic       flags_pop;
 
   assign pflags_in[0] = pflags_a;
@@ -45,6 +52,9 @@ module tce_egress (
   assign pflags_push[0] = pflags_valid_a;
   assign pflags_push[1] = pflags_valid_b;
   assign pflags_push[2] = pflags_valid_c;
+  assign held_flags[0] = held_flags_a;
+  assign held_flags[1] = held_flags_b;
+  assign held_flags[2] = held_flags_c;
 
   for (genvar camera = 0; camera < CAMERAS; camera++) begin : g_pflags
     logic [1:0] flags_entry [2];
@@ -75,6 +85,14 @@ module tce_egress (
 
     assign pflags_head[camera] = flags_entry[0];
     assign pflags_present[camera] = (count != 2'd0);
+
+    // flags of profiles still open
+    // The front entry, or the entry being pushed into an empty queue,
+    // belongs to an owed end record when there is one.
+    assign pflags_open[camera] = (flags_entry[1] & {2{count == 2'd2}})
+                               | (flags_entry[0] & {2{count != 2'd0 && !skip_owed}})
+                               | (pflags_in[camera] & {2{pflags_push[camera] && (count != 2'd0 || !skip_owed)}})
+                               | held_flags[camera];
   end
 
   // end record flags
@@ -136,11 +154,8 @@ module tce_egress (
   assign abort_write = abort_request & ~full;
   assign aborts_waiting_next = aborts_waiting + 2'(abort_rise) - 2'(abort_write);
 
-  // an owed end record ahead in the queue still waits for the flags in
-  // front of the pflags queues, so the aborted profile has none yet
-  assign collected_flags = {pflags_head[2] & {2{pflags_present[2] & ~|owed}},
-                            pflags_head[1] & {2{pflags_present[1] & ~|owed}},
-                            pflags_head[0] & {2{pflags_present[0] & ~|owed}}};
+  assign skip_owed = |owed;
+  assign collected_flags = {pflags_open[2], pflags_open[1], pflags_open[0]};
 
   always_comb begin
     global_flags = {4'b0000, saturated, discarded | cfg_discarded, cfg_incomplete, 1'b0};

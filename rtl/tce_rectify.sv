@@ -18,7 +18,8 @@ module tce_rectify
   output rect_row_t   out_row,
 
   output logic        pflags_valid,
-  output logic [1:0]  pflags
+  output logic [1:0]  pflags,
+  output logic [1:0]  held_flags
 );
 
   // ring slots follow a row count that runs on across profiles, so the next
@@ -204,5 +205,22 @@ module tce_rectify
       end
     end
   end
+
+  // flags not yet handed over
+  // A clk_peak reset clears this unit in the cycle in which egress writes
+  // the aborted end record, so egress reads them here instead.
+  logic end_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_pending <= 1'b0;
+    end else if (profile_end_take) begin
+      end_pending <= 1'b1;
+    end else if (out_valid && out_ready && out_row.last) begin
+      end_pending <= 1'b0;
+    end
+  end
+
+  assign held_flags = {range_seen, overflow_seen} | (profile_flags & {2{end_pending}});
 
 endmodule
