@@ -79,7 +79,8 @@ Resets and test
 
 ``rst_core_n`` and ``rst_peak_n`` are active low and asynchronous at the pins.
 They may be asserted and released at any time, each alone or together, and
-need no relation to either clock. A reset of ``clk_core`` needs ``clk_peak``
+need no relation to either clock. A pulse acts only if a ``clk_peak`` edge
+samples it low, so one shorter than a ``clk_peak`` cycle may be ignored. A reset of ``clk_core`` needs ``clk_peak``
 running, because the core takes its reset only after the peak side has
 stopped the stream inputs. ``test_mode`` must be 0 in functional use. In scan
 test it is 1, which opens every clock gate and hands both resets straight to

@@ -101,15 +101,20 @@ A peak column is a 16-bit unsigned 12.4 value. 16'hFFFF is an empty slot.
 
 A row is one or two beats of four slots, at most eight peaks, and every
 sensor row is sent. An empty row is one beat of empty slots. A row ends at the
-beat with ``tlast`` set or at its second beat. Camera A and B inputs take one
-beat per two cycles, camera C one beat per cycle.
+beat with ``tlast`` set, at its second beat, or at a beat with another row
+tag, which then takes its outcome from the table below. Camera A and B inputs
+take one beat per two cycles on average, and each input's two-entry port
+buffer can take two beats on consecutive cycles. Camera C takes one beat per
+cycle.
 
 Each stream input expects rows 0 to ``LAST_ROW`` in order. Between profiles
-it waits for a first-row beat, and holds that beat (``tready`` low) until all
-three inputs hold one and, if a configuration packet is pending, until the
-core has applied it. The outcome of every other beat is given in the table
+it waits for a first-row beat, and holds that beat in its output register
+until all three inputs hold one and, if a configuration packet is pending,
+until the core has applied it, and ``tready`` falls once its two-entry port
+buffer is full. The outcome of every other beat is given in the table
 below. The profile's end record carries the flag named there, for the camera
-that saw the beat. Events between two profiles count for the later one.
+that saw the beat. Events between two profiles count for the later one. A
+reset of ``clk_peak`` clears the flags of events before it.
 
 .. list-table:: Stream input outcomes
    :header-rows: 1
@@ -120,7 +125,8 @@ that saw the beat. Events between two profiles count for the later one.
    * - row beat with the expected row tag
      - first beat of that row
      -
-   * - beat with the tag of the open row, before the row has ended
+   * - row beat (type 0 to 2) with the tag of the open row, before the row has
+       ended
      - second beat of that row (its type is ignored)
      -
    * - beat with the tag of the open row after the row has ended
@@ -187,7 +193,8 @@ Point output
      - rectified row
 
 Every profile that reaches the core ends with an end record, which has
-``pt_tlast`` set and residual 12'hFFF.
+``pt_tlast`` set and residual 12'hFFF; one aborted end record ends every
+profile that a reset of ``clk_peak`` finds open in the core.
 
 .. list-table:: End record
    :header-rows: 1
@@ -258,8 +265,8 @@ Every profile that reaches the core ends with an end record, which has
      - a reset of ``clk_peak`` aborted the profile
    * - 1
      - ``cfg_incomplete``
-     - a reset cut a configuration packet, and no whole packet has been
-       applied since (the state at the end record)
+     - a reset of ``clk_peak`` cut a configuration packet, and no whole
+       packet has been applied since (the state at the end record)
    * - 2
      - ``discarded``
      - configuration beats outside a packet were discarded since the previous
@@ -286,13 +293,18 @@ value in ``tdata[31:0]``. Bits 63:48 are ignored. A packet is a header beat at
 address 16'h0000, then any number of register beats, and ends at the beat with
 ``tlast`` set (a header with ``tlast`` is an empty packet). Writes to
 addresses that the map does not list are ignored. Values take effect for the
-next profile that enters the core. A header inside an open packet is ignored.
+next profile that enters the core. Writes take effect one by one as the core
+takes them, so those ahead of a reset's cut are kept. A header inside an open
+packet is ignored, but its ``tlast`` ends the packet.
 While the core discards beats up to a ``tlast``, a header is discarded too.
 An empty packet counts as a whole packet and clears ``cfg_incomplete``. A
 reset of ``clk_peak`` closes the core's open packet and ends a discard. At
 most seven packets can wait for the core to apply them, where a run of beats
 that the core will discard up to its ``tlast`` counts as a packet. While
-seven wait, camera A's ``tready`` stays low for configuration beats.
+seven wait, camera A takes no more configuration beats than its port buffer
+holds. A packet, or a run of beats that the core discards, ends before camera
+A's next first-row beat. A reset of ``clk_peak`` discards the packets that
+have not reached the core, without a flag, so they are sent again.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -331,7 +343,7 @@ seven wait, camera A's ``tready`` stays low for configuration beats.
    * - 16'h0010 to 16'h0012
      - ``HX0`` to ``HX2``
      - 23:0, signed
-     - 16'h10_0000, 0, 0
+     - 24'h10_0000, 0, 0
      - reprojection, column numerator
    * - 16'h0013
      - ``HX3``
@@ -341,7 +353,7 @@ seven wait, camera A's ``tready`` stays low for configuration beats.
    * - 16'h0014 to 16'h0016
      - ``HY0`` to ``HY2``
      - 23:0, signed
-     - 0, 16'h10_0000, 0
+     - 0, 24'h10_0000, 0
      - reprojection, row numerator
    * - 16'h0017
      - ``HY3``
@@ -356,7 +368,7 @@ seven wait, camera A's ``tready`` stays low for configuration beats.
    * - 16'h001B
      - ``HZ3``
      - 31:0, signed
-     - 16'h10_0000
+     - 32'h0010_0000
      -
    * - 16'h0020
      - ``GAIN``
@@ -366,17 +378,17 @@ seven wait, camera A's ``tready`` stays low for configuration beats.
    * - 16'h0021
      - ``KZ``
      - 23:0
-     - 16'h10_0000
+     - 24'h10_0000
      - depth scale
    * - 16'h0022
      - ``KX``
      - 17:0, signed
-     - 16'h1_0000
+     - 18'h1_0000
      - X scale, 2.16
    * - 16'h0023
      - ``KY``
      - 17:0, signed
-     - 16'h1_0000
+     - 18'h1_0000
      - Y scale, 2.16
    * - 16'h0024
      - ``CX``

@@ -170,7 +170,7 @@ linked to an empty folder.
      - record
    * - Throughput, row of 64 candidates
      - 64 / ``LANES`` core cycles (``row_issue_ratio`` at most 1.015)
-     - 32 cycles at two lanes (ratio 1.0), 2,442 profiles of 2,048 rows/s
+     - 32 cycles at two lanes (ratio 1.0), 2,441 profiles of 2,048 rows/s
      - the same
      - record
    * - Setup at 6.25 ns and 10 ns, slow corner, 5% OCV
@@ -364,7 +364,7 @@ its figures within the record's 2%. Its power is 129.25 mW (``tce``) and
      - record
    * - Throughput, row of 64 candidates
      - 64 / ``LANES`` core cycles (``row_issue_ratio`` at most 1.015)
-     - 32 cycles at two lanes (ratio 1.0), 2,442 profiles of 2,048 rows/s
+     - 32 cycles at two lanes (ratio 1.0), 2,441 profiles of 2,048 rows/s
      - the same
      - record
    * - Setup at 6.25 ns and 10 ns, slow corner, 5% OCV

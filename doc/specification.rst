@@ -459,8 +459,8 @@ read sides of the crossings and the whole datapath from ingress to the
 triangulator in reset. This aborts the open profile: rows in flight are
 discarded, the window is emptied and the sequence count restarts. Records
 already in the output queue are still sent, and ``pt_tvalid`` keeps its
-AXI4-Stream behaviour throughout. If a profile was open in the core, the
-output queue then receives an end record with flag ``aborted`` set, and with
+AXI4-Stream behaviour throughout. If profiles were open in the core, the
+output queue then receives one end record with flag ``aborted`` set, and with
 flag ``saturated`` if a saturated point record of that profile entered the
 queue before it. The configuration registers and the grids are kept. A
 configuration packet that was open in the core when the reset came sets
