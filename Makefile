@@ -179,7 +179,9 @@ reset_phase_bad: $(RESET_PHASE_BENCH) $(RTL_FILES)
 # at the phase of the lowest tready reading and malformed at the highest, and
 # the readings after a clk_peak reset sit 6 ns above the lower end and 4 ns
 # below the upper end, so those ends move by 6.5 and 4.5 ns. The latency
-# runs expect one cycle more or less than the specification's figure.
+# runs expect one cycle more or less than the specification's figure. The
+# abort run clears camera B's overflow flag in the aborted end record, which
+# the case requires.
 BENCH_BAD_DIR := build/bench_bad
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 COMMA := ,
@@ -205,6 +207,7 @@ bench_bad: $(BENCH_FILES) $(RTL_FILES)
 	$(call bench_bad_run,peak_upper_lowered,+test=cut_packet +core_phase=6 +peak_upper_cut_ns=4.5,after the release of rst_peak_n$(COMMA) outside)
 	$(call bench_bad_run,latency_late,+test=latency +latency_extra_cycles=1,clk_core cycles after edge X at [0-9.]* ns$(COMMA) not 78)
 	$(call bench_bad_run,latency_grid_early,+test=latency_grid +latency_extra_cycles=-1,clk_core cycles after edge X at [0-9.]* ns$(COMMA) not 76)
+	$(call bench_bad_run,abort_flag_dropped,+test=abort_end_taken +abort_flag_drop=004000,without all of the flags)
 
 # timing of both revisions at the 170 MHz grade
 # Each revision's routed database is timed with sign-off's slow-corner SPEF,

@@ -70,7 +70,7 @@
       "+test=backpressure,saturated +core_phase=7",
       "+test=malformed +core_phase=2",
       "+test=rectify +core_phase=1",
-      "+test=reset_peak,saturated_abort +core_phase=1",
+      "+test=reset_peak,saturated_abort,abort_mid_profile,abort_end_taken +core_phase=1",
       "+test=reset_core,saturated_reset,reset_core_long +core_phase=2",
       "+test=cut_packet,latency,latency_grid +core_phase=6",
       "+test=random +seed=1 +core_phase=3"

@@ -22,7 +22,11 @@ RESET_KIND, RESET_POINT, RESUME_A, RESUME_B, RESUME_C = 4, 5, 6, 7, 8
 READY_PATTERN, INPUT_GAPS, MEASURE, MEASURED_LAST_ROW, RESET_LENGTH = 9, 10, 11, 12, 13
 ABORT_FLAGS, SECOND_RESET, THIRD_RESET, STALL_START = 14, 15, 16, 17
 PAUSE_POINT, PAUSE_LENGTH, ABORT_GLOBAL = 18, 19, 20
-CONTROL_LINES = 21
+ABORT_REQUIRED = 21
+CONTROL_LINES = 22
+
+# line 21 is left out while it is 0, so that earlier cases keep their files
+BASE_CONTROL_LINES = 21
 
 NO_RESET, PEAK_RESET, CORE_RESET = 0, 1, 2
 
@@ -207,7 +211,10 @@ class Case:
         self.control[RECORDS] = len(self.expected)
         lines = [f"{(tlast & 1) << 96 | tdata:025x}" for tdata, tlast in self.expected]
         write_lines(os.path.join(folder, "expected.hex"), lines or ["0" * 25])
-        write_lines(os.path.join(folder, "control.hex"), [f"{value:08x}" for value in self.control])
+        control = self.control
+        if control[ABORT_REQUIRED] == 0:
+            control = control[:BASE_CONTROL_LINES]
+        write_lines(os.path.join(folder, "control.hex"), [f"{value:08x}" for value in control])
         ends = [tdata for tdata, tlast in self.expected if tlast]
         points = len(self.expected) - len(ends)
         flags = " ".join(f"{(tdata & 0xFFFFFFFF):08x}" for tdata in ends)
@@ -954,6 +961,146 @@ def saturated_reset():
     return case
 
 
+# camera flags of an aborted end record
+
+ABORT_LAST = 250
+# Camera A's sensor row m is taken at its port only once row m - 66 has left
+# delay A, after the C rows up to m - 9 were written, which needs every A and
+# B rectified row up to m - 73 verified. The core has then corrected every
+# sensor row up to m - 73 of every camera.
+ABORT_LAG = 73
+
+
+def packed_flags(flags):
+    return flags["a"] | flags["b"] << 8 | flags["c"] << 16
+
+
+def sent_rows(scene, rows):
+    return {camera: scene.rows(camera)[:rows] for camera in m.CAMERAS}
+
+
+def abort_mid_profile():
+    case = Case("abort_mid_profile")
+    config = Config()
+
+    # The row offset falls from three rows at sensor row 0 toward 0 at sensor
+    # row 256, so rectified rows 48, 132 and 217 each take two sensor rows,
+    # and grid column 0 pulls peaks 12.5 pixels left.
+    grid = [m.grid_word(-200 if n % 16 == 0 else 0, 48 if n < 16 else 0) for n in range(32)]
+    registers = {"LAST_ROW": ABORT_LAST, "TOLERANCE": 100}
+    case.extend("a", config.packet(registers, {camera: grid for camera in m.CAMERAS}))
+    setup = case.mark("a")
+
+    def profile(last):
+        scene = Scene(config, None, last=last, ordered=True)
+        for s in range(last + 1):
+            columns = [6000 + 7000 * k + s % 50 for k in range(8)]
+            if s == 5:
+                columns[7] = 10
+            scene.sensor["a"][s] = list(columns)
+            scene.sensor["b"][s] = [x - 300 if x != 10 else x for x in columns]
+            scene.sensor["c"][s] = list(columns)
+        return scene
+
+    # The reset comes once camera A has sent rows up to 232, just after the
+    # point records of rectified row 160 have been taken.
+    reset_row = 232
+    scene = profile(ABORT_LAST)
+    case.add_scene(scene)
+    reset_point = setup + 2 * (reset_row + 1)
+
+    resume_a = case.mark("a")
+    case.extend("a", config.packet({"LAST_ROW": LAST}))
+    starts = {camera: case.mark(camera) for camera in m.CAMERAS}
+    case.add_scene(profile(LAST))
+
+    grids = config.grids
+    case.control[RESET_KIND] = PEAK_RESET
+    case.control[RESET_POINT] = reset_point
+    case.control[RESUME_A] = resume_a
+    case.control[RESUME_B] = starts["b"]
+    case.control[RESUME_C] = starts["c"]
+    case.control[RESET_LENGTH] = 3
+    case.control[ABORT_FLAGS] = packed_flags(m.collected_flags(grids, [sent_rows(scene, ABORT_LAST + 1)],
+                                                               ABORT_LAST))
+    case.control[ABORT_REQUIRED] = packed_flags(m.collected_flags(
+        grids, [sent_rows(scene, reset_row - ABORT_LAG + 1)], ABORT_LAST))
+    case.control[ABORT_GLOBAL] = m.ABORTED
+    assert case.control[ABORT_REQUIRED] == 0xC0C0C0
+    engine = m.Engine()
+    engine.run(case.beats["a"][:setup], [], [])
+    engine.reset_peak(profile_open=True)
+    case.expected = engine.run(case.beats["a"][resume_a:], case.beats["b"][starts["b"]:],
+                               case.beats["c"][starts["c"]:])
+    return case
+
+
+def abort_end_taken():
+    rng = random.Random(1919)
+    case = Case("abort_end_taken")
+    config = Config()
+
+    # Grid column 0 of cameras A and C pulls peaks 12.5 pixels left, and grid
+    # column 15 of camera B moves peaks up one row.
+    left = [m.grid_word(-200 if n % 16 == 0 else 0, 0) for n in range(32)]
+    up = [m.grid_word(0, -16 if n % 16 == 15 else 0) for n in range(32)]
+    grids = {"a": left, "b": up, "c": left}
+    case.extend("a", config.packet({"LAST_ROW": LAST}, grids))
+    registers = config.registers
+    setup = case.mark("a")
+
+    def points(scene, rows, per_row):
+        for r in rows:
+            for k in range(per_row):
+                directed_point(scene, registers, r, 9000 + 5000 * k + rng.randint(0, 15),
+                               rng.randint(30, 300) * PX, rng.randint(-20, 20))
+
+    # Range on camera A at row 5 and on camera C at row 7, and a ninth B
+    # peak on rectified row 20 from sensor row 21. Only the last rows have
+    # points, so with pt_tready low the pipeline stalls once the rectifiers
+    # have taken the profile's end and still hold its last rows.
+    scene = Scene(config, rng, ordered=True)
+    scene.sensor["a"][5].append(10)
+    scene.sensor["c"][7].append(10)
+    scene.sensor["b"][20] = [14 * 4096 + 200 * n for n in range(8)]
+    scene.sensor["b"][21] = [15 * 4096 + 1000]
+    points(scene, range(56, LAST + 1), 8)
+    case.add_scene(scene)
+
+    resume = {camera: case.mark(camera) for camera in m.CAMERAS}
+    scenes = [scene]
+    for _ in range(2):
+        following = Scene(config, rng, ordered=True)
+        points(following, range(LAST + 1), 2)
+        case.add_scene(following)
+        scenes.append(following)
+    # Camera A then takes rows 0 to 6 of profile 3, one beat each, before
+    # the stall reaches it, and the reset follows the last of them.
+    reset_point = first_row_beats(case.beats["a"])[2] + 7
+
+    case.control[RESET_KIND] = PEAK_RESET
+    case.control[RESET_POINT] = reset_point
+    case.control[RESUME_A] = resume["a"]
+    case.control[RESUME_B] = resume["b"]
+    case.control[RESUME_C] = resume["c"]
+    case.control[READY_PATTERN] = 3
+    case.control[STALL_START] = 0
+    case.control[RESET_LENGTH] = 4
+    # Profiles 2 and 3 may be open in the core too, and carry no flag.
+    grids = config.grids
+    case.control[ABORT_FLAGS] = packed_flags(m.collected_flags(
+        grids, [sent_rows(profile, LAST + 1) for profile in scenes], LAST))
+    case.control[ABORT_REQUIRED] = packed_flags(m.collected_flags(grids, [sent_rows(scene, LAST + 1)], LAST))
+    assert case.control[ABORT_FLAGS] == case.control[ABORT_REQUIRED] == 0x804080
+    case.control[ABORT_GLOBAL] = m.ABORTED
+    engine = m.Engine()
+    engine.run(case.beats["a"][:setup], [], [])
+    engine.reset_peak(profile_open=True)
+    case.expected = engine.run(case.beats["a"][resume["a"]:], case.beats["b"][resume["b"]:],
+                               case.beats["c"][resume["c"]:])
+    return case
+
+
 def tolerance_geometry():
     """An odd HX0, so that the low bits of u reach the x numerator."""
     registers = midpoint_geometry()
@@ -1078,7 +1225,7 @@ def latency_grid():
 BUILDERS = [workload, mixed, conflicts, boundaries, config_mid, backpressure, malformed,
             rectify, reset_peak, reset_core, cut_packet, random_traffic,
             saturated, saturated_abort, saturated_reset, tolerance, reset_core_long,
-            latency, latency_grid]
+            latency, latency_grid, abort_mid_profile, abort_end_taken]
 
 
 def main(names):

@@ -271,6 +271,21 @@ def rectify(grid, sensor_rows, last):
     return [row + [EMPTY] * (8 - len(row)) for row in rows], flags
 
 
+def collected_flags(grids, profiles, last):
+    """Camera flags of an aborted end record.
+
+    profiles holds, for every profile that the reset finds open in the core,
+    the sensor rows of each camera that the core has corrected. Only the core
+    flags are collected, and one aborted end record carries those of every
+    such profile.
+    """
+    flags = {camera: 0 for camera in CAMERAS}
+    for sensor in profiles:
+        for camera in CAMERAS:
+            flags[camera] |= rectify(grids[camera], sensor[camera], last)[1]
+    return flags
+
+
 class StreamInput:
     """Row checks of one camera, in the order of its beats."""
 

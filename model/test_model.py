@@ -203,6 +203,24 @@ def test_saturated_flag():
     assert m.saturated(records[2:4]) and not m.saturated(records[4:6])
 
 
+def test_collected_flags():
+    grids = {camera: [0] * 256 for camera in m.CAMERAS}
+    for n in (0, 16):
+        grids["a"][n] = m.grid_word(-200, 0)
+    first = {camera: empty_rows() for camera in m.CAMERAS}
+    first["a"][5] = [10]
+    # grid column 15 of camera B has row offset -1, so sensor row 21 adds a
+    # ninth peak to rectified row 20
+    grids["b"] = [m.grid_word(0, -16 if n % 16 == 15 else 0) for n in range(256)]
+    second = {camera: empty_rows() for camera in m.CAMERAS}
+    second["b"][20] = [1000 + 100 * n for n in range(8)]
+    second["b"][21] = [15 * 4096 + 1000]
+    assert m.collected_flags(grids, [first], 63) == {"a": m.RANGE, "b": 0, "c": 0}
+    assert m.collected_flags(grids, [{camera: rows[:5] for camera, rows in first.items()}], 63) \
+        == {"a": 0, "b": 0, "c": 0}
+    assert m.collected_flags(grids, [first, second], 63) == {"a": m.RANGE, "b": m.OVERFLOW, "c": 0}
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 if __name__ == "__main__":

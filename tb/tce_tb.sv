@@ -5,7 +5,8 @@ module tce_tb;
   localparam int BEAT_DEPTH = 1 << 17;
   localparam int RECORD_DEPTH = 1 << 17;
   localparam int CAMERAS = 3;
-  localparam int CONTROL_LINES = 21;
+  localparam int CONTROL_LINES = 22;
+  localparam int BASE_CONTROL_LINES = 21;
   localparam longint IDLE_LIMIT = 20000;
   localparam int QUIET_CYCLES = 4500;
   localparam int STALL_CYCLES = 2000;
@@ -170,6 +171,7 @@ module tce_tb;
   int unsigned reset_length;
   int unsigned abort_flag_mask;
   int unsigned abort_global_flags;
+  int unsigned abort_required_flags;
   int unsigned repeat_point [2];
   int unsigned peak_resets;
   int unsigned stall_start;
@@ -251,7 +253,10 @@ module tce_tb;
     for (int i = 0; i < RECORD_DEPTH; i++)
       expected[i] = '1;
 
+    // a file without line 21 requires no camera flags
     $readmemh({case_dir, "control.hex"}, control);
+    if (control[BASE_CONTROL_LINES] === UNLOADED)
+      control[BASE_CONTROL_LINES] = 0;
     foreach (control[i])
       if (control[i] === UNLOADED)
         fail($sformatf("%scontrol.hex: line %0d missing", case_dir, i));
@@ -272,6 +277,7 @@ module tce_tb;
     reset_length = control[13];
     abort_flag_mask = control[14];
     abort_global_flags = control[20];
+    abort_required_flags = control[21];
     repeat_point[0] = control[15];
     repeat_point[1] = control[16];
     stall_start = control[17];
@@ -284,6 +290,8 @@ module tce_tb;
       fail($sformatf("%0d expected records, more than the bench holds", record_count));
     if (reset_kind > 2 || ready_pattern > 3 || input_gaps > 1 || measure > 1 || abort_global_flags > 32'hFF)
       fail($sformatf("%scontrol.hex: unknown setting", case_dir));
+    if ((abort_required_flags & ~abort_flag_mask) != 0)
+      fail($sformatf("%scontrol.hex: required camera flags outside those that may be carried", case_dir));
     if ((repeat_point[0] != 0 || repeat_point[1] != 0) && (reset_kind != 1 || repeat_point[0] == 0))
       fail($sformatf("%scontrol.hex: repeated resets need a clk_peak reset and lines 15 and 16 in order", case_dir));
     if (reset_kind != 0 && reset_length == 0)
@@ -853,6 +861,14 @@ module tce_tb;
   longint unsigned last_end_cycle;
   int unsigned     last_end_index;
   int              quiet_left;
+  logic [23:0]     abort_camera_flags;
+  logic [23:0]     abort_flag_drop;
+
+  // +abort_flag_drop=HEX clears camera flags of the last aborted end record
+  // before its checks, to show that the required flags are checked (make bench_bad)
+  initial
+    if (!$value$plusargs("abort_flag_drop=%h", abort_flag_drop))
+      abort_flag_drop = '0;
 
   always @(posedge clk_core) begin
     logic        handshake;
@@ -927,9 +943,13 @@ module tce_tb;
             if ((pt_tdata[23:0] & 24'h3F3F3F) != 24'h000000)
               fail($sformatf("aborted end record %0d carries stream flags: %h", aborted_records, pt_tdata));
             if (aborted_records == peak_resets) begin
-              if ((pt_tdata[23:0] & ~abort_flag_mask[23:0]) != 24'h000000)
+              abort_camera_flags = pt_tdata[23:0] & ~abort_flag_drop;
+              if ((abort_camera_flags & ~abort_flag_mask[23:0]) != 24'h000000)
                 fail($sformatf("aborted end record %0d carries camera flags %h, of which only %h can have been collected",
-                               aborted_records, pt_tdata[23:0], abort_flag_mask[23:0]));
+                               aborted_records, abort_camera_flags, abort_flag_mask[23:0]));
+              if ((abort_camera_flags & abort_required_flags[23:0]) != abort_required_flags[23:0])
+                fail($sformatf("aborted end record %0d carries camera flags %h, without all of the flags %h that the core had collected",
+                               aborted_records, abort_camera_flags, abort_required_flags[23:0]));
               if (pt_tdata[31:24] != abort_global_flags[7:0])
                 fail($sformatf("aborted end record %0d carries global flags %h, not %h",
                                aborted_records, pt_tdata[31:24], abort_global_flags[7:0]));
