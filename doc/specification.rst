@@ -674,39 +674,33 @@ Floorplan
 ---------
 
 The die is a rectangle of 1.6:1 (1.59 to 1.61) with the long edge south and
-a margin of about 20 um round the core. Releases 1.0 to 1.2 sized it for 62%
-starting utilization (cells and macros over the core), a core of 481 rows and
-6,128 sites and a die of 5,556,629 um2. Release 2.0 takes the largest 1.6:1
-die within 5.2 mm2 on the kit's grids: 464 rows of 3.78 um and 5,913 sites
-of 0.48 um give a core of 2,838.24 x 1,753.92 um (4,978,046 um2), and the
-margins of 20.16 and 22.68 um (whole sites and rows) a die of 2,878.56 x
-1,799.28 um, 5,179,336 um2, ratio 1.5998. A 465th row would take the die to
-5.20 mm2 at 1.6:1. The netlist of release 1.2, 2.565 mm2 of cells and
-0.745 mm2 of macros, starts at 66.5% of this core, and the floorplan check
-holds a later netlist to at most 67.3%.
+a margin of about 20 um round the core, sized for 62% starting utilization
+(cells and macros over the core). 481 rows of 3.78 um and 6,128 sites of
+0.48 um give a core of 2,941.44 x 1,818.18 um (5,348,067 um2), and the
+margins of 20.16 and 22.68 um (whole sites and rows) a die of 2,981.76 x
+1,863.54 um, 5,556,629 um2, ratio 1.6001. The netlist, 2.559 mm2 of cells
+and 0.745 mm2 of macros, starts at 61.8% of this core, and the floorplan
+check holds a later netlist to 62% within half a point.
 
 The macros with their 10 um halos and the cut rows take 0.946 mm2 of the
-core, and the rows left hold 4.032 mm2. Of these, 0.499 mm2 lie under the
-partial blockages of the channels, the spine and the strip gaps, which do
-not shrink with the die, so the whole cut falls on the 3.533 mm2 of open
-rows (1.x: about 3.93 mm2). Global placement places 2.895 mm2 of movable
-cells (after scan, ties and the fixed spare cells) in a free room of
-3.737 mm2 (the open rows, the capped rows at their caps, less the fixed
-cells), and timing-driven repair adds about 4.4%. ``PLACE_DENSITY`` is
-therefore 2.895 x 1.044 / 3.737 = 0.809, rounded up to 0.82, so that the
-placer keeps the target it is given. At 1.x's 0.70 it raised the target to
-a uniform 0.78 and ignored the caps. The caps follow the congestion map of
-the first 2.0 placement (``runs/compact_floorplan.rst``): 60% in the
-channels of banks 0, 1 and 3, 40% in bank 2's channel, where the read data
-of bank 2 and the lanes' compare rows meet the return multiplexers, 50% in
-the spine, and 30% and 50% in the gaps of the south strip from the west.
-Scan, repair and the clock trees bring the routed utilization to about 81%.
+core, and the rows left hold 4.402 mm2. Of these, 0.499 mm2 lie under the
+partial blockages of the channels, the spine and the strip gaps. Global
+placement places 2.892 mm2 of movable cells (after scan, ties and the fixed
+spare cells) in a free room of 4.098 mm2 (the open rows, the capped rows at
+their caps, less the fixed cells), and timing-driven repair adds about
+4.8%. ``PLACE_DENSITY`` is therefore 2.892 x 1.048 / 4.098 = 0.740, so that
+the placer keeps the target it is given. The caps follow the congestion map
+of a placement of the same logic in a smaller die
+(``runs/compact_floorplan.rst``): 60% in the channels of banks 0, 1 and 3,
+40% in bank 2's channel, where the read data of bank 2 and the lanes'
+compare rows meet the return multiplexers, 50% in the spine, and 30% and
+50% in the gaps of the south strip from the west.
 
 Every pin is on the south edge. From the west corner they are in the stream
 hub's order: camera A, camera B, camera C, then the point output. The east
-quarter, from 2,158.92 um on the 2,878.56 um south edge, is cut into 164
+quarter, from 2,236.32 um on the 2,981.76 um south edge, is cut into 170
 slots of 4.32 um. It carries only clock, reset and scan pins (38) in its
-eastern slots and keeps the other 126 free, at least 99 of them for the
+eastern slots and keeps the other 132 free, at least 99 of them for the
 point output of the later pin move. The 342 stream pins spread over the west
 three quarters at 6.24 um (13 tracks).
 
@@ -730,8 +724,8 @@ Spare cells let a small logic fix be made by a change of the metal layers
 alone. A cluster holds three NAND2, three NOR2, two inverters, two buffers, a
 multiplexer, an AND-OR-invert and an OR-AND-invert gate and two plain flops
 with reset, and five tie cells for their inputs, 20 cells and 243 um2 in
-all. Clusters stand on a grid of 210 by 180 um over the core, 13 by 9 points
-on the core of release 2.0. A point is left out where its cluster would lie
+all. Clusters stand on a grid of 210 by 180 um over the core, 14 by 10
+points. A point is left out where its cluster would lie
 within 30 um of a macro (the 10 um halo and the capture rows), in a passage
 narrower than 130 um between two macros or within 230 um of its ends, or in
 a placement region. The passage rule keeps clear the window channels, the
@@ -740,11 +734,9 @@ of the spine that carry the return crossbar.
 
 The clusters are placed and fixed on their grid before global placement,
 which places the logic round them, so their number does not depend on the
-placement density. On the core of release 2.0, 55 of the 117 points fall to
-these rules, which leaves 62 clusters: 1,240 cells and 15,074 um2, 0.3% of
-the core. The spare check holds that count. Releases 1.1 and 1.2 dropped
-points by the density that placement left round them and had 85 clusters
-on their larger core. Spare flops have no scan input, so no chain takes
+placement density. 40 of the 140 points fall to these rules, which leaves
+100 clusters: 2,000 cells and 24,313 um2, 0.5% of the core. The spare check
+holds that count. Spare flops have no scan input, so no chain takes
 them. Gates and tie cells are dont_touch. The flops are not, because the
 tree builder stops on a dont_touch flop, and their clock pin is tied low, so
 that no tree reaches them. The integration notes say how a fix uses them.

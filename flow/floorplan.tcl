@@ -41,10 +41,10 @@ set pitch_x $::env(TRACK_PITCH_X)
 set pitch_y $::env(TRACK_PITCH_Y)
 
 # outline
-# The core is a fixed number of rows and sites, those of release 1.0, so
-# that later netlists keep the outline, rows, macro places and pins that the
-# top's floorplan holds. Rows start on the row grid from the die corner, so
-# the margin is rounded up to whole sites and rows.
+# The core is a fixed number of rows and sites from the settings, so that a
+# later netlist keeps the outline, rows, macro places and pins that the top's
+# floorplan holds. Rows start on the row grid from the die corner, so the
+# margin is rounded up to whole sites and rows.
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width - 1e-9) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-9) * $row_height}]
 set rows $::env(CORE_ROWS)

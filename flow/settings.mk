@@ -23,9 +23,9 @@ export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
 # floorplan
-# core of release 2.0, the largest of 1.6:1 whose die stays within 5.2 mm2
-export CORE_ROWS = 464
-export CORE_SITES = 5913
+# core for 62% starting utilization at 1.6:1
+export CORE_ROWS = 481
+export CORE_SITES = 6128
 export CORE_MARGIN = 20
 export PLACE_SITE = CoreSite
 export TRACK_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
@@ -85,7 +85,7 @@ export PDN_SRAM_STRAP_PITCH = 16
 export PDN_SRAM_STRAP_OFFSET = 4
 
 # placement
-export PLACE_DENSITY = 0.82
+export PLACE_DENSITY = 0.74
 export PLACE_SEED = 1
 export ECO_PORT_GROUP = pt_
 export ECO_FLOP_REGION = 240 60
@@ -101,7 +101,7 @@ export SPARE_TIES = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
 export SPARE_HIGH_PINS = RESET_B
 export SPARE_TIE_FANOUT = 8
 export SPARE_PITCH = 210 180
-export SPARE_CLUSTERS = 62
+export SPARE_CLUSTERS = 100
 export SPARE_ROW_WIDTH = 18
 export SPARE_WINDOW = 40
 export SPARE_MACRO_SPACE = 20

@@ -13,10 +13,11 @@ import tomllib
 from collections import defaultdict
 
 # specification targets
-RELEASE_DIE = (2878.56, 1799.28)
-CORE_ROWS = 464
-CORE_SITES = 5913
-UTILIZATION_MAX = 67.3
+RELEASE_DIE = (2981.76, 1863.54)
+CORE_ROWS = 481
+CORE_SITES = 6128
+UTILIZATION = 62.0
+UTILIZATION_TOLERANCE = 0.5
 ASPECT_RATIO = 1.6
 MARGIN = 20.0
 STREAM_ORDER = ["cam_a_", "cam_b_", "cam_c_", "pt_"]
@@ -249,7 +250,7 @@ def check_outline(design, netlist_area, macros):
     if not close(ratio, ASPECT_RATIO, 0.005 * ASPECT_RATIO):
         fail(f"die {width:.2f} x {height:.2f} um has ratio {ratio:.4f}, {ASPECT_RATIO} wanted")
     elif not (close(width, RELEASE_DIE[0], 1e-3) and close(height, RELEASE_DIE[1], 1e-3)):
-        fail(f"die {width:.2f} x {height:.2f} um, release 2.0's {RELEASE_DIE[0]} x {RELEASE_DIE[1]} um wanted")
+        fail(f"die {width:.2f} x {height:.2f} um, {RELEASE_DIE[0]} x {RELEASE_DIE[1]} um wanted")
     elif width <= height:
         fail("the long edge of the die is not south")
     note(f"die {width:.2f} x {height:.2f} um, ratio {ratio:.4f}, long edge south", start)
@@ -262,8 +263,8 @@ def check_outline(design, netlist_area, macros):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells, blocks = netlist_area
     utilization = 100.0 * (cells + blocks) / core_area
-    if utilization > UTILIZATION_MAX:
-        fail(f"starting utilization {utilization:.2f}%, at most {UTILIZATION_MAX}% wanted")
+    if not close(utilization, UTILIZATION, UTILIZATION_TOLERANCE):
+        fail(f"starting utilization {utilization:.2f}%, {UTILIZATION}% (within {UTILIZATION_TOLERANCE}) wanted")
     note(f"starting utilization {utilization:.2f}% (netlist cells {cells:.0f} um2, macros {blocks:.0f} um2)", start)
     placed = sum(macros[component["master"]]["size"][0] * macros[component["master"]]["size"][1]
                  for component in design["components"].values()
