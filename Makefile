@@ -209,6 +209,51 @@ bench_bad: $(BENCH_FILES) $(RTL_FILES)
 	$(call bench_bad_run,latency_grid_early,+test=latency_grid +latency_extra_cycles=-1,clk_core cycles after edge X at [0-9.]* ns$(COMMA) not 76)
 	$(call bench_bad_run,abort_flag_dropped,+test=abort_end_taken +abort_flag_drop=004000,without all of the flags)
 
+# kit deck markers, inside the macros too
+# Sign-off counts no marker inside a macro and runs the deck partly in tiles.
+# Here the deck's main rules run on each revision's whole GDS in one piece,
+# split by rule table, and every marker of their reports fails the check. The
+# bad input is a clip round grid A with two n-well boxes 1 um apart drawn
+# inside the macro.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DRC_MARKERS_DIR := build/drc_markers
+DRC_MARKERS_BAD_MACRO := u_ingress_a.u_grid.u_macro
+define drc_markers_run
+	@rm -rf $(DRC_MARKERS_DIR)/$(1) && mkdir -p $(DRC_MARKERS_DIR)/$(1)
+	@cd $(DRC_MARKERS_DIR)/$(1) && $$PYTHON_EXE $(KIT_DRC) --path=$(abspath $(2)) --topcell=$(3) $(4) \
+	  --run_dir=$(abspath $(DRC_MARKERS_DIR)/$(1)) > deck.log 2>&1; \
+	  status=$$?; ls *.lyrdb > /dev/null 2>&1 || { tail -n 20 deck.log; echo "$(1): the deck wrote no report (exit $$status)"; exit 1; }; \
+	  if [ $$status -ne 0 ] && ! grep -q 'KLayout DRC Check Failed: Violations' deck.log; then \
+	    tail -n 20 deck.log; echo "$(1): the deck stopped with exit $$status"; exit 1; fi
+	@$(PYTHON) scripts/drc_markers.py $(DRC_MARKERS_DIR)/$(1)/*.lyrdb --def $(5) --lef $(MACRO_LEFS) \
+	  > $(DRC_MARKERS_DIR)/$(1)/markers.txt; status=$$?; cat $(DRC_MARKERS_DIR)/$(1)/markers.txt; exit $$status
+endef
+
+.PHONY: drc_markers drc_markers_eco drc_markers_bad
+drc_markers: $(ROUTE_DIR)/$(TOP).gds
+	$(call drc_markers_run,base,$<,$(TOP),--disable_extra_rules --no_density --mp=$(THREADS),$(ROUTE_DIR)/$(TOP).def)
+
+drc_markers_eco: $(ECO_DIR)/$(TOP).gds
+	$(call drc_markers_run,eco,$<,$(TOP),--disable_extra_rules --no_density --mp=$(THREADS),$(ECO_DIR)/$(TOP).def)
+
+$(DRC_MARKERS_DIR)/bad.gds: $(ROUTE_DIR)/$(TOP).gds tests/drc/add_nwell_gap.py
+	@mkdir -p $(@D)
+	@$$PYTHON_EXE tests/drc/add_nwell_gap.py --gds $< --def $(ROUTE_DIR)/$(TOP).def \
+	  --instance $(DRC_MARKERS_BAD_MACRO) --top $(TOP) --out $@
+
+drc_markers_bad: $(DRC_MARKERS_DIR)/bad.gds
+	@if $(MAKE) --no-print-directory drc_markers_bad_run; then \
+	  echo "drc_markers_bad: the check passed n-well boxes 1 um apart inside $(DRC_MARKERS_BAD_MACRO)"; exit 1; \
+	elif grep -q '^marker .* in $(DRC_MARKERS_BAD_MACRO)$$' $(DRC_MARKERS_DIR)/bad/markers.txt; then \
+	  echo "drc_markers_bad: the check fails on markers inside $(DRC_MARKERS_BAD_MACRO), as it must"; \
+	else \
+	  echo "drc_markers_bad: the check failed, but with no marker inside $(DRC_MARKERS_BAD_MACRO)"; exit 1; \
+	fi
+
+.PHONY: drc_markers_bad_run
+drc_markers_bad_run:
+	$(call drc_markers_run,bad,$(DRC_MARKERS_DIR)/bad.gds,$(TOP)_clip,--table=nwell,$(ROUTE_DIR)/$(TOP).def)
+
 # timing of both revisions at the 170 MHz grade
 # Each revision's routed database is timed with sign-off's slow-corner SPEF,
 # from a run of its slack check, and with its constraints at the grade, every
@@ -410,9 +455,9 @@ ci:
 OWN_CHECKS := xcheck reset_phase reset_phase_bad bench_bad scan_sim scan_sim_routed check_floorplan check_floorplan_routed \
   check_floorplan_start_bad check_clock_tree check_clock_tree_bad check_route equivalence equivalence_bad \
   check_spares check_spares_bad check_spares_missing check_floorplan_bad scan_sim_bad \
-  check_floorplan_spare scan_sim_spare check_floorplan_spare_bad scan_sim_spare_bad
+  check_floorplan_spare scan_sim_spare check_floorplan_spare_bad scan_sim_spare_bad drc_markers drc_markers_bad
 ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco \
-  check_spares_eco
+  check_spares_eco drc_markers_eco
 VIEW_CHECKS := compare_spef compare_spef_eco compare_port_arcs_corners compare_port_arcs_corners_eco
 SIGNOFF_FLAGS ?=
 signoff: all
