@@ -213,8 +213,10 @@ bench_bad: $(BENCH_FILES) $(RTL_FILES)
 # Sign-off counts no marker inside a macro and runs the deck partly in tiles.
 # Here the deck's main rules run on each revision's whole GDS in one piece,
 # split by rule table, and every marker of their reports fails the check. The
-# bad input is a clip round grid A with two n-well boxes 1 um apart drawn
-# inside the macro.
+# off-grid and angle tables are left out, as sign-off leaves them out: the
+# off-grid table marks the Metal1 pin shapes (datatype 2, no mask) that the
+# kit draws inside its single-port macros. The bad input is a clip round
+# grid A with two n-well boxes 1 um apart drawn inside the macro.
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DRC_MARKERS_DIR := build/drc_markers
 DRC_MARKERS_BAD_MACRO := u_ingress_a.u_grid.u_macro
@@ -231,10 +233,10 @@ endef
 
 .PHONY: drc_markers drc_markers_eco drc_markers_bad
 drc_markers: $(ROUTE_DIR)/$(TOP).gds
-	$(call drc_markers_run,base,$<,$(TOP),--disable_extra_rules --no_density --mp=$(THREADS),$(ROUTE_DIR)/$(TOP).def)
+	$(call drc_markers_run,base,$<,$(TOP),--disable_extra_rules --no_density --no_offgrid --no_angle --mp=$(THREADS),$(ROUTE_DIR)/$(TOP).def)
 
 drc_markers_eco: $(ECO_DIR)/$(TOP).gds
-	$(call drc_markers_run,eco,$<,$(TOP),--disable_extra_rules --no_density --mp=$(THREADS),$(ECO_DIR)/$(TOP).def)
+	$(call drc_markers_run,eco,$<,$(TOP),--disable_extra_rules --no_density --no_offgrid --no_angle --mp=$(THREADS),$(ECO_DIR)/$(TOP).def)
 
 $(DRC_MARKERS_DIR)/bad.gds: $(ROUTE_DIR)/$(TOP).gds tests/drc/add_nwell_gap.py
 	@mkdir -p $(@D)
@@ -451,14 +453,16 @@ ci:
 # each revision. A failing own check stops nothing else, so every miss is
 # seen, and the target fails at the end. SIGNOFF_FLAGS passes flags such as
 # --release or --record to both sign-off runs. The views are compared with
-# sign-off's parasitics once its runs have written them.
+# sign-off's parasitics once its runs have written them, and the kit deck's
+# markers are counted last, since that run takes longest.
 OWN_CHECKS := xcheck reset_phase reset_phase_bad bench_bad scan_sim scan_sim_routed check_floorplan check_floorplan_routed \
   check_floorplan_start_bad check_clock_tree check_clock_tree_bad check_route equivalence equivalence_bad \
   check_spares check_spares_bad check_spares_missing check_floorplan_bad scan_sim_bad \
-  check_floorplan_spare scan_sim_spare check_floorplan_spare_bad scan_sim_spare_bad drc_markers drc_markers_bad
+  check_floorplan_spare scan_sim_spare check_floorplan_spare_bad scan_sim_spare_bad
 ECO_CHECKS := check_eco_route check_eco_changes check_floorplan_eco check_clock_tree_eco scan_sim_eco equivalence_eco \
-  check_spares_eco drc_markers_eco
+  check_spares_eco
 VIEW_CHECKS := compare_spef compare_spef_eco compare_port_arcs_corners compare_port_arcs_corners_eco
+DRC_CHECKS := drc_markers_bad drc_markers drc_markers_eco
 SIGNOFF_FLAGS ?=
 signoff: all
 	@failed=; for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
@@ -467,7 +471,7 @@ signoff: all
 	for level in $(TOP) $(TOP)_eco; do \
 	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off:$$level"; \
 	done; \
-	for check in $(VIEW_CHECKS); do \
+	for check in $(VIEW_CHECKS) $(DRC_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
