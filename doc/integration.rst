@@ -23,18 +23,18 @@ names are ``tce`` in both, so the two cannot be placed in one top.
 Placement and pins
 ------------------
 
-The block is a rectangle of 1.6:1 with its long edge to the south, 2,878.56
-by 1,799.28 um (release 2.0). Every pin is on the south edge on Metal4, 4.32 um apart.
+The block is a rectangle of 1.6:1 with its long edge to the south, 2,981.76
+by 1,863.54 um. Every pin is on the south edge on Metal4, 4.32 um apart.
 
 - ``tce``: from the west corner the pins follow the stream hub's order:
   camera A, camera B, camera C and then the point output. The east quarter
-  of the edge, from x = 2,158.92 um, holds the clocks, resets,
+  of the edge, from x = 2,236.32 um, holds the clocks, resets,
   ``test_mode``, ``scan_en`` and the scan chain pins, and keeps 99 free
-  slots (126 in all). The top keeps its own wires off those slots.
+  slots (132 in all). The top keeps its own wires off those slots.
 - ``tce_eco``: the cameras, clocks, resets and scan pins are where ``tce``
   has them. The 99 point output pins (``pt_tdata[95:0]``, ``pt_tlast``,
   ``pt_tvalid``, ``pt_tready``) take the 99 westmost free slots of the
-  east quarter, from x = 2,161.44 to 2,584.80 um, in the base's bus order,
+  east quarter, from x = 2,238.72 to 2,662.08 um, in the base's bus order,
   and their old slots are empty.
 
 Each revision's LEF abstract gives the exact pin shapes. The top should
@@ -150,7 +150,7 @@ Spare cells
 
 Both revisions carry the same spare cells in the same places, so that a
 small logic fix after tape-out can be made by a change of the metal layers
-alone. They are 62 clusters on a grid of 210 by 180 um over the
+alone. They are 100 clusters on a grid of 210 by 180 um over the
 standard-cell area, clear of the macros, the window channels, the strip gaps
 and the rows of the spine at the height of the channels. Each cluster holds
 20 cells:
@@ -197,7 +197,7 @@ chain and on no clock tree, so they never change state. ``tce_spares.csv``
 lists one cell a line: instance, cell, cluster, lower-left corner in um,
 orientation, for each input the cell that drives it, and the role of a
 spare that a metal change put to use (empty for a free spare, as every
-spare of release 2.0 is). All spare names
+spare of this release is). All spare names
 begin with ``spare_``, the cluster number follows, then the cell.
 
 Release 1.2 used 23 spares of release 1.1 for the revision field and the
