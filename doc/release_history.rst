@@ -4,9 +4,49 @@ Release history
 Every release of Huetel-TCE holds both revisions, ``tce`` and ``tce_eco``,
 with their hand-off views, built from one commit. A release is rebuilt from
 a clone of its commit with build/ linked to an empty folder, and signed off
-against the limits of its own commit: the lock of release 2.0 bounds the
-die at 5,200,000 um2, which 1.0 to 1.2 exceed, as 1.0 exceeds the later
-power goal. The newest release comes first.
+against the limits of its own commit: the lock of release 2.2 bounds the
+die to 5,500,000 to 5,600,000 um2, outside which 2.0 and 2.1 lie, as the
+lock of 2.0 bounded it at 5,200,000 um2, and 1.0 exceeds the later power
+goal. The newest release comes first.
+
+Release 2.2
+-----------
+
+Release 2.2 is commit f1b3327, a new mask set of both revisions at the
+limits of its commit (clk_core 6.25 ns, power at most 134 mW, die 5,500,000
+to 5,600,000 um2).
+
+- An aborted end record carries the range and overflow flags that the core
+  had collected for every profile open in it. Each rectifier now hands
+  egress the flags of its open profile and of a profile whose end it has
+  taken but whose last row has not left, and egress adds those waiting in
+  its flag queues. Before, the record carried only the flags already handed
+  over, so a reset of ``clk_peak`` before a profile's last row left gave
+  camera flags 8'h00. The bench cases ``abort_mid_profile`` and
+  ``abort_end_taken`` fail on the RTL of 2.1 and pass on 2.2's.
+- The outline is again that of releases 1.0 to 1.2: 481 rows and 6,128
+  sites, die 2,981.76 x 1,863.54 um (5,556,629 um2), where the netlist
+  starts at 61.8%. ``PLACE_DENSITY`` is 0.74, derived from the free room,
+  and the spare grid holds 100 clusters.
+- ``make drc_markers`` runs the kit deck's main rules on each revision's
+  whole GDS and fails on any marker, inside the macros too
+  (``runs/drc_full.rst``, section "Release 2.2").
+- The documents state the rules the block follows on streams,
+  configuration and resets where they had been missing or wrong.
+
+Build
+~~~~~
+
+Release 2.2 is built by ``make THREADS=8`` on a clone of its commit with
+build/ linked to an empty folder, as the README says.
+
+Figures
+~~~~~~~
+
+The README gives the targets against the results of the release run,
+``make signoff THREADS=8 SIGNOFF_FLAGS="--release --record"`` on a clean
+clone of commit f1b3327 with build/ linked to an empty folder
+(``runs/signoff.rst``, section "Release 2.2").
 
 Release 2.1
 -----------

@@ -256,3 +256,64 @@ Digests of the layouts checked (GDS times left out)::
    0f12befef3dad3a62e10998917f34247c4d3ece179ab62005eeb767864f0fbce  base.gds
    42047e9217fc99537bc248de712eb4b33c6efc42797ae8782ed3b465351438a8  eco.def
    b82cf5d9240e3410af780dea6bebc36c4b457fc27a8a9ee10596dca9c0ee7784  eco.gds
+
+Release 2.2: the NW.b1 markers in grids A and B
+-----------------------------------------------
+
+Every earlier release's sign-off run listed 260 ``NW.b1`` markers in its
+``wells`` report, 130 in each of the grid SRAMs of ingress A and B and none
+elsewhere, and counted none of them, since both lie inside black-box
+macros. The runs below looked for the cause on the 2.0 layout, rebuilt from
+commit d2676e5 at 8 threads in a build folder of its own.
+
+``signoff run signoff/tce.toml -j 4 --only drc`` on that build (``-D
+build=...``) gave ``PASS drc 3 of 3 items passed, 2734 s`` and again 260
+``NW.b1`` markers in ``wells.lyrdb``, all with y from 312.85 to 386.19 um
+(the array of each ``FS`` grid, under its ``VDDARRAY!`` pins) and 1.66 um
+wide, between the array's n-well columns (``scripts/drc_markers.py`` on the
+report). The supply vias differ nowhere between the three grids:
+``scripts/macro_supply_vias.py`` on the routed DEF finds 4 Via4 cuts on each
+of the 32 ``VDDARRAY!`` pins, 2 to 7 on each ``VDD!`` pin and 8 on each
+``VSS!`` pin of grids A, B (``FS``) and C (``N``), and no supply pin of any
+of the 13 macros without a cut.
+
+The kit deck itself, run whole on the same GDS with ``run_drc.py``, marks
+nothing there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of the kit deck
+     - Input
+     - Outcome
+   * - ``--table=nwell`` (deep mode, one part)
+     - whole GDS
+     - 0 markers, 636 s
+   * - ``--table=nwell``
+     - clips round grid A with delay A, round grid C, and round the whole
+       south strip
+     - 0 markers each
+   * - main rules (``--disable_extra_rules --no_density --mp=4``)
+     - whole GDS
+     - 36 of 37 tables finished, the angle table stopped after 45 minutes;
+       9,728 ``metal1_pin_Offgrid`` markers inside the 11 single-port
+       macros (the kit's Metal1 pin shapes, layer 8/2, which make no mask)
+       and no other marker, ``NW.b1`` included
+
+The markers therefore come from sign-off's way of running the rule, not
+from the layout. Sign-off runs distance rules of a short reach, ``NW.b1``
+among them, on tiles of the die (``signoff help decks``: "partly in
+tiles"), and only that run marks the array columns of the two mirrored
+grids. Why the tiled run marks the ``FS`` grids and not grid C was not
+examined. A layout of the same logic with grids A and B placed ``S``
+(rotated instead of mirrored) was built, but its sign-off DRC run was
+stopped twice before it ended, so it decided nothing and the grids stay
+``FS``.
+
+The project's own check, ``make drc_markers`` and ``make drc_markers_eco``,
+runs the deck's main rules whole on each revision's GDS and fails on any
+marker, inside the macros too. It leaves out the off-grid and angle tables,
+as sign-off's main rules do. Its bad input, ``make drc_markers_bad``, draws
+two n-well boxes 1 um apart inside grid A on a clip of the routed base, and
+the check fails on 14 ``NW.b`` markers inside that macro; the same clip
+without the boxes gives none.

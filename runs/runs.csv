@@ -81,3 +81,7 @@ record_2.1_eco,0.121,,0.097,,,,a30dc43,2026-12-24
 signoff_release_2.1,0.173,0.000,0.097,,0,,1b6f9c9,2026-12-24
 signoff_release_2.1_eco,0.121,0.000,0.097,,0,,1b6f9c9,2026-12-24
 ci_dry_2.1,,,,,,,9605607,2026-12-24
+record_2.2,0.137,,0.090,,0,,f1b3327,2026-12-24
+drc_markers_2.2,,,,,0,,f1b3327,2026-12-24
+drc_markers_2.2_eco,,,,,0,,f1b3327,2026-12-24
+ci_dry_2.2,,,,,,,f1b3327,2026-12-24

@@ -430,3 +430,50 @@ those of the 2.0 rebuild in ``runs/drc_full.rst``::
    0f12befef3dad3a62e10998917f34247c4d3ece179ab62005eeb767864f0fbce  base.gds
    42047e9217fc99537bc248de712eb4b33c6efc42797ae8782ed3b465351438a8  eco.def
    b82cf5d9240e3410af780dea6bebc36c4b457fc27a8a9ee10596dca9c0ee7784  eco.gds
+
+Release 2.2
+-----------
+
+One clean clone of commit f1b3327, build/ linked to an empty folder. ``make
+signoff THREADS=8 SIGNOFF_FLAGS="--release --record"`` rebuilt both
+revisions from 18:50 UTC and ran every own check; sign-off refused the two
+flags together ("CI and releases compare figures with the record; write it
+in a run of your own"), so its two sign-off runs did not run, and the make
+was stopped during the marker check. The own checks all passed and every
+bad input failed as it must: xcheck, ``reset_phase`` 1,632.996 to
+1,641.746 ns at 136 phases, the eight runs of ``make bench_bad`` (the new
+``abort_flag_dropped`` among them), scan shift of 28,051 flops in 16 chains
+on the placed and routed netlists, floorplan (die 2,981.76 x 1,863.54 um,
+start 61.79%; the grown netlist fails at 62.64%), router DRC 0 on both,
+0.140% of cells changed by the pin move, 100 spare clusters, clock tree
+2.815 ns insertion and 0.572 ns skew on both revisions, proofs of the
+synthesis and both routed netlists, the inverted flop refuted. The routed
+DEF of both revisions has the digests of the main build of commit b135ddd.
+
+Record. ``signoff run signoff/tce.toml -j 5 --record -D build=...`` on that
+build gave ``SIGNOFF PASS tce: 29 passed`` (frozen, rebuilt, levels and
+faults not applicable, record written): power 131.48 mW, setup +0.137 ns,
+hold +0.090 ns, DRC 0 counted markers of 590 rules, LVS, static drop 0.156%
+(1.87 mV), lines 97.5% and branches 96.5%, mutants 30 of 30 and 17 of 20
+(survivors 96, 102 and 111), gatesim 24 of 24, 6,752 s. Its ``wells``
+report lists 260 uncounted ``NW.b1`` markers, 130 in each of grids A and B,
+as before (``runs/drc_full.rst``). The same run of ``tce_eco`` beside it
+passed lock, design, bench, coverage, size, placement, structure, antenna,
+grid, equiv and crossings and was then stopped by the out-of-memory handler
+(a 14.5 GB process) about 20:18 UTC; its figures were not written.
+
+Deck. ``make drc_markers THREADS=4`` and ``make drc_markers_eco
+THREADS=4`` on the same build: ``PASS 0 markers in 1 reports of 187
+rules, 0 inside the 13 macros`` for both, in 3,443 and 3,057 s.
+
+Views. With the record run's parasitics, ``make compare_spef
+compare_port_arcs_corners`` passed for ``tce``: parasitics equal to
+sign-off's at the median at all three corners, port arcs with the SDC's
+derates within 0.008, 0.011 and 0.006 ns (typical, slow, fast).
+
+Digests of the routed layouts (GDS times left out)::
+
+   4aacddbaa3966338d948cfae4f6a0b3d69dd4059ebe4e8f0b4efb71550a584db  base.def
+   135408cf348faa72b1a03783900a6ddde89f287cb1ed2e8c083f1ef24ace13be  base.gds
+   e7581d07723d10fe1462c1f3235635e00239b055dd2bd1ccfa5753aaf17d35a8  eco.def
+   e4e5992a3b5bd73907cef053a379832e2122f61c59f8b7752ae0c7eea78cd2ba  eco.gds
