@@ -43,10 +43,13 @@ build/ linked to an empty folder, as the README says.
 Figures
 ~~~~~~~
 
-The README gives the targets against the results of the release run,
-``make signoff THREADS=8 SIGNOFF_FLAGS="--release --record"`` on a clean
-clone of commit f1b3327 with build/ linked to an empty folder
-(``runs/signoff.rst``, section "Release 2.2").
+The README gives the targets against the results of the runs on one clean
+clone of commit f1b3327 with build/ linked to an empty folder: the own
+checks of ``make signoff THREADS=8``, whole sign-off runs with ``--record``
+and the DRC marker and view checks (``runs/signoff.rst``, section "Release
+2.2"). ``tce`` gave ``SIGNOFF PASS``. The whole run of ``tce_eco`` was
+stopped by the out-of-memory handler, and a shorter run of its figure
+checks followed. No run at the release bars was made.
 
 Release 2.1
 -----------

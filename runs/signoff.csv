@@ -26,19 +26,19 @@ tce_eco,bench_lanes,2
 tce_eco,bench_mixed_row_cycles,38.09
 tce_eco,bench_profiles_per_s,2442
 tce_eco,bench_row_cycles,32
-tce_eco,cell_area_um2,3.27913e+06
-tce_eco,changed_cells_pct,0.127135
-tce_eco,core_area_um2,4.97805e+06
-tce_eco,die_area_um2,5.17934e+06
+tce_eco,cell_area_um2,3.26849e+06
+tce_eco,changed_cells_pct,0.140171
+tce_eco,core_area_um2,5.34807e+06
+tce_eco,die_area_um2,5.55663e+06
 tce_eco,excepted_endpoints,880
 tce_eco,exceptions,12
-tce_eco,hold_slack_ns,0.096787
+tce_eco,hold_slack_ns,0.089735
 tce_eco,max_delays_ns,6.25
-tce_eco,outline_ratio,1.59984
+tce_eco,outline_ratio,1.60005
 tce_eco,period_ns,6.25
-tce_eco,power_mw,131.359
+tce_eco,power_mw,131.518
 tce_eco,row_issue_ratio,1
-tce_eco,setup_slack_ns,0.120751
-tce_eco,synth_cells,146856
+tce_eco,setup_slack_ns,0.129957
+tce_eco,synth_cells,146410
 tce_eco,timed_endpoints,119195
 tce_eco,wire_length_um,9.65504e+06

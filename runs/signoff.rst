@@ -460,7 +460,15 @@ report lists 260 uncounted ``NW.b1`` markers, 130 in each of grids A and B,
 as before (``runs/drc_full.rst``). The same run of ``tce_eco`` beside it
 passed lock, design, bench, coverage, size, placement, structure, antenna,
 grid, equiv and crossings and was then stopped by the out-of-memory handler
-(a 14.5 GB process) about 20:18 UTC; its figures were not written.
+(a 14.5 GB process) about 20:18 UTC; its figures were not written. A
+second run, ``signoff run signoff/tce_eco.toml -j 12 --record --only
+lock,frozen,size,placement,parasitics,corners,slack,power,goals``, passed
+every check it ran but ``goals``, which found no bench figure since the
+bench was not in the run: power 131.52 mW, setup +0.130 ns, hold +0.090 ns,
+0.140% of cells changed, frozen 5 of 5. Its ten figures were written; the
+other ``tce_eco`` rows of ``runs/signoff.csv`` are still 2.1's. DRC, LVS,
+the static drop, mutants, gatesim and the release bars were not run on
+``tce_eco`` for 2.2.
 
 Deck. ``make drc_markers THREADS=4`` and ``make drc_markers_eco
 THREADS=4`` on the same build: ``PASS 0 markers in 1 reports of 187
@@ -469,7 +477,10 @@ rules, 0 inside the 13 macros`` for both, in 3,443 and 3,057 s.
 Views. With the record run's parasitics, ``make compare_spef
 compare_port_arcs_corners`` passed for ``tce``: parasitics equal to
 sign-off's at the median at all three corners, port arcs with the SDC's
-derates within 0.008, 0.011 and 0.006 ns (typical, slow, fast).
+derates within 0.008, 0.011 and 0.006 ns (typical, slow, fast). With the
+parasitics of the second ``tce_eco`` run, ``make compare_spef_eco
+compare_port_arcs_corners_eco`` passed for ``tce_eco`` with the same
+figures.
 
 Digests of the routed layouts (GDS times left out)::
 
