@@ -300,15 +300,56 @@ nothing there:
        macros (the kit's Metal1 pin shapes, layer 8/2, which make no mask)
        and no other marker, ``NW.b1`` included
 
-The markers therefore come from sign-off's way of running the rule, not
-from the layout. Sign-off runs distance rules of a short reach, ``NW.b1``
-among them, on tiles of the die (``signoff help decks``: "partly in
-tiles"), and only that run marks the array columns of the two mirrored
-grids. Why the tiled run marks the ``FS`` grids and not grid C was not
-examined. A layout of the same logic with grids A and B placed ``S``
-(rotated instead of mirrored) was built, but its sign-off DRC run was
-stopped twice before it ended, so it decided nothing and the grids stay
-``FS``.
+The markers come from the layout that sign-off derives from the GDS, not
+from the GDS. Its ``wells`` run is not tiled: its command line
+(``drc/wells.log.cmd`` of the run) runs the kit deck whole, tables
+``nwell`` and ``nbulay``, deep mode, on ``drc/checked.gds``, a flat layout
+that sign-off writes, in which the kit's macros are black boxes. The tce
+record run of release 2.2 (``runs/signoff.rst``) left that file in its
+folder. ``scripts/macro_frame_layers.py`` cuts every SRAM instance out of a
+GDS, moves it back into its master's frame and counts the merged shapes of
+each layer, and the difference to the first instance of the same master:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances (placement)
+     - Routed GDS of the build
+     - Sign-off's derived layout
+   * - grids A and B (``FS``, 2 um above delays A and B)
+     - 142 NWell, 54,795 Metal1, 126,369 Cont, 15,261 Activ shapes; the
+       same as grid C
+     - 132 NWell, 587 Metal1, no Activ, Cont, Via1, Via2 or Via3
+   * - grid C (``N``, no macro beside it)
+     - as grids A and B
+     - no NWell, no Metal1
+   * - delays A and B (``N``, 2 um below grids A and B)
+     - the same in both
+     - 68 NWell, 468 Metal1
+   * - eight window macros (``N`` and ``FS``, 20 um apart or more)
+     - the same in all eight
+     - no NWell, no Metal1
+
+In the routed GDS the instances of each master are alike on every layer up
+to Metal4 and on NWell; only Via4 and Metal5, the block's power grid, lie
+differently over them. In the derived layout a macro keeps, where it faces
+another macro across the south strip's 2 um stack gap, its Metal1 within
+about 2.4 um of that edge (grid A: 313.135 to 315.255 um against its edge
+at 312.85 um; delay A: 309.815 to 310.56 um against 310.85 um) and every
+n-well shape that reaches that band, whole: the array's n-well columns of
+grids A and B, 73.34 um tall. None of the taps, contacts and vias that tie
+those columns to ``VDDARRAY!`` are kept, so the deck takes each column for
+a net of its own and marks ``NW.b1`` in each 1.66 um gap between two
+columns: 130 in each grid, at y 312.85 to 386.19 um. Grid C and the window
+macros face no macro that close and keep no n-well; the orientation plays
+no part. The mirrored grids rotated (``S``) would face the delays in the
+same way, so the trial layout of that kind was dropped.
+
+No change to the layout would remove a shape that the GDS does not hold,
+so these markers stay in sign-off's report as long as the grids stand 2
+um from the delays. They are a row of ``tb/pending`` whose reason starts
+with ``tool:``, and the project's own check stands in for sign-off's
+inside the macros.
 
 The project's own check, ``make drc_markers`` and ``make drc_markers_eco``,
 runs the deck's main rules whole on each revision's GDS and fails on any
