@@ -30,7 +30,7 @@ tce_eco,cell_area_um2,3.26849e+06
 tce_eco,changed_cells_pct,0.140171
 tce_eco,core_area_um2,5.34807e+06
 tce_eco,die_area_um2,5.55663e+06
-tce_eco,excepted_endpoints,880
+tce_eco,excepted_endpoints,886
 tce_eco,exceptions,12
 tce_eco,hold_slack_ns,0.089735
 tce_eco,max_delays_ns,6.25
@@ -40,5 +40,5 @@ tce_eco,power_mw,131.518
 tce_eco,row_issue_ratio,1
 tce_eco,setup_slack_ns,0.129957
 tce_eco,synth_cells,146410
-tce_eco,timed_endpoints,119195
-tce_eco,wire_length_um,9.65504e+06
+tce_eco,timed_endpoints,119210
+tce_eco,wire_length_um,9.92169e+06
