@@ -465,10 +465,22 @@ second run, ``signoff run signoff/tce_eco.toml -j 12 --record --only
 lock,frozen,size,placement,parasitics,corners,slack,power,goals``, passed
 every check it ran but ``goals``, which found no bench figure since the
 bench was not in the run: power 131.52 mW, setup +0.130 ns, hold +0.090 ns,
-0.140% of cells changed, frozen 5 of 5. Its ten figures were written; the
-other ``tce_eco`` rows of ``runs/signoff.csv`` are still 2.1's. DRC, LVS,
-the static drop, mutants, gatesim and the release bars were not run on
-``tce_eco`` for 2.2.
+0.140% of cells changed, frozen 5 of 5. Its ten figures were written.
+
+Record of ``tce_eco``, whole. ``signoff run signoff/tce_eco.toml -j 8
+--record`` in the main checkout at commit e21c710, whose build has the
+layout digests below, with nothing else running on the machine (23:07 to
+00:15 UTC, 4,062 s; its largest process held 18.2 GB, and the whole run
+about 35 GB at its power, LVS and DRC checks): ``SIGNOFF PASS tce_eco: 30
+passed`` (rebuilt, levels and faults not applicable, 22 figures written).
+Power 131.52 mW, setup +0.130 ns, hold +0.090 ns, 0.140% of cells changed,
+frozen 5 of 5, DRC 0 counted markers of 590 rules, LVS, static drop 0.157%
+(1.89 mV) on VDD and 0.10% on VSS, lines 97.5% and branches 96.5%, mutants
+30 of 30 and 17 of 20 (survivors 96, 102 and 111), gatesim 24 of 24, bench
+16 of 16. Its ``wells`` report lists the same 260 uncounted ``NW.b1``
+markers in grids A and B (``runs/drc_full.rst``, section "Release 2.2").
+The commits after f1b3327 change only documents, records, ``tb/pending``
+and an analysis script.
 
 Deck. ``make drc_markers THREADS=4`` and ``make drc_markers_eco
 THREADS=4`` on the same build: ``PASS 0 markers in 1 reports of 187
