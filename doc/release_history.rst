@@ -47,9 +47,16 @@ The README gives the targets against the results of the runs on one clean
 clone of commit f1b3327 with build/ linked to an empty folder: the own
 checks of ``make signoff THREADS=8``, whole sign-off runs with ``--record``
 and the DRC marker and view checks (``runs/signoff.rst``, section "Release
-2.2"). ``tce`` gave ``SIGNOFF PASS``. The whole run of ``tce_eco`` was
-stopped by the out-of-memory handler, and a shorter run of its figure
-checks followed. No run at the release bars was made.
+2.2"). ``tce`` gave ``SIGNOFF PASS``. The whole run of ``tce_eco`` beside
+it was stopped by the out-of-memory handler, so ``tce_eco`` ran whole again
+alone on the main build, whose routed layouts have the same digests:
+``SIGNOFF PASS`` (30 checks). At the release bars, each run alone on that
+build, ``tce`` gave ``SIGNOFF PASS`` (30 checks) and ``tce_eco`` ``SIGNOFF
+PASS`` (31 checks), every figure of the record met. The later commits on
+which these ran change no input of the build. Sign-off's ``wells`` report
+still lists 260 ``NW.b1`` markers in grids A and B, which lie only in the
+layout that sign-off derives from the GDS (``runs/drc_full.rst``, section
+"Release 2.2").
 
 Release 2.1
 -----------

@@ -482,6 +482,20 @@ markers in grids A and B (``runs/drc_full.rst``, section "Release 2.2").
 The commits after f1b3327 change only documents, records, ``tb/pending``
 and an analysis script.
 
+Release bars. On the same main build, each run alone on the machine:
+``signoff run signoff/tce.toml --release -j 8`` at commit 10758dd (00:19 to
+01:29 UTC, 4,216 s, largest process 14.6 GB) gave ``SIGNOFF PASS tce: 30
+passed`` (frozen, rebuilt, levels and faults not applicable), the record's
+23 figures met: power 131.48 mW, setup +0.137 ns, hold +0.090 ns, DRC 0
+counted markers of 590 rules, LVS, static drop 0.156% (1.87 mV), mutants 30
+of 30 and 17 of 20, gatesim 24 of 24. ``signoff run signoff/tce_eco.toml
+--release -j 8`` at commit 3ad14ee (01:29 to 02:47 UTC, 4,698 s, largest
+process 18.6 GB) gave ``SIGNOFF PASS tce_eco: 31 passed`` (rebuilt, levels
+and faults not applicable), the record's 24 figures met, with the figures of
+its record run above. Both ``wells`` reports list the 260 uncounted
+``NW.b1`` markers of grids A and B; the project's ``tool:`` row in
+``tb/pending`` is not a sign-off row and took no part in either verdict.
+
 Deck. ``make drc_markers THREADS=4`` and ``make drc_markers_eco
 THREADS=4`` on the same build: ``PASS 0 markers in 1 reports of 187
 rules, 0 inside the 13 macros`` for both, in 3,443 and 3,057 s.
