@@ -358,3 +358,17 @@ as sign-off's main rules do. Its bad input, ``make drc_markers_bad``, draws
 two n-well boxes 1 um apart inside grid A on a clip of the routed base, and
 the check fails on 14 ``NW.b`` markers inside that macro; the same clip
 without the boxes gives none.
+
+Release 2.2: the extra rules
+----------------------------
+
+Copies of ``signoff/tce.toml`` and ``signoff/tce_eco.toml`` with ``[decks]
+extra_rules = true``, kept in the build folder, ran ``signoff run ...
+--only drc`` on the main build of release 2.2 with a guard that stops a run
+when the machine's available memory falls below 6 GB, so that a whole
+sign-off run beside it is not lost. The base revision's run at ``-j 3``
+beside the whole record run of ``tce_eco`` was stopped by the guard at
+23:27 UTC, 20 minutes in. Both revisions' runs at ``-j 2`` beside the CI
+dry run of commit 3ad14ee were stopped by the guard at 03:18 UTC, 32
+minutes in, while the CI run's two sign-off slack checks ran. No result of
+the extra rules exists for 2.2.

@@ -89,3 +89,4 @@ record_2.2_eco,0.130,,0.090,,,,f1b3327,2026-12-24
 record_2.2_eco_whole,0.130,,0.090,,0,,e21c710,2026-12-25
 signoff_release_2.2,0.137,,0.090,,0,,10758dd,2026-12-25
 signoff_release_2.2_eco,0.130,,0.090,,0,,3ad14ee,2026-12-25
+ci_dry_2.2_release,,,,,,,3ad14ee,2026-12-25
