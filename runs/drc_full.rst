@@ -368,7 +368,7 @@ extra_rules = true``, kept in the build folder, ran ``signoff run ...
 when the machine's available memory falls below 6 GB, so that a whole
 sign-off run beside it is not lost. The base revision's run at ``-j 3``
 beside the whole record run of ``tce_eco`` was stopped by the guard at
-23:27 UTC, 20 minutes in. Both revisions' runs at ``-j 2`` beside the CI
+23:27 UTC, 15 minutes in. Both revisions' runs at ``-j 2`` beside the CI
 dry run of commit 3ad14ee were stopped by the guard at 03:18 UTC, 32
 minutes in, while the CI run's two sign-off slack checks ran. No result of
 the extra rules exists for 2.2.
